@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, with only the requirements and the plan in hand. Each finding below
+comes with the case that fails, and the plan or the specification now
+carries the fix. A second review of the plan added the cases S1 to S5. The
+changes that those cases made to the architecture (deferred commit, queue
+pages and shares) were reviewed in the same way, as C1 to C3.
+
+The last column names the test or run that covers the finding. Bench runs
+are named as ``level:run`` (the plusargs ``+test=run`` of that level's
+bench).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four pairs send 64-byte first copies up at line rate. With one queue
+       access in 8 cycles for interlink-out, each frame holds ``up_tx`` four
+       times its length and about two thirds of the frames are dropped.
+     - serious
+     - Queue port scheduled by priority; an interlink-out frame is offered
+       only when complete and then streams at one word a cycle;
+       interlink-in takes the slots left and may pause ``up_rx_tready`` for
+       one frame time.
+     - ``lre_top:workload`` (all pairs, both uplink directions,
+       ``line_rate_pct``)
+   * - R2
+     - A host's frame sent through pair 0 in HSR comes back round the ring
+       on both ports, misses in the table and goes up again.
+     - serious
+     - Interlink frames insert their source and sequence number when they
+       take their number.
+     - ``lre_slice:interlink`` (both returning copies discarded)
+   * - R3
+     - Tag words on A and B in one cycle: the other port's lookup first, a
+       slot off by one and a busy queue port give 10 or 11 cycles.
+     - serious
+     - Head read-ahead into the transmit unit; lookups rank first; worst
+       case 8.
+     - ``lre_slice:workload`` (``passthrough_cycles`` at most 9, with
+       simultaneous tag words)
+   * - R4
+     - A 1.65 x 1.03 mm slice is over the area estimate, and a 200 um band
+       over 784 um strips does not fit.
+     - serious
+     - First outline 1.55 x 0.97 mm, band of at most 150 um, ``WAYS`` set
+       at the first synthesis, outline fixed at RTL freeze.
+     - first synthesis and placement records in ``runs/``
+   * - R5
+     - ``hresetn`` alone leaves the configuration crossing to chance, and a
+       reset in the cycles of a transfer can load a half-written address.
+     - serious
+     - Four-phase handshake with holding registers that have no
+       asynchronous reset; full transfer after every core reset; the core
+       keeps its configuration through ``hresetn`` alone.
+     - ``lre_top:resets``
+   * - R6
+     - The first lookup after reset reads an unwritten bucket; equal ranks
+       keep picking one way; a reset during a write corrupts a word.
+     - serious
+     - Clear of all 256 buckets before any request, ports not ready;
+       SRAM enables gated by a synchronously asserted reset; SRAM inputs
+       from registers without asynchronous reset.
+     - four-state reset check (``tests/``), ``lre_slice:reset`` from a
+       random start
+   * - R7
+     - An abort on the tag word raises lookup and retract together; the
+       retract overtakes the lookup and the good copy is lost.
+     - serious
+     - Superseded by C1: a lookup only reads, and a bad frame never
+       writes. The end of a frame is handled after its lookup's verdict.
+     - protocol and pipeline models (``make model``), ``lre_slice:errors``
+   * - R8
+     - An AHB write in the first ``hclk`` cycle after ``hresetn`` is lost
+       behind a reset synchronizer.
+     - serious
+     - ``hresetn`` is used directly, its release timed.
+     - ``lre_top:registers`` (write and read-back in the first cycle)
+   * - R9
+     - The queue macro is 191.34 um on its short side and its clock to
+       output is 6.4 to 6.6 ns.
+     - minor
+     - Figures corrected; read data registered at the pin face.
+     - placed slow-corner timing of the queue read path
+   * - R10
+     - No single point of the middle channel is within 450 um of every
+       read-data pin.
+     - minor
+     - Per-way compare and sequence difference stay in each pair's
+       channel; budget 720 um to the middle.
+     - placed slow-corner timing of the bucket update
+   * - R11
+     - The SRAMs' fast view is characterized at -55 C.
+     - minor
+     - Stated; the -55 C view serves as the fast corner's.
+     - fast-corner hold at sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An HSR frame with one flipped bit in its sequence number (100 read
+       as 1125) moves the source's newest to 1125 at the tag, and the
+       retract after the bad FCS clears only that bit, so 993 good frames
+       lie behind the window. A corrupted source address evicts a valid
+       way for good.
+     - serious
+     - HSR lookups only read. A good frame commits after it ends; a bad
+       frame leaves the table unchanged (C1).
+     - ``lre_slice:errors``, reference model test, protocol model
+   * - S2
+     - Sequence numbers taken at interlink-in, before the class queues:
+       40 high-class frames overtake a low-class one, which then lies
+       outside its peers' window.
+     - serious
+     - One scheduler picks the next interlink frame by class; the frame
+       takes its number and inserts at that pick; both ports send in pick
+       order.
+     - ``lre_slice:interlink`` (two classes, numbers in send order)
+   * - S3
+     - Two 1,528-byte PRP copies and an interlink frame overflow the
+       4,096-byte queue, and both copies are lost with both LANs healthy.
+     - serious
+     - Page shares per input (C2); in PRP the interlink frame goes
+       cut-through from 48 words and can never take the receive ports'
+       space.
+     - ``lre_slice:prp`` (maximum frames on both LANs with interlink-in)
+   * - S4
+     - After ``rst_n`` the pair reuses sequence numbers that its peers
+       still hold as seen, and both copies of its next frames are
+       discarded everywhere.
+     - serious
+     - Interlink-in accepts no frame for the reboot interval after every
+       core reset (500 ms by default, programmable).
+     - ``lre_slice:reboot``
+   * - S5
+     - After ``rst_n`` in traffic the waiting word is accepted before the
+       committed configuration has crossed back, so a frame starts in the
+       default mode.
+     - serious
+     - Every stream port stays not ready until the clear and the transfers
+       of all four pairs have finished.
+     - ``lre_top:resets``
+
+Review of the changes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With deferred commits, copy B's lookup can fall between copy A's
+       good end and A's commit write, when neither the record nor the table
+       shows A.
+     - serious
+     - The record stays open until the commit's write; a lookup that reads
+       before that write takes the write register by forwarding. The
+       pipeline model checks every interleaving at one bucket.
+     - pipeline model (``make model``), ``lre_slice:workload``
+   * - C2
+     - In HSR the three shares add up to 36 of 32 pages, so a receive frame
+       can find no page.
+     - minor
+     - Such a frame is handled as bad: no commit, so its other copy is
+       accepted; a cut-through copy ends with ``tuser`` set.
+     - ``lre_slice:prp`` and ``lre_slice:errors``
+   * - C3
+     - A frame that ends on its tag word reports its lookup and its end in
+       one cycle.
+     - serious
+     - The engine handles a port's end after that port's verdict.
+     - ``lre_slice:errors`` (abort on every tag word)

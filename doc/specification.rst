@@ -1,0 +1,645 @@
+Kilnor-LRE specification
+========================
+
+Kilnor-LRE is the HSR/PRP redundancy core (link redundancy entity) of an
+eight-port industrial switch. It serves four redundant pairs of 1 Gb/s ring
+ports. Each pair is handled by one pair slice, ``lre_slice``, which parses
+the HSR tag or PRP trailer of every received frame, discards duplicates in a
+hashed table, forwards ring traffic from one port to the other, delivers
+first copies to the interlink and sends every interlink frame on both ports
+with one sequence number. The top, ``lre_top``, joins the four slices to one
+32-bit AXI4-Stream uplink, keeps the per-pair sequence counters and
+statistics, and carries the AHB-Lite register file on the fabric clock.
+
+The core runs on ``clk`` at 125 MHz. The register file runs on ``hclk`` at
+100 MHz, asynchronous to ``clk``. Every crossing between the two sits in the
+top. The process is IHP SG13G2 with the yield-approved cell list.
+
+The protocol background is IEC 62439-3 (clauses on PRP and HSR). Where this
+document fixes a choice that the standard leaves to the implementation, the
+choice is stated here and is binding for the RTL, the reference model and
+the testbench.
+
+
+Streams and frames
+------------------
+
+Every stream is AXI4-Stream with ``tdata[31:0]``, ``tkeep[3:0]``, ``tlast``,
+``tvalid`` and ``tready``. A transfer happens in a cycle in which ``tvalid``
+and ``tready`` are both high. Byte 0 of a word is ``tdata[7:0]`` and is the
+first byte on the wire. ``tkeep`` is all ones except on the last word of a
+frame, where it marks 1 to 4 bytes contiguous from byte 0. A stream carries
+one frame from the first byte of the destination address to the last byte of
+the FCS, without preamble.
+
+On the MAC receive streams ``tuser`` is sampled with ``tlast`` and marks a
+MAC error (the frame is bad whatever its FCS). On the MAC transmit streams
+``tuser`` at ``tlast`` tells the MAC to abort the frame (it sends it with a
+bad FCS). Once the core has raised ``tx_tvalid`` with the first word of a
+frame it keeps ``tx_tvalid`` high until ``tlast``. A frame whose data can no
+longer be supplied (a cut-through source that failed) ends at once with
+``tuser`` set.
+
+Frame sizes count from the destination address to the end of the FCS.
+
+=========================  =======  ==========================================
+item                       bytes    note
+=========================  =======  ==========================================
+minimum frame              64       shorter frames are runts and are bad
+maximum frame              1528     1522 plus the 6 bytes of tag or trailer
+maximum queue words        191      1528 bytes in 64-bit queue words
+=========================  =======  ==========================================
+
+A received frame is *good* when its length is within these bounds, its FCS
+(CRC-32 of IEEE 802.3 over all bytes before the FCS) is right and ``tuser``
+was low at ``tlast``. Otherwise it is *bad*. As in IEEE 802.3, the FCS is
+sent least significant byte first.
+
+Multi-byte fields other than the FCS are in network order: the first byte on
+the wire holds the most significant bits.
+
+HSR tag
+~~~~~~~
+
+The HSR tag follows the source address (bytes 12 to 17), or follows one VLAN
+tag (EtherType 0x8100 at bytes 12 and 13, HSR tag at bytes 16 to 21).
+
+=============  ======  ===================================================
+field          bits    value
+=============  ======  ===================================================
+EtherType      16      0x892F
+path           4       0 on frames sent by this core; ignored on receive
+LSDU size      12      bytes from the path field to the end of the payload
+sequence       16      the sending node's sequence number
+=============  ======  ===================================================
+
+A frame is HSR-tagged when the EtherType at the tag position is 0x892F. The
+LSDU size is not checked on receive. The word that completes the tag is the
+word that carries its sequence number: stream word 4 (bytes 16 to 19)
+without VLAN tag, word 5 (bytes 20 to 23) with one.
+
+PRP trailer
+~~~~~~~~~~~
+
+The redundancy control trailer takes the last 6 bytes before the FCS.
+
+=============  ======  ===================================================
+field          bits    value
+=============  ======  ===================================================
+sequence       16      the sending node's sequence number
+LAN            4       0xA on port A, 0xB on port B
+LSDU size      12      frame length without FCS, less 12, less 4 with VLAN
+suffix         16      0x88FB
+=============  ======  ===================================================
+
+A received frame carries a trailer when its suffix is 0x88FB, its LSDU size
+matches its length and its LAN field names the port that received it. Other
+frames are plain frames.
+
+Traffic class
+~~~~~~~~~~~~~
+
+A frame with a VLAN tag takes the class given by its priority code point
+``pcp`` through the pair's class map: class = ``CLASS_MAP[2*pcp+1:2*pcp]``.
+A frame without VLAN tag takes the class of ``pcp`` = 0. Class 3 is the
+highest. Frames from the uplink carry their class in ``tuser[1:0]``.
+
+
+Pair slice
+----------
+
+Receive
+~~~~~~~
+
+Each ring port has its own receive parser (``lre_rx_parser``). It accepts
+the MAC stream, writes every byte of the frame into the frame queue,
+computes the FCS, and extracts the source address, sequence number, class
+and length. The source address is hashed as soon as its last byte arrives
+(see Hash below).
+
+The parser samples the pair's mode when it accepts the first word of a frame
+and uses it for the whole frame, so a mode change never applies to a frame
+that has started.
+
+``rx_tready`` is low while the core is not ready (after a reset, see Resets)
+and while the parser's register buffer is full. At line rate (one word every
+four cycles) the buffer never fills, so a 1 Gb/s MAC is never held off.
+
+HSR mode. A tagged frame whose source address is the pair's node address is
+removed from the ring: it is neither forwarded nor delivered. Any other
+tagged frame raises one lookup request in the cycle after the parser accepts
+the word that completes the tag. When the frame ends, the parser reports
+good or bad to the engine. An untagged frame is delivered to the interlink
+when good, is never forwarded and does not use the table.
+
+PRP mode. At the end of a good frame the parser checks for a trailer. A
+frame with a trailer raises one lookup-and-commit request in the cycle after
+``tlast``. A good plain frame is delivered to the interlink without lookup.
+A bad frame is dropped and raises no request. Frames are never forwarded
+from one LAN to the other.
+
+Hash
+~~~~
+
+The 48-bit source address ``m`` (byte 0 of the address in ``m[47:40]``) is
+split into bucket and remainder by an invertible map::
+
+  bucket    = m[47:40] ^ m[39:32] ^ m[31:24] ^ m[23:16] ^ m[15:8] ^ m[7:0]
+  remainder = m[47:8]
+
+Given bucket and remainder, ``m[7:0]`` is recovered as the bucket XORed with
+the five upper bytes, so bucket and remainder identify the address exactly.
+
+Table
+~~~~~
+
+The table has 256 buckets of ``WAYS`` ways (2 to 4). Each way has its own
+256x64 SRAM (way macro), and each pair of ways shares one 256x64 window
+macro, so ``WAYS`` = 4 uses four way macros and two window macros. All
+macros of a slice are read and written at one address, the bucket.
+
+Way word:
+
+=========  =========  ==================================================
+bits       field      meaning
+=========  =========  ==================================================
+63         valid      the way holds a source
+62:23      remainder  hash remainder of the source address
+22:7       newest     newest sequence number seen from the source
+6:5        rank       recency within the bucket, 0 = most recent
+4:0        age        sweep ticks since the source was last committed
+=========  =========  ==================================================
+
+Window word: bits 31:0 hold the window of the even way, bits 63:32 the
+window of the odd way. Window bit ``i`` is set when sequence number
+``newest - i`` has been seen, so bit 0 is set in every valid way.
+
+The ranks of the ways of a bucket are always a permutation of 0 to
+``WAYS``-1. The clear after reset writes rank ``w`` into way ``w``.
+
+Duplicate-discard rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request carries bucket, remainder and sequence number ``s``. A way
+*matches* when it is valid and holds the same remainder. For a matching way
+with newest ``n`` and window ``W``, let ``d = (s - n) mod 65536``.
+
+=====================  ===============  ==============================================
+d                      verdict          update at commit
+=====================  ===============  ==============================================
+0                      duplicate        none
+1 to 32767             new (newer)      ``W = (W << d) | 1``, ``newest = s`` (``W = 1`` when d >= 32)
+65505 to 65535         see window       window position ``i = 65536 - d`` (1 to 31)
+32768 to 65504         new (restart)    ``W = 1``, ``newest = s``
+=====================  ===============  ==============================================
+
+In the window case the verdict is duplicate when ``W[i]`` is set and new
+otherwise, and a commit of a new one sets ``W[i]``. A source that restarts
+its counter (d in the restart range) is therefore accepted at once, at the
+price that a copy delayed by more than 31 frames of its source counts as
+new. When no way matches, the verdict is new and a commit allocates a way.
+
+Every commit of a matching way sets its age to 0, sets its rank to 0 and
+adds 1 to the rank of each way whose rank was below the old rank. A commit
+that allocates takes the invalid way of highest rank if a way is invalid,
+and otherwise the way of highest rank (the least recently committed), and
+writes valid, remainder, ``newest = s``, ``W = 1``, age 0 and rank 0, with
+the same rank update.
+
+A lookup only reads. The table changes only through commits, inserts,
+the sweep and the clear, so a bad frame never changes it.
+
+Operations
+~~~~~~~~~~
+
+The engine (``lre_dd_engine``) runs one operation every two cycles through
+one pipeline. Each operation reads all macros at its bucket and writes them
+back two cycles later.
+
+=========  ================================================================
+operation  use
+=========  ================================================================
+lookup     HSR, at the tag: verdict only, writes the same words back
+commit     HSR, after a good frame whose lookup allows delivery
+lookup+c   PRP, at the end of a good frame with trailer: verdict and commit
+insert     HSR, when an interlink frame takes its sequence number
+sweep      aging, in slots that no other operation uses
+=========  ================================================================
+
+Requests are served in this order: lookups of ports A and B (alternately
+when both wait), then commits and inserts in arrival order, then the sweep.
+A port's lookup waits while that port has a commit that has not been issued,
+so the operations of one port are issued in order.
+
+In-flight records
+~~~~~~~~~~~~~~~~~
+
+The engine keeps one in-flight record per ring port for HSR. A lookup whose
+verdict is not duplicate opens the record of its port with bucket,
+remainder and sequence number. The record stays open until the frame's
+commit has been written, or until the frame ends bad.
+
+A lookup also compares its request with the other port's open record. When
+the table gives new and the other record holds the same bucket, remainder
+and sequence number, the verdict is *pending*: that copy's first copy is
+still in flight on the other port.
+
+=================  =============  ===========================  ===========================
+lookup verdict     forwarded      frame ends good              frame ends bad
+=================  =============  ===========================  ===========================
+new                yes            commit, then deliver         drop, close record
+pending            yes            wait for the first copy      drop, close record
+duplicate          no             drop                         drop
+=================  =============  ===========================  ===========================
+
+A pending copy is resolved when its first copy ends. If the first copy ended
+good, the pending copy is dropped and needs no commit. If it ended bad, the
+pending copy becomes new: it is delivered and committed when it ends good,
+and dropped when it ends bad. A lookup and the end of the same frame can be
+reported in one cycle (a frame that ends on its tag word); the engine always
+handles the end after the lookup's verdict.
+
+A receive frame that runs out of queue space (see Frame queue) is handled as
+a frame that ended bad, so the other copy of the frame is still accepted.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+Edge 0 is the clock edge at which the parser registers the request.
+
+=====  ====================================================================
+edge   action
+=====  ====================================================================
+0      request registered by the parser, bucket and remainder from the hash
+1      read of all table macros; the arbiter chose the request in cycle 1
+2      read data registered (``WAYS`` x 64 way bits plus window bits)
+3      update: forwarding mux, remainder compare, window check and shift,
+       way selection, rank and age update, write register, verdict
+4      write of all table macros
+=====  ====================================================================
+
+Reads take odd edges and writes even edges of one operation's frame of
+reference, so the next operation reads at edge 3, before this one writes.
+When it addresses the same bucket, its update takes this operation's write
+register in place of the read data. One entry of forwarding is enough,
+because the operation after that reads at edge 5, after the write.
+
+The verdict register is valid from edge 3. It names the port and the
+verdict. The delivery decision of a frame (deliver or drop) is a second
+output, given once per looked-up frame in the order of that port's frames.
+
+Aging sweep
+~~~~~~~~~~~
+
+Every ``AGE_PERIOD`` x 1024 cycles an age tick starts a sweep pass, which
+visits buckets 0 to 255 once, in slots that no other operation wants. A
+visit adds 1 to the age of every valid way (saturating at 31) and clears the
+valid bit of every way whose new age is at least ``FORGET_AGE``. A tick that
+arrives while a pass is running is merged into that pass. ``AGE_PERIOD`` = 0
+stops aging, and ``FORGET_AGE`` = 0 keeps entries until they are replaced.
+
+With the defaults (``AGE_PERIOD`` = 2441, about 20 ms, and ``FORGET_AGE`` =
+20) a source is forgotten 380 to 400 ms after its last commit.
+
+Frame queue
+~~~~~~~~~~~
+
+The frame queue (``lre_queue``) stores frames in one 512x64 SRAM as 32
+pages of 16 words. It has three inputs (receive A, receive B, interlink
+down) and three outputs (transmit A, transmit B, interlink up). A frame is
+written once and read by each output that takes it. A page is freed when
+every output that takes its frame has read it, or when the frame is dropped.
+
+Each input may hold at most its share of pages at a time. A page is taken
+from the free pool only while the input is below its share.
+
+===============  ===========  ===========
+input            PRP share    HSR share
+===============  ===========  ===========
+receive A        12           12
+receive B        12           12
+interlink down   8            12
+===============  ===========  ===========
+
+In PRP the shares add up to the 32 pages, so every receive port can always
+store one frame of the maximum size, and the interlink-down frame is sent
+cut-through. In HSR they add up to 36, because an interlink frame must be
+stored whole before its tag (which carries its size) can be sent. When a
+receive frame in HSR finds no free page, it is handled as a bad frame: its
+lookup has not committed, so its other copy is accepted, and a cut-through
+copy on the other port ends with ``tuser`` set. The interlink-down input
+never drops for lack of space: it holds ``il_dn_tready`` low instead.
+
+SRAM port schedule. One 64-bit access per cycle, by priority:
+
+1. the head read of a pass-through frame (the first word, read ahead),
+2. the ring streams (receive A and B write, transmit A and B read), each
+   needing one access in eight cycles at line rate, each behind a small
+   register buffer,
+3. interlink up (one read every two cycles during a burst),
+4. interlink down (writes).
+
+Output queues. Each output keeps four class queues of frame descriptors,
+served in strict priority (class 3 first). A class queue holds at most 4
+frames. A frame whose class queue is full when it is queued is not taken by
+that output and is counted as a drop (``evt_drop``).
+
+=============  ======================================================  =========================
+output         frames                                                  start
+=============  ======================================================  =========================
+transmit A     HSR pass-through from B, interlink-down frames          cut-through
+transmit B     HSR pass-through from A, interlink-down frames          cut-through
+interlink up   first copies and plain frames from A and B, when good   when complete
+=============  ======================================================  =========================
+
+An HSR pass-through frame is queued at the other port's transmit unit when
+its verdict is new or pending. Its first queue word is read ahead into the
+transmit unit's head register while the lookup runs, so the transmit unit
+can raise ``tx_tvalid`` in the cycle after the verdict. It reads each later
+word only after it has been written. If the frame then ends bad, the copy on
+the ring ends with ``tuser`` set.
+
+A frame for the interlink is offered to the uplink only when it is complete
+in the queue and its delivery decision is deliver. It then streams at one
+word a cycle.
+
+Interlink frames are stored once and read by both transmit units. One
+scheduler picks the next interlink frame by class (strict priority) when
+both transmit units have started the previous one. At that pick the frame
+takes its sequence number (``seq_take``) and, in HSR, issues its insert, and
+both ports send the picked frames in the order of the picks. Within an
+output, a pass-through frame and an interlink frame of the same class are
+served pass-through first.
+
+In PRP an interlink frame is picked once it is complete or once 48 words
+are stored, whichever is first. The 48 words cover the longest pause of
+interlink-down writes (one interlink-up burst of a maximum frame, 382
+cycles, in which the transmit unit reads 96 stream words). The uplink must
+therefore deliver each frame without gaps of more than 200 cycles; a
+transmit unit that runs out of words ends the frame with ``tuser`` set.
+
+Transmit
+~~~~~~~~
+
+Each ring port has one transmit unit (``lre_tx``). A pass-through frame is
+sent exactly as received, with its own FCS. An interlink frame is changed
+on its way out:
+
+* HSR: the tag (0x892F, path 0, LSDU size, sequence number) is inserted
+  after the source address, or after the VLAN tag if there is one.
+* PRP: the trailer (sequence number, LAN 0xA on A and 0xB on B, LSDU size,
+  0x88FB) is inserted after the payload.
+* The FCS is computed afresh over the sent bytes.
+
+An interlink frame whose FCS from the uplink was wrong is sent with
+``tuser`` set at ``tlast``, so the MAC aborts it.
+
+Interlink out and in
+~~~~~~~~~~~~~~~~~~~~
+
+The interlink-out unit (``lre_il_up``) removes the HSR tag or the PRP
+trailer from every frame that it delivers, computes a new FCS and sends the
+frame on ``il_up`` with the frame's class on ``il_up_tuser``. Plain frames
+keep their bytes and their FCS. ``il_up_tvalid`` stays high from the first
+word to ``tlast``.
+
+The interlink-in unit (``lre_il_dn``) accepts frames on ``il_dn``, checks
+their FCS, and writes them into the queue with the class from
+``il_dn_tuser``.
+
+After every core reset the interlink-in unit accepts no frame until the
+reboot interval has passed: ``REBOOT_TIME`` x 4096 cycles counted from the
+end of the ready time (see Resets). This keeps the pair silent while its
+peers still hold the sequence numbers that it used before the reset, as
+IEC 62439-3 asks of a rebooted node. The default, 15259, is 500 ms.
+``REBOOT_TIME`` = 0 removes the interval.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+``seq_value`` is the pair's next sequence number, held in the top. The slice
+raises ``seq_take`` for one cycle when it picks an interlink frame and uses
+the ``seq_value`` that it registered in that cycle. The top adds 1 on each
+``seq_take`` and presents the new value two cycles later, so the slice
+leaves at least three cycles between two takes.
+
+Events
+~~~~~~
+
+Each event output is a one-cycle pulse per frame, at most one per cycle.
+
+=============  ===============================================================
+event          counted when
+=============  ===============================================================
+evt_rx_a/b     a good frame ends on receive A / B
+evt_err_a/b    a bad frame ends on receive A / B
+evt_dup        a frame is not delivered because it is a duplicate
+evt_drop       a frame is lost for lack of queue space or a full class queue
+evt_up         a frame ends on ``il_up``
+evt_dn         a frame is accepted on ``il_dn``
+=============  ===============================================================
+
+
+Pass-through latency
+--------------------
+
+The pass-through latency is counted from the cycle in which a ring port
+accepts the word that completes the HSR tag (cycle 0) to the cycle in which
+the other port's ``tx_tvalid`` rises with the frame's first word.
+
+=====  =========================================================
+cycle  event
+=====  =========================================================
+0      tag word accepted; request registered at the end of cycle 0
+1      arbiter selects the request, SRAM address driven
+2      SRAM read data out, registered at the end of the cycle
+3      update and verdict, registered at the end of the cycle
+4      transmit unit sees the verdict, registers ``tx_tvalid``
+5      first word on ``tx_tdata`` with ``tx_tvalid`` high
+=====  =========================================================
+
+Two things can add to this without contention for the output: the other
+port's lookup served first (2 cycles) and a request that arrives on a write
+slot (1 cycle). The worst case is therefore 8 cycles, within the bound of 9.
+The first queue word must be in the head register by cycle 4. At line rate
+the first queue word is complete 12 cycles before the tag word, so its write
+and head read fit well ahead.
+
+
+Top
+---
+
+The top has the four slices and these units.
+
+===================  =========================================================
+unit                 job
+===================  =========================================================
+lre_uplink_arb       joins the four ``il_up`` streams onto ``up_tx``; steers
+                     ``up_rx`` frames by ``tdest`` to that slice's ``il_dn``
+lre_seq_counters     one 16-bit sequence counter per pair
+lre_stats            eight 32-bit event counters per pair, on ``clk``
+lre_regfile          AHB-Lite slave and the registers, on ``hclk``
+lre_cdc_config       configuration transfers from ``hclk`` to ``clk``
+lre_cdc_stats        counter snapshots from ``clk`` to ``hclk``
+===================  =========================================================
+
+The MAC ports of the top are wired straight to the slice pins.
+
+Uplink
+~~~~~~
+
+``up_tx`` carries whole frames. The arbiter picks the next frame among the
+slices whose ``il_up_tvalid`` is high, by the class on ``il_up_tuser``
+(strict priority, class 3 first) and round robin among slices of one class,
+and keeps that slice until ``tlast``. ``up_tx_tid`` is the pair number and
+``up_tx_tuser`` the class. One round-robin pointer is kept per class, and
+slice 0 comes first after reset. A frame that has started is never
+preempted. The arbiter adds three cycles in each direction (a capture
+register, a three-entry buffer so that ``tready`` comes from a register at
+full rate, and an output register).
+
+``up_rx`` frames go to the slice named by ``up_rx_tdest`` at the first word;
+the steering holds until ``tlast``. ``up_rx_tready`` follows that slice's
+``il_dn_tready``, so a slice that is busy holds up only its own frames' line.
+``up_rx_tuser`` gives the class.
+
+Sequence counters
+~~~~~~~~~~~~~~~~~
+
+Each pair has a 16-bit counter, reset to 0 by ``rst_n``. It adds 1 for each
+``seq_take`` of its slice. A configuration transfer that carries a sequence
+set loads the counter with the value given (see ``SEQ``), and a load in the
+same cycle as a take wins.
+
+Statistics
+~~~~~~~~~~
+
+Each event pulse of each slice adds 1 to its own 32-bit counter, which wraps
+at 2^32. The counters are reset by ``rst_n`` and read through snapshots.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file is an AHB-Lite slave on ``hclk``. Its registers, their
+reset values and the outcome of accesses that meet a transfer are listed in
+the interface description (Kilnor-LRE interface, section Registers). Register
+writes take effect in the core only through a configuration transfer.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer carries one pair's whole configuration (mode, node address, class
+map, age period, forget age, reboot time and an optional sequence set) from
+``hclk`` to that pair's shadow on ``clk``. Transfers are requested by a
+``COMMIT`` write and by the core itself after every core reset (all four
+pairs). Requests for the same pair merge. The pairs are served one at a
+time.
+
+The crossing is a four-phase handshake. On ``hclk`` the data holding
+register is loaded, then ``req`` rises. On ``clk``, two cycles after the
+synchronized ``req`` is high the shadow is loaded and ``ack`` rises. On
+``hclk`` the synchronized ``ack`` lowers ``req``, and on ``clk`` the
+synchronized low ``req`` lowers ``ack``. A new transfer starts only when the
+synchronized ``ack`` is low. The holding register has no asynchronous reset
+and changes only while ``req`` and the synchronized ``ack`` are both low, so
+a reset on either side in any cycle of a transfer either completes the
+transfer with whole data or drops it.
+
+The shadow of a pair is a set of registers on ``clk`` that change only in
+the cycle of a transfer. The slice samples each frame's mode at its start,
+so a transfer in the middle of traffic takes effect at frame boundaries.
+
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+A ``SNAPSHOT`` write requests a copy of a pair's eight counters and its
+sequence counter. The request crosses to ``clk`` with the same four-phase
+handshake in the other direction: on ``clk`` the counters are copied into a
+holding register with no asynchronous reset, then ``req`` rises; on
+``hclk`` the synchronized ``req`` loads the pair's readable registers.
+Pairs are served one at a time.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain (slices, sequence counters, statistics,
+shadows and the ``clk`` side of the crossings). It is asserted
+asynchronously and released through ``lre_reset_sync`` in each level.
+``hresetn`` resets the ``hclk`` domain (register file and the ``hclk`` side
+of the crossings). The system releases it on an ``hclk`` edge, so it is used
+directly. In ``test_mode`` both reset synchronizers are bypassed.
+
+The SRAM enables are gated by a copy of the reset whose assertion is
+synchronized to ``clk`` (``srst_n``). Every other input of an SRAM comes from
+registers without an asynchronous reset, so a reset that arrives in the
+middle of a cycle cannot change the address, data or write enable of a
+write before its edge.
+
+====================  =========================================================
+reset                 behaviour
+====================  =========================================================
+``rst_n`` alone       The slices clear their tables and the core keeps every
+                      stream port not ready. The core then requests a
+                      transfer of all four pairs. The ports become ready when
+                      the clear and all four transfers have finished. The
+                      sequence counters and statistics restart at 0. The
+                      interlink-in units then wait for the reboot interval.
+``hresetn`` alone     The registers return to their reset values. The core
+                      keeps running its last transferred configuration until
+                      software commits a new one. A transfer or snapshot in
+                      progress either completes whole or is dropped.
+both                  As ``rst_n``; the transfers wait for ``hresetn`` to end
+                      and then carry the reset values.
+====================  =========================================================
+
+Minimum lengths: ``rst_n`` low for at least 4 ``clk`` cycles, ``hresetn`` low
+for at least 4 ``hclk`` cycles. Four cycles let the reset synchronizer and
+``srst_n`` assert, so the SRAM enables are off before the reset ends.
+
+Ready time after ``rst_n`` rises, with ``hresetn`` high: 2 cycles of reset
+synchronizer, 256 cycles of table clear in parallel with four transfers of
+about 20 ``clk`` cycles each, then 1 cycle to open the ports. The ports are
+ready no later than 300 ``clk`` cycles after ``rst_n`` rises.
+
+In the first ``hclk`` cycle after ``hresetn`` rises an AHB access is taken
+normally.
+
+Clear after reset
+~~~~~~~~~~~~~~~~~
+
+After every core reset the engine writes all 256 buckets once, one bucket a
+cycle: every way invalid with rank equal to its way number and age 0, every
+window 0. The slice keeps its ports not ready until then, so no request
+arrives during the clear; a request offered while ``ready`` is low is
+ignored.
+
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. The slice has eight chains and the top four
+(chains 0 to 2 on ``clk``, chain 3 on ``hclk``). ``scan_in[c]`` and
+``scan_out[c]`` are chain ``c``. At the top, bit 4 + 8p + c is chain c of
+slice p. ``scan_en`` selects shift and ``test_mode`` bypasses the reset
+synchronizers and forces the clock gates' test enable. In mode ``shift``
+every clock runs at 25 MHz with both held at 1.
+
+Clock gates are ``lre_clock_gate`` cells. They gate register banks that load
+rarely: the configuration shadows, the snapshot holding registers, the
+counters' holding registers and the table write register.
+
+
+Sizes
+-----
+
+=====================  ==============================================
+item                   value
+=====================  ==============================================
+line rate              one 32-bit word every 4 cycles
+minimum frame time     84 cycles (64 bytes plus 20 of preamble and gap)
+table load at line     2 lookups and 2 commits per 84 cycles per pair
+pipeline capacity      42 operations per 84 cycles
+sweep pass             at least 512 cycles, one per age tick
+queue per slice        32 pages x 16 words x 8 bytes = 4096 bytes
+=====================  ==============================================
