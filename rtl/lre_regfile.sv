@@ -1,0 +1,157 @@
+// AHB-Lite register file, zero wait states, on hclk
+module lre_regfile (
+  input  logic                  hclk,
+  input  logic                  hresetn,
+
+  // AHB-Lite slave. Only 32-bit accesses are defined, so the size and the
+  // byte offset are not decoded, and htrans[1] alone tells a transfer.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  ahb_hsel,
+  input  logic [11:0]           ahb_haddr,
+  input  logic [1:0]            ahb_htrans,
+  input  logic                  ahb_hwrite,
+  input  logic [2:0]            ahb_hsize,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]           ahb_hwdata,
+  input  logic                  ahb_hready,
+  output logic                  ahb_hreadyout,
+  output logic [31:0]           ahb_hrdata,
+  output logic                  ahb_hresp,
+
+  // Pair configuration
+  output logic [3:0]            reg_hsr,
+  output logic [3:0][47:0]      reg_node_addr,
+  output logic [3:0][15:0]      reg_class_map,
+  output logic [3:0][15:0]      reg_age_period,
+  output logic [3:0][4:0]       reg_forget_age,
+  output logic [3:0][15:0]      reg_reboot_time,
+  output logic [3:0]            reg_seq_armed,
+  output logic [3:0][15:0]      reg_seq_value,
+  input  logic [3:0]            seq_disarm,
+
+  // Transfers and snapshots
+  output logic [3:0]            commit,
+  output logic [3:0]            snapshot,
+  input  logic [3:0]            commit_busy,
+  input  logic [3:0]            snapshot_busy,
+  input  logic                  core_configured,
+  input  logic [3:0][7:0][31:0] snap_count,
+  input  logic [3:0][15:0]      snap_seq
+);
+
+  localparam logic [31:0] ID_VALUE           = 32'h4C52_4501;
+  localparam logic [15:0] CLASS_MAP_RESET    = 16'hFA50;
+  localparam logic [15:0] AGE_PERIOD_RESET   = 16'd2441;
+  localparam logic [4:0]  FORGET_AGE_RESET   = 5'd20;
+  localparam logic [15:0] REBOOT_TIME_RESET  = 16'd15259;
+
+  logic        data_write;
+  logic [9:0]  data_addr;
+  logic [3:0]  region;
+  logic [5:0]  word;
+  logic        global_write;
+  logic [3:0]  pair_hit;
+
+  logic [3:0][15:0][31:0] pair_word;
+
+  assign ahb_hreadyout = 1'b1;
+  assign ahb_hresp     = 1'b0;
+
+  // Address phase
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_write <= 1'b0;
+      data_addr  <= '0;
+    end else begin
+      data_write <= ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hwrite;
+      if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+        data_addr <= ahb_haddr[11:2];
+      end
+    end
+  end
+
+  // Data phase decode
+  assign region       = data_addr[9:6];
+  assign word         = data_addr[5:0];
+  assign global_write = data_write && (region == 4'd0);
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_hit
+    assign pair_hit[pair] = (region == 4'(pair + 1)) && (word[5:4] == 2'd0);
+  end
+
+  assign commit   = (global_write && (word == 6'd1)) ? ahb_hwdata[3:0] : 4'd0;
+  assign snapshot = (global_write && (word == 6'd2)) ? ahb_hwdata[3:0] : 4'd0;
+
+  // Pair registers
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    logic pair_write;
+
+    assign pair_write = data_write && pair_hit[pair];
+
+    always_ff @(posedge hclk or negedge hresetn) begin
+      if (!hresetn) begin
+        reg_hsr[pair]         <= 1'b1;
+        reg_node_addr[pair]   <= '0;
+        reg_class_map[pair]   <= CLASS_MAP_RESET;
+        reg_age_period[pair]  <= AGE_PERIOD_RESET;
+        reg_forget_age[pair]  <= FORGET_AGE_RESET;
+        reg_reboot_time[pair] <= REBOOT_TIME_RESET;
+        reg_seq_value[pair]   <= '0;
+      end else if (pair_write) begin
+        case (word[3:0])
+          4'h0: reg_hsr[pair]                <= ahb_hwdata[0];
+          4'h1: reg_node_addr[pair][31:0]    <= ahb_hwdata;
+          4'h2: reg_node_addr[pair][47:32]   <= ahb_hwdata[15:0];
+          4'h3: reg_class_map[pair]          <= ahb_hwdata[15:0];
+          4'h4: reg_age_period[pair]         <= ahb_hwdata[15:0];
+          4'h5: reg_forget_age[pair]         <= ahb_hwdata[4:0];
+          4'h6: reg_reboot_time[pair]        <= ahb_hwdata[15:0];
+          4'h7: reg_seq_value[pair]          <= ahb_hwdata[15:0];
+          default: ;
+        endcase
+      end
+    end
+
+    // A SEQ write in the cycle that a transfer takes the pair stays armed
+    // for the next transfer
+    always_ff @(posedge hclk or negedge hresetn) begin
+      if (!hresetn) begin
+        reg_seq_armed[pair] <= 1'b0;
+      end else if (pair_write && (word[3:0] == 4'h7)) begin
+        reg_seq_armed[pair] <= 1'b1;
+      end else if (seq_disarm[pair]) begin
+        reg_seq_armed[pair] <= 1'b0;
+      end
+    end
+
+    // Read view
+    assign pair_word[pair][0]  = {31'd0, reg_hsr[pair]};
+    assign pair_word[pair][1]  = reg_node_addr[pair][31:0];
+    assign pair_word[pair][2]  = {16'd0, reg_node_addr[pair][47:32]};
+    assign pair_word[pair][3]  = {16'd0, reg_class_map[pair]};
+    assign pair_word[pair][4]  = {16'd0, reg_age_period[pair]};
+    assign pair_word[pair][5]  = {27'd0, reg_forget_age[pair]};
+    assign pair_word[pair][6]  = {16'd0, reg_reboot_time[pair]};
+    assign pair_word[pair][7]  = {16'd0, snap_seq[pair]};
+    for (genvar index = 0; index < 8; index++) begin : g_count
+      assign pair_word[pair][8 + index] = snap_count[pair][index];
+    end
+  end
+
+  // Read data
+  always_comb begin
+    ahb_hrdata = '0;
+    if (region == 4'd0) begin
+      case (word)
+        6'd0: ahb_hrdata = ID_VALUE;
+        6'd1: ahb_hrdata = {28'd0, commit_busy};
+        6'd2: ahb_hrdata = {28'd0, snapshot_busy};
+        6'd3: ahb_hrdata = {31'd0, core_configured};
+        default: ;
+      endcase
+    end else if (pair_hit != 4'd0) begin
+      ahb_hrdata = pair_word[region[1:0] - 2'd1][word[3:0]];
+    end
+  end
+
+endmodule
