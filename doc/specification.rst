@@ -88,7 +88,7 @@ field          bits    value
 =============  ======  ===================================================
 sequence       16      the sending node's sequence number
 LAN            4       0xA on port A, 0xB on port B
-LSDU size      12      frame length without FCS, less 12, less 4 with VLAN
+LSDU size      12      frame length without FCS, less 14, less 4 with VLAN
 suffix         16      0x88FB
 =============  ======  ===================================================
 
@@ -207,7 +207,9 @@ writes valid, remainder, ``newest = s``, ``W = 1``, age 0 and rank 0, with
 the same rank update.
 
 A lookup only reads. The table changes only through commits, inserts,
-the sweep and the clear, so a bad frame never changes it.
+the sweep and the clear, so a bad frame never changes it. A commit or insert
+whose verdict is duplicate changes nothing, not even rank or age. With
+``WAYS`` = 3 the upper half of the second window macro is written as 0.
 
 Operations
 ~~~~~~~~~~
@@ -219,7 +221,7 @@ back two cycles later.
 =========  ================================================================
 operation  use
 =========  ================================================================
-lookup     HSR, at the tag: verdict only, writes the same words back
+lookup     HSR, at the tag: verdict only, writes nothing
 commit     HSR, after a good frame whose lookup allows delivery
 lookup+c   PRP, at the end of a good frame with trailer: verdict and commit
 insert     HSR, when an interlink frame takes its sequence number
@@ -228,8 +230,15 @@ sweep      aging, in slots that no other operation uses
 
 Requests are served in this order: lookups of ports A and B (alternately
 when both wait), then commits and inserts in arrival order, then the sweep.
-A port's lookup waits while that port has a commit that has not been issued,
-so the operations of one port are issued in order.
+A port's lookup waits until that port's previous frame has settled: its
+commit written, or its pending copy resolved. The operations of one port are
+therefore issued in order. The wait costs pass-through time only when a
+pending copy ends before its first copy, which the two copies of one frame
+(same length, first copy earlier) do not do. When both ports' lookups wait
+in one cycle, A goes first after reset and then the port not served last.
+Request fields are valid in the cycle of the request pulse only; the engine
+captures them then. Up to two frame ends can wait per port (a runt can end
+on its tag word while the previous frame waits for its verdict).
 
 In-flight records
 ~~~~~~~~~~~~~~~~~
@@ -242,7 +251,11 @@ commit has been written, or until the frame ends bad.
 A lookup also compares its request with the other port's open record. When
 the table gives new and the other record holds the same bucket, remainder
 and sequence number, the verdict is *pending*: that copy's first copy is
-still in flight on the other port.
+still in flight on the other port. When the other copy has already ended
+good and its commit is not yet written, the verdict is duplicate. PRP
+lookups never go pending and ignore the records; their delivery decision
+comes in the cycle of their verdict. When both ports decide in one cycle,
+A's decision goes out first and B's one cycle later.
 
 =================  =============  ===========================  ===========================
 lookup verdict     forwarded      frame ends good              frame ends bad
@@ -626,8 +639,14 @@ synchronizers and forces the clock gates' test enable. In mode ``shift``
 every clock runs at 25 MHz with both held at 1.
 
 Clock gates are ``lre_clock_gate`` cells. They gate register banks that load
-rarely: the configuration shadows, the snapshot holding registers, the
-counters' holding registers and the table write register.
+rarely or in one cycle of two: the configuration shadows, the readable
+snapshot registers, the holding registers of both crossings, and each table
+way's read and write registers.
+
+The engine's slot phase, clear counter and write-slot registers are reset
+synchronously by ``srst_n``, because they drive SRAM pins. The read address
+can move in the cycle in which an asynchronous reset arrives; that affects
+only a read, and the table is cleared after every reset.
 
 
 Sizes

@@ -118,7 +118,7 @@ def prp_trailer_sequence(data: bytes, port: str) -> int | None:
     trailer = body[-6:]
     lan = trailer[2] >> 4
     size = word16(trailer, 2) & 0xFFF
-    expected_size = len(body) - 12 - (4 if has_vlan(data) else 0)
+    expected_size = len(body) - 14 - (4 if has_vlan(data) else 0)
     if word16(trailer, 4) != PRP_SUFFIX or size != expected_size or lan != LAN_ID[port]:
         return None
     return word16(trailer, 0)
@@ -139,7 +139,7 @@ def remove_hsr_tag(data: bytes) -> bytes:
 
 def append_prp_trailer(data: bytes, sequence: int, port: str) -> bytes:
     body = data[:-4]
-    size = len(body) + 6 - 12 - (4 if has_vlan(data) else 0)
+    size = len(body) + 6 - 14 - (4 if has_vlan(data) else 0)
     trailer = (sequence.to_bytes(2, "big") + ((LAN_ID[port] << 12) | (size & 0xFFF)).to_bytes(2, "big")
                + PRP_SUFFIX.to_bytes(2, "big"))
     return with_fcs(body + trailer)

@@ -44,7 +44,7 @@ def hsr(source, sequence, length=64, pcp=None, fill=0, path=1):
 def prp(source, sequence, lan, length=64, fill=0):
     header = MULTICAST.to_bytes(6, "big") + source.to_bytes(6, "big") + b"\x08\x00"
     payload = bytes((fill + i) & 0xFF for i in range(length - 4 - 6 - len(header)))
-    size = length - 4 - 12
+    size = length - 4 - 14
     trailer = sequence.to_bytes(2, "big") + ((lan << 12) | size).to_bytes(2, "big") + b"\x88\xfb"
     body = header + payload + trailer
     return body + crc(body)
@@ -125,12 +125,12 @@ def test_trailer_insertion_and_removal():
     for port, lan in (("a", 0xA), ("b", 0xB)):
         trailed = m.append_prp_trailer(frame, 0x0102, port)
         assert len(trailed) == 106
-        size = 106 - 4 - 12
+        size = 106 - 4 - 14
         assert trailed[-10:-4] == bytes([0x01, 0x02, (lan << 4) | (size >> 8), size & 0xFF, 0x88, 0xFB])
         assert m.prp_trailer_sequence(trailed, port) == 0x0102
         assert m.remove_prp_trailer(trailed) == frame
     vlan_trailed = m.append_prp_trailer(plain(HOST, length=100, pcp=1), 3, "a")
-    assert (m.word16(vlan_trailed, 98) & 0xFFF) == 106 - 4 - 12 - 4
+    assert (m.word16(vlan_trailed, 98) & 0xFFF) == 106 - 4 - 14 - 4
     assert m.prp_trailer_sequence(prp(HOST, 9, 0xA), "b") is None
 
 
@@ -422,13 +422,13 @@ def test_prp_interlink_sends_trailers():
     frame = plain(HOST, length=70)
     m.run([m.Uplink(0, frame, 1), m.Uplink(0, frame, 1)], core=core)
     outputs = core.slices[0].outputs
-    size = 76 - 4 - 12
+    size = 76 - 4 - 14
     expected = []
     for sequence in (0, 1):
         body = frame[:-4] + sequence.to_bytes(2, "big") + bytes([0xA0 | size >> 8, size & 0xFF, 0x88, 0xFB])
         expected.append(body + crc(body))
     assert [f.data for f in outputs["tx_a"]] == expected
-    assert outputs["tx_b"][1].data[-10:-4] == bytes([0, 1, 0xB0, 76 - 16, 0x88, 0xFB])
+    assert outputs["tx_b"][1].data[-10:-4] == bytes([0, 1, 0xB0, 76 - 18, 0x88, 0xFB])
     assert core.slices[0].engine.table.snapshot() == m.Table(4).snapshot()
 
 

@@ -1,0 +1,343 @@
+// Receive parser of one ring port. It packs the stream into queue words, keeps the
+// length and FCS, hashes the source address as soon as it is complete and finds the
+// HSR tag or, at the end of the frame, the PRP trailer. An HSR lookup leaves in the
+// cycle in which the pin register holds the word that completes the tag. A PRP
+// lookup and an HSR end report leave when the frame's last queue word is taken.
+module lre_rx_parser #(
+  parameter logic PORT_B = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cfg_hsr,
+  input  logic [47:0] cfg_node_addr,
+  input  logic [15:0] cfg_class_map,
+
+  input  logic        rx_valid,
+  input  logic [31:0] rx_data,
+  input  logic [3:0]  rx_keep,
+  input  logic        rx_last,
+  input  logic        rx_user,
+  output logic        rx_room,
+
+  output logic        qw_valid,
+  input  logic        qw_ready,
+  input  logic        qw_lost,
+  output logic [63:0] qw_data,
+  output logic        qw_last,
+  output logic [10:0] qw_length,
+  output logic        qw_good,
+  output logic [1:0]  qw_decision,
+  output logic [1:0]  qw_class,
+  output logic        qw_vlan,
+  output logic        qw_tag,
+  output logic        qw_trailer,
+
+  output logic        lk_valid,
+  output logic        lk_commit,
+  output logic [7:0]  lk_bucket,
+  output logic [39:0] lk_rem,
+  output logic [15:0] lk_seq,
+  output logic [1:0]  lk_class,
+  output logic        end_valid,
+  output logic        end_good,
+
+  output logic        evt_good,
+  output logic        evt_bad
+);
+
+  import lre_pkg::*;
+
+  localparam logic [1:0] TO_DROP = 2'd0;
+  localparam logic [1:0] TO_DELIVER = 2'd1;
+  localparam logic [1:0] TO_HSR_ENGINE = 2'd2;
+  localparam logic [1:0] TO_PRP_ENGINE = 2'd3;
+  localparam logic [3:0] LAN_ID = PORT_B ? 4'hB : 4'hA;
+
+  // Frame being received
+  logic        in_frame;
+  logic        frame_hsr;
+  logic [2:0]  words_seen;
+  logic [2:0]  index;
+  logic        hsr_now;
+  logic [10:0] length;
+  logic [10:0] length_next;
+  logic [2:0]  word_bytes;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+
+  // Header fields
+  logic [15:0] source_high;
+  logic [47:0] source;
+  logic [7:0]  source_bucket;
+  logic [39:0] source_rem;
+  logic        own;
+  logic [15:0] type_here;
+  logic        vlan;
+  logic [2:0]  pcp;
+  logic        tag_at_12;
+  logic        tag_at_16;
+  logic        looked_up;
+  logic        hsr_fire;
+  logic [1:0]  frame_class;
+
+  // End of frame
+  logic        length_ok;
+  logic        good_now;
+  logic [31:0] history [2];
+  logic [7:0]  history_byte;
+  logic [71:0] tail;
+  logic [47:0] trailer;
+  logic [11:0] lsdu_expected;
+  logic        trailer_now;
+  logic [1:0]  decision_now;
+
+  // PRP request, kept from the end of the frame to the take of its last word
+  logic        prp_request;
+  logic [7:0]  prp_bucket;
+  logic [39:0] prp_rem;
+  logic [15:0] prp_seq;
+  logic [1:0]  prp_class;
+
+  // Buffer of two queue words behind a half register
+  logic        half_valid;
+  logic [31:0] half_data;
+  logic        half_next;
+  logic        word_done;
+  logic [63:0] word_data;
+  logic        take;
+  logic        write;
+  logic [1:0]  buffer_count;
+  logic [1:0]  buffer_count_next;
+  logic        buffer_read;
+  logic        buffer_slot;
+  logic [63:0] buffer_data [2];
+  logic        buffer_last [2];
+  logic [10:0] buffer_length [2];
+  logic        buffer_good [2];
+  logic [1:0]  buffer_decision [2];
+  logic [1:0]  buffer_class [2];
+  logic        buffer_vlan [2];
+  logic        buffer_tag [2];
+  logic        buffer_trailer [2];
+
+  // Word position, mode of the frame, length and FCS
+  assign index = in_frame ? words_seen : 3'd0;
+  assign hsr_now = in_frame ? frame_hsr : cfg_hsr;
+  assign word_bytes = 3'(rx_keep[0]) + 3'(rx_keep[1]) + 3'(rx_keep[2]) + 3'(rx_keep[3]);
+  assign length_next = (in_frame ? length : 11'd0) + 11'(word_bytes);
+  assign crc_next = crc32_word(in_frame ? crc : CRC_INIT, rx_data, rx_keep);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      frame_hsr <= 1'b0;
+      words_seen <= 3'd0;
+    end else if (rx_valid) begin
+      in_frame <= !rx_last;
+      if (!in_frame) begin
+        frame_hsr <= cfg_hsr;
+      end
+      words_seen <= index == 3'd7 ? index : index + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_valid) begin
+      length <= (in_frame && length_next < length) ? 11'h7ff : length_next;
+      crc <= crc_next;
+    end
+  end
+
+  // Source address: bytes 6 and 7 in word 1, bytes 8 to 11 in word 2
+  assign source = {source_high, rx_data[7:0], rx_data[15:8], rx_data[23:16], rx_data[31:24]};
+  assign type_here = {rx_data[7:0], rx_data[15:8]};
+
+  always_ff @(posedge clk) begin
+    if (rx_valid && index == 3'd1) begin
+      source_high <= {rx_data[23:16], rx_data[31:24]};
+    end
+    if (rx_valid && index == 3'd2) begin
+      source_bucket <= mac_bucket(source);
+      source_rem <= source[47:8];
+      own <= source == cfg_node_addr;
+    end
+  end
+
+  // EtherType at bytes 12 and 13, and behind a VLAN tag at bytes 16 and 17
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vlan <= 1'b0;
+      pcp <= 3'd0;
+      tag_at_12 <= 1'b0;
+      tag_at_16 <= 1'b0;
+      looked_up <= 1'b0;
+    end else if (rx_valid && index == 3'd0) begin
+      vlan <= 1'b0;
+      pcp <= 3'd0;
+      tag_at_12 <= 1'b0;
+      tag_at_16 <= 1'b0;
+      looked_up <= 1'b0;
+    end else if (rx_valid) begin
+      if (index == 3'd3) begin
+        vlan <= type_here == ETHERTYPE_VLAN;
+        pcp <= type_here == ETHERTYPE_VLAN ? rx_data[23:21] : 3'd0;
+        tag_at_12 <= type_here == ETHERTYPE_HSR;
+      end
+      if (index == 3'd4) begin
+        tag_at_16 <= vlan && type_here == ETHERTYPE_HSR;
+      end
+      if (hsr_fire) begin
+        looked_up <= 1'b1;
+      end
+    end
+  end
+
+  assign frame_class = cfg_class_map[2 * pcp +: 2];
+
+  // The word that completes the tag carries the sequence number in its first two bytes
+  assign hsr_fire = rx_valid && hsr_now && !own && rx_keep[1]
+                  && ((index == 3'd4 && tag_at_12) || (index == 3'd5 && tag_at_16));
+
+  // Nine bytes before the last word hold the trailer, whatever the last word holds
+  always_ff @(posedge clk) begin
+    if (rx_valid && !rx_last) begin
+      history_byte <= history[1][31:24];
+      history[1] <= history[0];
+      history[0] <= rx_data;
+    end
+  end
+
+  assign tail = {history[0], history[1], history_byte};
+
+  always_comb begin
+    case (rx_keep)
+      4'b1111: trailer = tail[24 +: 48];
+      4'b0111: trailer = tail[16 +: 48];
+      4'b0011: trailer = tail[8 +: 48];
+      default: trailer = tail[0 +: 48];
+    endcase
+  end
+
+  // Trailer bytes in wire order: sequence, LAN and size, suffix
+  assign lsdu_expected = 12'(length_next) - (vlan ? 12'd22 : 12'd18);
+  assign trailer_now = {trailer[39:32], trailer[47:40]} == PRP_SUFFIX
+                    && trailer[23:20] == LAN_ID
+                    && {trailer[19:16], trailer[31:24]} == lsdu_expected;
+
+  // Frame verdict at the last word
+  assign length_ok = length_next >= 11'(MIN_FRAME) && length_next <= 11'(MAX_FRAME);
+  assign good_now = length_ok && crc_next == CRC_RESIDUE && !rx_user;
+
+  always_comb begin
+    if (hsr_now && (looked_up || hsr_fire)) begin
+      decision_now = TO_HSR_ENGINE;
+    end else if (hsr_now) begin
+      decision_now = good_now && !tag_at_12 && !tag_at_16 ? TO_DELIVER : TO_DROP;
+    end else if (good_now) begin
+      decision_now = trailer_now ? TO_PRP_ENGINE : TO_DELIVER;
+    end else begin
+      decision_now = TO_DROP;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_good <= 1'b0;
+      evt_bad <= 1'b0;
+    end else begin
+      evt_good <= rx_valid && rx_last && good_now;
+      evt_bad <= rx_valid && rx_last && !good_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_valid && rx_last && decision_now == TO_PRP_ENGINE) begin
+      prp_bucket <= source_bucket;
+      prp_rem <= source_rem;
+      prp_seq <= {trailer[7:0], trailer[15:8]};
+      prp_class <= frame_class;
+    end
+  end
+
+  // Queue words, the first stream word in the low half
+  assign word_done = rx_valid && (half_valid || rx_last);
+  assign word_data = half_valid ? {rx_data, half_data} : {32'd0, rx_data};
+  assign take = qw_valid && qw_ready;
+
+  // A one-word frame right behind a last word can find both entries full. It is a
+  // runt, so it is left out of the queue.
+  assign write = word_done && (buffer_count != 2'd2 || take);
+  assign buffer_count_next = buffer_count + 2'(write) - 2'(take);
+  assign buffer_slot = buffer_read ^ buffer_count[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+      buffer_count <= 2'd0;
+      buffer_read <= 1'b0;
+    end else begin
+      if (rx_valid) begin
+        half_valid <= !rx_last && !half_valid;
+      end
+      buffer_count <= buffer_count_next;
+      if (take) begin
+        buffer_read <= !buffer_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_valid) begin
+      half_data <= rx_data;
+    end
+    if (write) begin
+      buffer_data[buffer_slot] <= word_data;
+      buffer_last[buffer_slot] <= rx_last;
+      buffer_length[buffer_slot] <= (in_frame && length_next < length) ? 11'h7ff : length_next;
+      buffer_good[buffer_slot] <= good_now;
+      buffer_decision[buffer_slot] <= decision_now;
+      buffer_class[buffer_slot] <= frame_class;
+      buffer_vlan[buffer_slot] <= vlan;
+      buffer_tag[buffer_slot] <= hsr_now && (tag_at_12 || tag_at_16);
+      buffer_trailer[buffer_slot] <= !hsr_now && trailer_now;
+    end
+  end
+
+  assign qw_valid = buffer_count != 2'd0;
+  assign qw_data = buffer_data[buffer_read];
+  assign qw_last = buffer_last[buffer_read];
+  assign qw_length = buffer_length[buffer_read];
+  assign qw_good = buffer_good[buffer_read];
+  assign qw_decision = buffer_decision[buffer_read];
+  assign qw_class = buffer_class[buffer_read];
+  assign qw_vlan = buffer_vlan[buffer_read];
+  assign qw_tag = buffer_tag[buffer_read];
+  assign qw_trailer = buffer_trailer[buffer_read];
+
+  // Room for the two words that can still arrive after rx_room falls
+  assign half_next = rx_valid ? (!rx_last && !half_valid) : half_valid;
+  assign rx_room = ({buffer_count_next, 1'b0} + 3'(half_next)) <= 3'd2;
+
+  // Requests when the last queue word of a frame is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prp_request <= 1'b0;
+      end_valid <= 1'b0;
+      end_good <= 1'b0;
+    end else begin
+      prp_request <= take && qw_last && qw_decision == TO_PRP_ENGINE && !qw_lost;
+      end_valid <= take && qw_last && qw_decision == TO_HSR_ENGINE;
+      end_good <= qw_good && !qw_lost;
+    end
+  end
+
+  // HSR lookup from the pin register, PRP lookup from its own registers
+  assign lk_valid = hsr_fire || prp_request;
+  assign lk_commit = prp_request;
+  assign lk_bucket = prp_request ? prp_bucket : source_bucket;
+  assign lk_rem = prp_request ? prp_rem : source_rem;
+  assign lk_seq = prp_request ? prp_seq : {rx_data[7:0], rx_data[15:8]};
+  assign lk_class = prp_request ? prp_class : frame_class;
+
+endmodule
