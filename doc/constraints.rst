@@ -1,0 +1,229 @@
+Constraints
+===========
+
+Each level has one SDC file that serves both modes: ``flow/sdc/lre_slice.sdc``
+and ``flow/sdc/lre_top.sdc``. The file reads the mode from ``SIGNOFF_MODE``,
+first as a Tcl variable and then from the environment, so sign-off and the flow
+set it the same way. The values are ``func`` and ``shift``. When the variable is
+not set, the file gives the view that synthesis and the layout flow use: the
+functional clocks, with ``scan_en`` and ``test_mode`` left free. In that view the
+shift paths are timed at the functional period, which is stricter than shift
+itself, and they get hold repair with the rest.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - slice and top
+     - 8.0 ns
+     - 40.0 ns
+     - 0.24 ns
+     - 0.05 ns
+   * - ``hclk``
+     - top
+     - 10.0 ns
+     - 40.0 ns
+     - 0.30 ns
+     - 0.05 ns
+
+Both clocks are created on their ports and are asynchronous to each other. We
+never use a clock group or a false path between them, because either would leave
+the crossings without any bound (see `Crossings and resets`_).
+
+Every level carries a derate of 5% early and late on cell and net delays, clock
+and data alike.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - What is timed
+   * - ``func``
+     - 0
+     - 0
+     - mission paths, reset synchronizers and clock gate enables in use
+   * - ``shift``
+     - 1
+     - 1
+     - scan chains, with the reset synchronizers bypassed and every clock gate open
+   * - not set
+     - free
+     - free
+     - both, at the functional periods (synthesis and layout)
+
+The modes hold ``scan_en`` and ``test_mode`` by case analysis. The resets are
+never held, so each reset path is timed in every mode.
+
+Drivers and loads
+-----------------
+
+Every input, clocks included, is driven by ``sg13g2_buf_4``, and every output
+drives 10 fF. On the far side of each port there is a buffer placed next to
+the pin, by the top's repair for a slice port and by the chip for a top port,
+so a mid-size buffer and the input of another one with a short wire are the
+right model. The timing views of a hardened level are written from the same
+file with ``SDC_NO_DRIVING_CELL`` set in the environment, which leaves the
+driving cells out. Otherwise the driver's delay would be counted once in the
+view and again at the top.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the level's registers. The
+files take the reference from ``at_mean_arrival`` of the sign-off helper
+(``/opt/signoff/sdc.tcl``), which gives the bare clock before the tree is built
+and a reference register pin after it. Every minimum delay is 0.0 ns.
+
+.. list-table:: Top budgets (external share of the period)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``p*_a_*``, ``p*_b_*`` (MAC)
+     - ``clk``
+     - 2.8 ns
+     - 2.8 ns
+   * - ``up_*`` (uplink)
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` except bit 3
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``hclk``
+     - 4.0 ns
+     - 4.0 ns
+
+.. list-table:: Slice budgets (external share of the period)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``a_*``, ``b_*`` (MAC)
+     - ``clk``
+     - 3.2 ns
+     - 3.2 ns
+   * - ``il_up_*``, ``il_dn_*``, ``seq_*``, ``cfg_*``, ``evt_*``
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+
+Every slice port is registered on the slice side within about 100 um of its
+pin, so the slice needs little of the period at any port. We give the spare
+time to the top.
+
+MAC ports of the slice
+   The top's MAC ports are wired straight to the slice pins, and each slice's
+   outer edge lies on the die edge. Between the top's port and the slice pin
+   there is only the top's port buffer and a short wire. The slice budget is the
+   top's 2.8 ns plus what that top path costs at the slow corner:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Item
+        - Allowance
+      * - port buffer (``sg13g2_buf_4`` into 10 to 20 fF, 0.13 to 0.15 ns, plus 5% derate)
+        - 0.15 ns
+      * - wire from die edge to slice pin (up to about 100 um, about 20 fF)
+        - included above
+      * - clock arrival of the slice registers against the top's mean arrival
+        - 0.25 ns
+      * - slice budget, input and output
+        - 2.8 + 0.4 = 3.2 ns
+
+   The clock allowance stands for the offset that the top's tree can leave
+   between its own registers and the slice's, within the port skew limit that
+   sign-off sets with macros. The slice itself then has 8.0 - 3.2 - 0.24 =
+   4.56 ns for a pin-to-register path of about 100 um, which is ample.
+
+Interlink, sequence, configuration, event and scan ports
+   These ports cross from the slice's inner edge to the top logic in the
+   spine, up to about 3 mm away for the uplink arbiter. We split the period in
+   half: 4.0 ns for the slice and 4.0 ns for the top. The slice's share holds a
+   register, its clock-to-output and about 100 um of wire (under 1 ns at the
+   slow corner). The top's share holds the wire of up to 3 mm with repeaters,
+   the top's register setup and the 0.24 ns uncertainty. The configuration
+   inputs ``cfg_*`` change only when the top commits a new configuration, but
+   they are timed as plain single-cycle inputs. A multicycle path on them would
+   need a proof, and the plain budget costs nothing here.
+
+Hold at the fast corner
+   Hold is checked at the slow and the fast corner. The fast corner uses the
+   cells at -40 C and the SRAM views at -55 C, the only fast views that the kit
+   provides for the macros. With a minimum delay of 0.0 ns the outside may
+   change a port's data right at the mean clock arrival, so each level makes
+   its own ports hold-safe without help from the other. A port register whose
+   clock arrives later than the mean by an offset needs a pin-to-register path
+   of at least its hold time plus 0.05 ns plus that offset. The offset is
+   bounded by the port skew limit, so this is one or two buffers at most. Any
+   delay that the other level adds to the path only helps hold.
+
+SRAM hold
+   The SRAM data, mask and address pins need a long hold time. At the slew of
+   a placed design, data needs about 1.05 ns at the slow corner (the tables run
+   from 0.41 to 1.22 ns) and under 0.48 ns at the fast corner. Hold buffers
+   must stay under 2% of cell area and there are no delay cells, so the clock
+   tree clocks the SRAM clock pins about 0.7 ns ahead of the registers that
+   feed them. A register then needs a clock-to-output and wire of at least
+   1.05 + 0.05 - 0.7 = 0.40 ns at the slow corner, which its own
+   clock-to-output almost covers, and nothing at the fast corner. The early
+   clock also helps the read path, since the read data leaves the macro 0.7 ns
+   sooner. The queue's clock-to-output is 6.3 to 6.7 ns at the slow corner, so
+   its read register sees about 6.7 - 0.7 + 0.2 + 0.24 = 6.4 ns of 8.0 ns. The
+   mask pins are tied high in the wrappers and need no repair. This skew is
+   made by the clock tree. The SDC holds no latency for it.
+
+Crossings and resets
+--------------------
+
+``clk`` and ``hclk`` meet only in the top. Each crossing passes either a
+two-stage synchronizer or a four-phase handshake whose data holding registers
+are loaded before the request is raised and held until the acknowledge returns.
+So the data is stable for at least two destination cycles before it is sampled.
+Each direction is bounded by ``set_max_delay -ignore_clock_latency`` of 8.0 ns,
+one core period, which is less than the time the handshake leaves. Hold is cut
+between the two clocks by ``set_false_path -hold``, since the capture edge has
+no fixed relation to the launch.
+
+``rst_n`` is asserted at any time and released through a reset synchronizer in
+each level. In ``func`` it reaches only the synchronizers' first two stages.
+In ``shift`` the synchronizers are bypassed and it reaches every reset pin
+directly. Its paths are bounded to 8.0 ns in every mode,
+without a removal check. At the top, the wire to each slice's ``rst_n`` pin has
+the same bound, so that it holds even where the slice's timing view has no
+check at that pin.
+
+``hresetn`` is released on an ``hclk`` edge by the system, so it is timed as an
+``hclk`` input with the AHB-Lite budget, including removal and recovery at the
+register file.
+
+Every exception in the files has its reason in a comment right above it.

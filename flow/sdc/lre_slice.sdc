@@ -1,0 +1,73 @@
+# Pair slice constraints, one file for both modes
+
+# Mode: func or shift from SIGNOFF_MODE. Without it the flow gets the functional
+# clock with scan_en and test_mode left free, so that shift paths get hold repair too.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+    error "lre_slice.sdc: unknown mode $mode"
+}
+
+# Core clock
+set clk_period [expr {$mode eq "shift" ? 40.0 : 8.0}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Test controls
+if {$mode eq "func"} {
+    # Functional mode holds scan enable low, so only the mission paths are timed
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode keeps the reset synchronizers and clock gate enables in use
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # Shift mode holds scan enable high, so only the chains are timed
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode bypasses the reset synchronizers and opens every clock gate
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port groups
+set mac_inputs [get_ports -filter "direction == input" {a_* b_*}]
+set mac_outputs [get_ports -filter "direction == output" {a_* b_*}]
+set inner_inputs [get_ports {il_dn_tdata* il_dn_tkeep* il_dn_tlast il_dn_tuser* il_dn_tvalid il_up_tready seq_value* cfg_* scan_in* scan_en test_mode}]
+set inner_outputs [get_ports {il_up_tdata* il_up_tkeep* il_up_tlast il_up_tuser* il_up_tvalid il_dn_tready seq_take evt_* scan_out*}]
+
+# Drivers and loads
+set_load 0.010 [all_outputs]
+if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# MAC ports: the top's 2.8 ns plus 0.4 ns for its port buffer, its wire to the
+# slice pin and the clock arrival offset between the two levels
+set_input_delay {*}$outside -max 3.2 $mac_inputs
+set_input_delay {*}$outside -min 0.0 $mac_inputs
+set_output_delay {*}$outside -max 3.2 $mac_outputs
+set_output_delay {*}$outside -min 0.0 $mac_outputs
+
+# Interlink, sequence, configuration, event and scan ports: half a period each side
+set_input_delay {*}$outside -max 4.0 $inner_inputs
+set_input_delay {*}$outside -min 0.0 $inner_inputs
+set_output_delay {*}$outside -max 4.0 $inner_outputs
+set_output_delay {*}$outside -min 0.0 $inner_outputs
+
+# Asynchronous reset
+# rst_n is asserted at any time and released through the reset synchronizer, so
+# its paths are bounded to one functional period and have no removal check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,119 @@
+# Core top constraints, one file for both modes
+
+# Mode: func or shift from SIGNOFF_MODE. Without it the flow gets the functional
+# clocks with scan_en and test_mode left free, so that shift paths get hold repair too.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+    error "lre_top.sdc: unknown mode $mode"
+}
+
+# Core clock
+set clk_period [expr {$mode eq "shift" ? 40.0 : 8.0}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Fabric clock
+set hclk_period [expr {$mode eq "shift" ? 40.0 : 10.0}]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 0.30 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# Test controls
+if {$mode eq "func"} {
+    # Functional mode holds scan enable low, so only the mission paths are timed
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode keeps the reset synchronizers and clock gate enables in use
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # Shift mode holds scan enable high, so only the chains are timed
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode bypasses the reset synchronizers and opens every clock gate
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port groups
+set mac_inputs [get_ports -filter "direction == input" {p*_a_* p*_b_*}]
+set mac_outputs [get_ports -filter "direction == output" {p*_a_* p*_b_*}]
+set uplink_inputs [get_ports -filter "direction == input" up_*]
+set uplink_outputs [get_ports -filter "direction == output" up_*]
+set ahb_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    if {$chain != 3} {
+        lappend clk_scan_in "scan_in\[$chain\]"
+        lappend clk_scan_out "scan_out\[$chain\]"
+    }
+}
+set test_inputs [get_ports [concat scan_en test_mode $clk_scan_in]]
+set test_outputs [get_ports $clk_scan_out]
+
+# Drivers and loads
+set_load 0.010 [all_outputs]
+if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# MAC ports
+set_input_delay {*}$outside -max 2.8 $mac_inputs
+set_input_delay {*}$outside -min 0.0 $mac_inputs
+set_output_delay {*}$outside -max 2.8 $mac_outputs
+set_output_delay {*}$outside -min 0.0 $mac_outputs
+
+# Uplink
+set_input_delay {*}$outside -max 4.0 $uplink_inputs
+set_input_delay {*}$outside -min 0.0 $uplink_inputs
+set_output_delay {*}$outside -max 4.0 $uplink_outputs
+set_output_delay {*}$outside -min 0.0 $uplink_outputs
+
+# AHB-Lite, with hresetn released on an hclk edge
+set_input_delay {*}$fabric -max 4.5 $ahb_inputs
+set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric -max 4.5 $ahb_outputs
+set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+# Scan: chain 3 is on hclk, every other chain on clk
+set_input_delay {*}$outside -max 4.0 $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max 4.0 $test_outputs
+set_output_delay {*}$outside -min 0.0 $test_outputs
+set_input_delay {*}$fabric -max 4.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$fabric -max 4.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[3]}]
+
+# Asynchronous reset
+# rst_n is asserted at any time and released through the reset synchronizers, so
+# its paths are bounded to one core period and have no removal check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# Each slice synchronizes rst_n itself and its timing view has no check at that
+# pin, so the top bounds the wire to the pin with the same limit.
+set_max_delay 8.0 -ignore_clock_latency -to [get_pins u_slice*/rst_n]
+
+# Clock domain crossings
+# clk and hclk are asynchronous. Every crossing passes a two-stage synchronizer or
+# a four-phase handshake that holds its data until acknowledged, so each path is
+# bounded to one core period and has no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
