@@ -52,6 +52,7 @@ include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+include model/model.mk
 
 # Synthesis
 SLICE_SYNTH_INPUTS = $(SLICE_DESIGN) $(SLICE_RTL) flow/sdc/lre_slice.sdc tools/synth.tcl flow/scripts/approved_cells.py \

@@ -265,15 +265,31 @@ pending            yes            wait for the first copy      drop, close recor
 duplicate          no             drop                         drop
 =================  =============  ===========================  ===========================
 
-A pending copy is resolved when its first copy ends. If the first copy ended
-good, the pending copy is dropped and needs no commit. If it ended bad, the
-pending copy becomes new: it is delivered and committed when it ends good,
-and dropped when it ends bad. A lookup and the end of the same frame can be
+A pending copy looks at the other port's record in every cycle, not only
+at the other frame's end, so an end in the cycle of the verdict is not
+missed. While that record is open and the other frame has not ended, the
+pending copy waits. When the other frame has ended good, the pending copy is
+dropped and needs no commit. When the record has been closed by a bad end,
+the pending copy becomes new: it is delivered and committed when it ends
+good, and dropped when it ends bad.
+
+A record is closed by its commit's write, by a bad end, by its pending copy
+being resolved as duplicate, or by the end of a frame that needs no commit.
+End reports are matched to frames in frame order, and a frame that has ended
+takes no other report. A lookup and the end of the same frame can be
 reported in one cycle (a frame that ends on its tag word); the engine always
 handles the end after the lookup's verdict.
 
-A receive frame that runs out of queue space (see Frame queue) is handled as
-a frame that ended bad, so the other copy of the frame is still accepted.
+A receive frame that runs out of queue space (see Frame queue) reports one
+bad end, so the other copy of the frame is still accepted. A frame that runs
+out of space before its tag raises no lookup.
+
+An HSR interlink frame starts on the ring only after its insert has been
+written, so a copy that returns round the ring always finds it.
+
+The Murphi models of the rule and of the pipeline (Kilnor-LRE protocol
+models) check these rules at reduced sizes; what they leave out is listed
+there.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
