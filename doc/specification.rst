@@ -345,19 +345,25 @@ from the free pool only while the input is below its share.
 ===============  ===========  ===========
 input            PRP share    HSR share
 ===============  ===========  ===========
-receive A        12           12
-receive B        12           12
+receive A        14           14
+receive B        14           14
 interlink down   8            12
 ===============  ===========  ===========
 
-In PRP the shares add up to the 32 pages, so every receive port can always
-store one frame of the maximum size, and the interlink-down frame is sent
-cut-through. In HSR they add up to 36, because an interlink frame must be
-stored whole before its tag (which carries its size) can be sent. When a
-receive frame in HSR finds no free page, it is handled as a bad frame: its
-lookup has not committed, so its other copy is accepted, and a cut-through
-copy on the other port ends with ``tuser`` set. The interlink-down input
-never drops for lack of space: it holds ``il_dn_tready`` low instead.
+A frame of the maximum size takes 12 pages. A receive share of 14 lets the
+next frame start while the previous one is still waiting for the uplink;
+with 12, back-to-back maximum frames lost every other frame. In PRP the
+interlink-down frame is sent cut-through, so 8 pages serve it, and two
+receive frames of the maximum size plus the interlink share (12 + 12 + 8)
+always fit. In HSR an interlink frame must be stored whole before its tag
+(which carries its size) can be sent, so its share is 12. The shares then
+add up to more than the 32 pages, and a receive frame can find no free page.
+Such a frame is handled as a bad frame: its lookup has not committed, so its
+other copy is accepted, and a cut-through copy on the other port ends with
+``tuser`` set. A frame longer than 12 pages is lost on any input. The
+interlink-down input otherwise never drops for lack of space: it holds
+``il_dn_tready`` low instead. An interlink frame that is lost is still
+picked and takes a sequence number, and both transmit units skip it.
 
 SRAM port schedule. One 64-bit access per cycle, by priority:
 
@@ -366,7 +372,16 @@ SRAM port schedule. One 64-bit access per cycle, by priority:
    needing one access in eight cycles at line rate, each behind a small
    register buffer,
 3. interlink up (one read every two cycles during a burst),
-4. interlink down (writes).
+4. the other transmit reads, the scheduler's reads of an interlink frame's
+   source address, and interlink-down writes.
+
+A transmit read is urgent (step 2) only while its unit's buffer is empty.
+
+Pages. Each page has a hold bit (delivery decision pending), one reference
+bit per reader, an owner (its frame's first page) and a link to the next
+page. A frame's first page is freed last. A class-queue entry is the first
+page of its frame, and a record per first page holds the frame's length,
+status, VLAN, tag, trailer and mode.
 
 Output queues. Each output keeps four class queues of frame descriptors,
 served in strict priority (class 3 first). A class queue holds at most 4
@@ -394,7 +409,9 @@ word a cycle.
 
 Interlink frames are stored once and read by both transmit units. One
 scheduler picks the next interlink frame by class (strict priority) when
-both transmit units have started the previous one. At that pick the frame
+both transmit units have started the previous one and at least four cycles
+have passed since the last ``seq_take``. In HSR it reads the frame's source
+address from its first two queue words for the insert. At that pick the frame
 takes its sequence number (``seq_take``) and, in HSR, issues its insert, and
 both ports send the picked frames in the order of the picks. Within an
 output, a pass-through frame and an interlink frame of the same class are
@@ -404,8 +421,18 @@ In PRP an interlink frame is picked once it is complete or once 48 words
 are stored, whichever is first. The 48 words cover the longest pause of
 interlink-down writes (one interlink-up burst of a maximum frame, 382
 cycles, in which the transmit unit reads 96 stream words). The uplink must
-therefore deliver each frame without gaps of more than 200 cycles; a
-transmit unit that runs out of words ends the frame with ``tuser`` set.
+therefore deliver each frame without gaps of more than 200 cycles, and the
+transmit MAC must take words at line rate (at least one word every four
+cycles) once a frame has started; a transmit unit that runs out of words
+ends the frame at once with ``tuser`` set. In PRP cut-through the readers
+stay one queue word behind the writer.
+
+The receive parser hands the queue at most two queue words ahead of the
+SRAM. The frame's end record travels with its last word, and the end report
+and the PRP lookup leave only after the last word has been taken. The HSR
+lookup leaves, from registers only, in the cycle after the pin register
+accepted the tag word. The interlink-out unit collects eight queue words, or
+the whole frame if it is shorter, before it raises ``il_up_tvalid``.
 
 Transmit
 ~~~~~~~~
@@ -462,7 +489,7 @@ event          counted when
 =============  ===============================================================
 evt_rx_a/b     a good frame ends on receive A / B
 evt_err_a/b    a bad frame ends on receive A / B
-evt_dup        a frame is not delivered because it is a duplicate
+evt_dup        a good frame is not delivered because it is a duplicate
 evt_drop       a frame is lost for lack of queue space or a full class queue
 evt_up         a frame ends on ``il_up``
 evt_dn         a frame is accepted on ``il_dn``

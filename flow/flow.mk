@@ -1,0 +1,200 @@
+# Layout of the pair slice and the top on OpenROAD-flow-scripts
+
+LRE_FLOW_DIR := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
+include $(LRE_FLOW_DIR)/../tools/pnr.mk
+
+BUILD ?= build
+PYTHON ?= python3
+
+# Cores that a run is pinned to, and its threads
+PNR_CPUS ?= 4-7
+PNR_THREADS ?= $(or $(THREADS),4)
+
+lre_slice_NETLIST ?= $(BUILD)/lre_slice/synth.v
+lre_slice_SDC ?= flow/sdc/lre_slice.sdc
+lre_top_NETLIST ?= $(BUILD)/lre_top/synth.v
+lre_top_SDC ?= flow/sdc/lre_top.sdc
+
+# The top reads the slice as a block, from this stage of the slice's layout
+SLICE_ABSTRACT_FROM ?= 3_place
+
+pnr_dir = $(BUILD)/$(1)/pnr
+pnr_results = $(call pnr_dir,$(1))/results/ihp-sg13g2/$(1)/base
+pnr_stamp = $(call pnr_dir,$(1))/stamps/$(2)
+pnr_make = taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LRE_FLOW_DIR)/$(1)/config.mk NUM_CORES=$(PNR_THREADS) \
+	LRE_BUILD_DIR=$(abspath $(BUILD)) LRE_NETLIST=$(abspath $($(1)_NETLIST)) \
+	LRE_SDC=$(abspath $($(1)_SDC))
+pnr_tool = taskset -c $(PNR_CPUS) $(OPENROAD_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# Stages in order. Each names the flow's steps that it runs, the stage before it, the
+# flow stage whose settings it reads, the settings that only it reads among the steps of
+# that stage, and the database that it leaves.
+PNR_STAGES := synth floorplan macro tapcell pdn gp_skip_io io gp resize dp cts grt route final
+
+synth_steps := 1_synth
+synth_settings := synth
+synth_result := 1_synth
+
+floorplan_steps := 2_1_floorplan
+floorplan_after := synth
+floorplan_settings := floorplan
+floorplan_result := 2_1_floorplan
+
+macro_steps := 2_2_floorplan_macro
+macro_after := floorplan
+macro_settings := floorplan
+macro_only := MACRO_% RTLMP_% PRE_MACRO_PLACE_TCL POST_MACRO_PLACE_TCL
+macro_result := 2_2_floorplan_macro
+
+tapcell_steps := 2_3_floorplan_tapcell
+tapcell_after := macro
+tapcell_settings := floorplan
+tapcell_only := TAPCELL_TCL PRE_TAPCELL_TCL POST_TAPCELL_TCL
+tapcell_result := 2_3_floorplan_tapcell
+
+pdn_steps := 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
+pdn_after := tapcell
+pdn_settings := floorplan
+pdn_only := PDN_TCL PRE_PDN_TCL POST_PDN_TCL
+pdn_result := 2_floorplan
+
+gp_skip_io_steps := 3_1_place_gp_skip_io
+gp_skip_io_after := pdn
+gp_skip_io_settings := place
+gp_skip_io_only := PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL
+gp_skip_io_result := 3_1_place_gp_skip_io
+
+io_steps := 3_2_place_iop
+io_after := gp_skip_io
+io_settings := place
+io_only := PLACE_PINS_ARGS IO_PLACER_% PRE_IO_PLACEMENT_TCL POST_IO_PLACEMENT_TCL
+io_result := 3_2_place_iop
+
+gp_steps := 3_3_place_gp
+gp_after := io
+gp_settings := place
+gp_only := GPL_% GLOBAL_PLACEMENT_ARGS MIN_PLACE_STEP_COEF MAX_PLACE_STEP_COEF CLUSTER_FLOPS DONT_BUFFER_PORTS BUFFER_PORTS_ARGS PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL
+gp_result := 3_3_place_gp
+
+resize_steps := 3_4_place_resized
+resize_after := gp
+resize_settings := place
+resize_only := PRE_RESIZE_TCL POST_RESIZE_TCL
+resize_result := 3_4_place_resized
+
+dp_steps := 3_5_place_dp 3_place 3_place.sdc
+dp_after := resize
+dp_settings := place
+dp_only := DETAIL_PLACEMENT_ARGS CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
+dp_result := 3_place
+
+cts_steps := 4_1_cts 4_cts
+cts_after := dp
+cts_settings := cts
+cts_result := 4_cts
+
+grt_steps := 5_1_grt
+grt_after := cts
+grt_settings := grt
+grt_result := 5_1_grt
+
+route_steps := 5_2_route 5_3_fillcell 5_route 5_route.sdc
+route_after := grt
+route_settings := route
+route_result := 5_route
+
+final_steps := 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report
+final_after := route
+final_settings := final
+final_result := 6_final
+
+# One stage of one level, as STAGE-LEVEL. Its inputs stamp holds the hash of its
+# settings, the files they name and the database of the stage before, and is
+# rewritten only when that hash changes, so make runs the stage only then.
+define pnr_stage
+$(call pnr_stamp,$(1),$(2).inputs): $(if $(3),$(call pnr_stamp,$(1),$(3).done)) $(4) FORCE
+	@mkdir -p $$(@D)
+	@$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk stage-inputs \
+		STAGE=$($(2)_settings) INPUTS_LISTING=$$(abspath $$@.listing) \
+		OTHER_STEPS_ONLY="$(foreach stage,$(filter-out $(2),$(PNR_STAGES)),$($(stage)_only))" \
+		INPUT_FILES="$(if $(3),$(abspath $(call pnr_results,$(1))/$($(3)_result).odb)) $(abspath $(4))"
+	@$(PYTHON) $(LRE_FLOW_DIR)/scripts/stage_inputs.py digest $$@.listing > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+
+$(call pnr_stamp,$(1),$(2).done): $(call pnr_stamp,$(1),$(2).inputs)
+	$(if $(filter synth,$(2)),mkdir -p $(call pnr_results,$(1)) && \
+		cp $($(1)_NETLIST) $(call pnr_results,$(1))/1_2_yosys.v && \
+		cp $($(1)_SDC) $(call pnr_results,$(1))/1_2_yosys.sdc)
+	$$(call pnr_make,$(1)) $(addprefix do-,$($(2)_steps))
+	LRE_ODB=$(call pnr_results,$(1))/$($(2)_result).odb LRE_DEF=$(call pnr_results,$(1))/$($(2)_result).def \
+		$(pnr_tool) $(LRE_FLOW_DIR)/scripts/write_def.tcl > $(call pnr_dir,$(1))/stamps/$(2).def.log
+	@touch $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call pnr_stamp,$(1),$(2).done)
+endef
+
+# The slice as a block for the top: abstract and timing views, one corner a session
+SLICE_VIEWS_DIR := $(BUILD)/lre_slice/views
+SLICE_VIEWS := $(SLICE_VIEWS_DIR)/lre_slice.lef $(SLICE_VIEWS_DIR)/lre_slice_slow.lib $(SLICE_VIEWS_DIR)/lre_slice_fast.lib
+slice_views_stage := $(firstword $(foreach stage,$(PNR_STAGES),$(if $(filter $(SLICE_ABSTRACT_FROM),$($(stage)_result)),$(stage))))
+
+$(SLICE_VIEWS) &: $(call pnr_stamp,lre_slice,$(slice_views_stage).done)
+	$(call pnr_make,lre_slice) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-abstract \
+		LRE_STAGE=$(SLICE_ABSTRACT_FROM) LRE_ABSTRACT_DIR=$(abspath $(SLICE_VIEWS_DIR))
+
+# Extra inputs of the first stage: the netlist, the constraints and, at the top, the slice's views
+lre_slice_inputs = $(lre_slice_NETLIST) $(lre_slice_SDC)
+lre_top_inputs = $(lre_top_NETLIST) $(lre_top_SDC) $(SLICE_VIEWS)
+
+$(foreach level,lre_slice lre_top,$(foreach stage,$(PNR_STAGES),\
+	$(eval $(call pnr_stage,$(level),$(stage),$($(stage)_after),$(if $($(stage)_after),,$($(level)_inputs))))))
+
+.PHONY: FORCE
+FORCE:
+
+# Placed level: summary, picture and floorplan check
+PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(sram).lef)
+lre_slice_LEFS = $(PNR_LEFS)
+lre_top_LEFS = $(PNR_LEFS) $(SLICE_VIEWS_DIR)/lre_slice.lef
+
+define pnr_level
+.PHONY: report-$(1) picture-$(1) check-$(1) place-$(1)
+report-$(1): $(call pnr_stamp,$(1),dp.done)
+	$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-report LRE_STAGE=3_place
+
+picture-$(1): $(call pnr_stamp,$(1),dp.done)
+	LRE_LEFS="$$($(1)_LEFS)" LRE_DEF=$(call pnr_results,$(1))/3_place.def LRE_PICTURE=$(call pnr_dir,$(1))/$(1)_placed.png \
+		QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) $(PNR_VIEWER) -no_init -no_splash -exit \
+		$(LRE_FLOW_DIR)/scripts/picture.tcl > $(call pnr_dir,$(1))/picture.log 2>&1
+
+check-$(1): $(call pnr_stamp,$(1),dp.done)
+	taskset -c $(PNR_CPUS) $(PNR_VIEWER) -python -no_init -no_splash -exit tests/check_floorplan.py \
+		--level $(1) --def $(call pnr_results,$(1))/3_place.def --lef $$($(1)_LEFS) \
+		--settings $(call pnr_stamp,$(1),dp.inputs).listing --scan $(call pnr_results,$(1))/$(1).scandef
+
+place-$(1): report-$(1) picture-$(1) check-$(1)
+endef
+$(foreach level,lre_slice lre_top,$(eval $(call pnr_level,$(level))))
+
+# The floorplan check must fail on a slice with its faults placed on purpose
+FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south edge" "not under the east region" \
+	"0 scan chains" "not scan flops" "highest routing layer" "grid on"
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases:
+	@mkdir -p $(BUILD)/tests
+	@if $(PNR_VIEWER) -python -no_init -no_splash -exit tests/check_floorplan.py --level lre_slice \
+		--def tests/cases/floorplan_bad_slice.def --lef $(lre_slice_LEFS) \
+		--settings tests/cases/floorplan_bad_slice.settings --scan tests/cases/floorplan_bad_slice.scandef \
+		> $(BUILD)/tests/floorplan_bad_slice.log 2>&1; then \
+		echo "check_floorplan: the bad slice passed"; exit 1; fi
+	@for fault in $(FLOORPLAN_FAULTS); do \
+		grep -q "FAIL.*$$fault" $(BUILD)/tests/floorplan_bad_slice.log || { echo "check_floorplan: missed '$$fault'"; exit 1; }; \
+	done
+	@echo "check_floorplan: the bad slice fails on every listed fault"
+
+.PHONY: place
+place: place-lre_slice place-lre_top

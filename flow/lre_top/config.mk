@@ -1,0 +1,73 @@
+# Core top layout settings, read by OpenROAD-flow-scripts through flow/flow.mk
+
+LRE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LRE_BUILD_DIR ?= $(abspath $(LRE_FLOW_DIR)/../build)
+SLICE_VIEWS = $(LRE_BUILD_DIR)/lre_slice/views
+
+export DESIGN_NAME = lre_top
+export PLATFORM = ihp-sg13g2
+export WORK_HOME = $(LRE_BUILD_DIR)/lre_top/pnr
+
+# Views: cells and the slice as a hardened block, slow and fast corners
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/lre_slice.lef
+export ADDITIONAL_SLOW_LIBS = $(SLICE_VIEWS)/lre_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SLICE_VIEWS)/lre_slice_fast.lib
+export CORNERS = slow fast
+
+# Approved cell list, on top of the platform's own exclusions
+export DONT_USE_CELLS := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_cells.py --dont-use)
+
+# Outline: two rows of two slices with a plain channel between the slices of a
+# row, and the spine for the top logic between the rows. The slice's size comes
+# from its abstract. The spine is sized for the top's cells (0.43 mm2 with scan)
+# at about 65 % of its rows.
+SLICE_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(SLICE_VIEWS)/lre_slice.lef 2>/dev/null)
+export LRE_SLICE_WIDTH = $(or $(word 1,$(SLICE_SIZE)),1830)
+export LRE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1140)
+export LRE_SLICE_CHANNEL = 30
+export LRE_SPINE = 190
+export LRE_WIDTH = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_WIDTH) + $(LRE_SLICE_CHANNEL)}")
+export LRE_HEIGHT = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_HEIGHT) + $(LRE_SPINE)}")
+export DIE_AREA = 0 0 $(LRE_WIDTH) $(LRE_HEIGHT)
+export CORE_AREA = 4.8 3.78 $(shell awk "BEGIN {print $(LRE_WIDTH) - 4.8, $(LRE_HEIGHT) - 3.78}")
+export LRE_TOP_PLAN = $(LRE_FLOW_DIR)/scripts/top_plan.tcl
+export LRE_HALO_X = 2
+export LRE_HALO_Y = 4
+export MACRO_PLACE_HALO = $(LRE_HALO_X) $(LRE_HALO_Y)
+
+# Floorplan steps
+export MAKE_TRACKS = $(LRE_FLOW_DIR)/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(LRE_FLOW_DIR)/scripts/fastroute.tcl
+export FOOTPRINT_TCL = $(LRE_FLOW_DIR)/scripts/pins_top.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(LRE_FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LRE_FLOW_DIR)/scripts/macros_top.tcl
+export TAPCELL_TCL = $(LRE_FLOW_DIR)/scripts/tapless.tcl
+export PDN_TCL = $(LRE_FLOW_DIR)/scripts/pdn_top.tcl
+export POST_PDN_TCL = $(LRE_FLOW_DIR)/scripts/pdn_check.tcl
+
+# Routing layers: signals on Metal2 to TopMetal1, TopMetal2 for the chip grid
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement: chains 0 to 2 on clk, chain 3 on hclk
+export LRE_SCAN_CHAINS = clk:0-2 hclk:3
+export LRE_SYNC_PATTERN = (^|[./])(stage[12]|sync_assert)(_reg)?([^A-Za-z0-9_]|$$)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LRE_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scripts/scan_enable_tree.tcl
+export PLACE_DENSITY = 0.72
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# Clock tree: buffers of drive 4 and up, Liberty's fanout limit of 8 at the leaves
+export CTS_BUF_LIST := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_cells.py --clock-buffers)
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LRE_FLOW_DIR)/scripts/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LRE_FLOW_DIR)/scripts/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

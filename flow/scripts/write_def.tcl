@@ -1,0 +1,3 @@
+# DEF copy of a stage's database
+read_db $::env(LRE_ODB)
+write_def $::env(LRE_DEF)
