@@ -94,3 +94,49 @@ clean-synth:
 	rm -rf $(foreach level,lre_slice lre_top,$(BUILD)/$(level)/synth* $(BUILD)/$(level)/stages $(BUILD)/$(level)/cell_list.txt)
 
 FORCE:
+
+# Tests and own checks
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test-model test-engine check-cases check-tm2-cases check-hold-cases check-flat-timing-cases function-slice function-top ci
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+test-engine:
+	bash tests/engine/run.sh
+
+# Each own check must fail on its bad case and pass on its good one
+# A miss exits 1; anything else (a pass, or a check that could not run) fails the case.
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+check-tm2-cases:
+	$(PYTHON_EXE) tests/check_tm2_spacing.py tests/cases/tm2_spacing_good.gds
+	@$(PYTHON_EXE) tests/check_tm2_spacing.py tests/cases/tm2_spacing_bad.gds; \
+	  test $$? -eq 1 || { echo "check_tm2_spacing did not fail on its bad case"; exit 1; }
+
+check-hold-cases:
+	@$(PYTHON) tests/check_hold_buffers.py --def tests/cases/hold_buffers_bad.def --lef $(TECH_LEF) $(STD_LEF); \
+	  test $$? -eq 1 || { echo "check_hold_buffers did not fail on its bad case"; exit 1; }
+
+check-cases: check-tm2-cases check-hold-cases check-flat-timing-cases ci-checks-fail
+
+function-slice:
+	signoff run signoff/lre_slice.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_slice
+
+function-top:
+	signoff run signoff/lre_top.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_top
+
+# The README's test command
+ci: test-model test-engine check-cases function-slice function-top ci-flow
+
+FLAT_CASE = tests/cases/flat_timing
+check-flat-timing-cases:
+	FLAT_TOP=flat_case_top FLAT_SLICE=flat_case_block FLAT_TOP_NETLIST=$(FLAT_CASE)/top.v FLAT_SLICE_NETLIST=$(FLAT_CASE)/block.v FLAT_TOP_SPEF=$(FLAT_CASE)/top.spef \
+	  FLAT_SLICE_SPEF=$(FLAT_CASE)/block.spef FLAT_SDC=$(FLAT_CASE)/case.sdc FLAT_CORNER=slow SIGNOFF_MODE=func \
+	  sta -no_init -threads 1 -exit tests/flat_timing.tcl > $(BUILD)/flat_timing_good_case.log
+	@FLAT_TOP=flat_case_top FLAT_SLICE=flat_case_block FLAT_TOP_NETLIST=$(FLAT_CASE)/top.v FLAT_SLICE_NETLIST=$(FLAT_CASE)/block.v FLAT_TOP_SPEF=$(FLAT_CASE)/top.spef \
+	  FLAT_SLICE_SPEF=$(FLAT_CASE)/block_late_clock.spef FLAT_SDC=$(FLAT_CASE)/case.sdc FLAT_CORNER=slow SIGNOFF_MODE=func \
+	  sta -no_init -threads 1 -exit tests/flat_timing.tcl > $(BUILD)/flat_timing_bad_case.log; \
+	  test $$? -eq 1 || { echo "flat timing did not fail on its bad case"; exit 1; }
