@@ -27,9 +27,11 @@ module lre_il_dn (
 
   import lre_pkg::*;
 
+
   // Reboot interval
   logic        rebooted;
   logic [11:0] prescale;
+  logic        prescale_wrap;
   logic [15:0] units;
 
   // Frame being received
@@ -37,6 +39,7 @@ module lre_il_dn (
   logic [1:0]  frame_class;
   logic [10:0] length;
   logic [31:0] crc;
+  logic [31:0] crc_base;
   logic [31:0] crc_next;
   logic [2:0]  word_bytes;
   logic [10:0] length_next;
@@ -44,6 +47,7 @@ module lre_il_dn (
   logic [31:0] half_data;
   logic        word_done;
   logic [63:0] word_data;
+  logic        write;
 
   // Buffer of two queue words
   logic [63:0] buffer_data [2];
@@ -55,19 +59,25 @@ module lre_il_dn (
   logic [1:0]  buffer_count_next;
   logic        buffer_read;
   logic        half_next;
+  logic        closing;
+  logic        closing_slot;
 
-  // Reboot interval of cfg_reboot_time x 4096 cycles from the first ready
+  // Reboot interval of cfg_reboot_time x 4096 cycles from the first ready. The
+  // prescaler's wrap is kept in a register so that its carry does not run on
+  // into the unit counter.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rebooted <= 1'b0;
       prescale <= 12'd0;
+      prescale_wrap <= 1'b0;
       units <= 16'd0;
     end else if (core_ready && !rebooted) begin
       if (units >= cfg_reboot_time) begin
         rebooted <= 1'b1;
       end
       prescale <= prescale + 12'd1;
-      if (prescale == 12'hfff) begin
+      prescale_wrap <= prescale == 12'hffe;
+      if (prescale_wrap) begin
         units <= units + 16'd1;
       end
     end
@@ -76,7 +86,16 @@ module lre_il_dn (
   // Frame length, FCS and class
   assign word_bytes = 3'(dn_keep[0]) + 3'(dn_keep[1]) + 3'(dn_keep[2]) + 3'(dn_keep[3]);
   assign length_next = (in_frame ? length : 11'd0) + 11'(word_bytes);
-  assign crc_next = crc32_word(in_frame ? crc : CRC_INIT, dn_data, dn_keep);
+  assign crc_base = in_frame ? crc : CRC_INIT;
+
+  always_comb begin
+    case (dn_keep)
+      4'b0001: crc_next = crc_apply(CRC_BYTES_1, crc_base, dn_data);
+      4'b0011: crc_next = crc_apply(CRC_BYTES_2, crc_base, dn_data);
+      4'b0111: crc_next = crc_apply(CRC_BYTES_3, crc_base, dn_data);
+      default: crc_next = crc_apply(CRC_BYTES_4, crc_base, dn_data);
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,34 +126,47 @@ module lre_il_dn (
   assign word_done = dn_valid && (half_valid || dn_last);
   assign word_data = half_valid ? {dn_data, half_data} : {32'd0, dn_data};
 
-  assign qw_valid = buffer_count != 2'd0;
+  // The last word waits at the head for one cycle while its FCS check is written
+  assign qw_valid = buffer_count != 2'd0 && !(closing && buffer_count == 2'd1);
   assign qw_data = buffer_data[buffer_read];
   assign qw_last = buffer_last[buffer_read];
   assign qw_class = buffer_class[buffer_read];
   assign qw_length = buffer_length[buffer_read];
   assign qw_good = buffer_good[buffer_read];
 
-  assign buffer_count_next = buffer_count + 2'(word_done) - 2'(qw_ready);
+  // A one-word frame right behind a last word can find both entries full. It is a
+  // runt with a bad FCS, so it is left out of the queue.
+  assign write = word_done && buffer_count != 2'd2;
+  assign buffer_count_next = buffer_count + 2'(write) - 2'(qw_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_count <= 2'd0;
       buffer_read <= 1'b0;
+      closing <= 1'b0;
     end else begin
       buffer_count <= buffer_count_next;
       if (qw_ready) begin
         buffer_read <= !buffer_read;
       end
+      closing <= write && dn_last;
     end
   end
 
+  // The FCS check of the last word is written in the next cycle from the crc
+  // register, which the next frame changes only at the end of that cycle
   always_ff @(posedge clk) begin
-    if (word_done) begin
+    if (write) begin
       buffer_data[buffer_read ^ buffer_count[0]] <= word_data;
       buffer_last[buffer_read ^ buffer_count[0]] <= dn_last;
       buffer_class[buffer_read ^ buffer_count[0]] <= in_frame ? frame_class : dn_user;
       buffer_length[buffer_read ^ buffer_count[0]] <= (in_frame && length_next < length) ? 11'h7ff : length_next;
-      buffer_good[buffer_read ^ buffer_count[0]] <= crc_next == CRC_RESIDUE;
+    end
+    if (write && dn_last) begin
+      closing_slot <= buffer_read ^ buffer_count[0];
+    end
+    if (closing) begin
+      buffer_good[closing_slot] <= crc == CRC_RESIDUE;
     end
   end
 

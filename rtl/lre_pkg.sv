@@ -66,4 +66,39 @@ package lre_pkg;
     return mac[47:40] ^ mac[39:32] ^ mac[31:24] ^ mac[23:16] ^ mac[15:8] ^ mac[7:0];
   endfunction
 
+  // CRC-32 over the first bytes of a word as one parity mask per result bit, over
+  // {data, crc}. The byte-serial form gave a chain of about 20 gates.
+  typedef logic [31:0][63:0] crc_matrix_t;
+
+  function automatic crc_matrix_t crc_matrix(input int bytes);
+    crc_matrix_t matrix;
+    logic [63:0] unit;
+    logic [31:0] column;
+    for (int j = 0; j < 64; j++) begin
+      unit = 64'd1 << j;
+      column = unit[31:0];
+      for (int b = 0; b < bytes; b++) begin
+        column = crc32_byte(column, unit[32 + 8*b +: 8]);
+      end
+      for (int i = 0; i < 32; i++) begin
+        matrix[i][j] = column[i];
+      end
+    end
+    return matrix;
+  endfunction
+
+  function automatic logic [31:0] crc_apply(input crc_matrix_t matrix, input logic [31:0] crc,
+                                            input logic [31:0] data);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = ^({data, crc} & matrix[i]);
+    end
+    return result;
+  endfunction
+
+  localparam crc_matrix_t CRC_BYTES_1 = crc_matrix(1);
+  localparam crc_matrix_t CRC_BYTES_2 = crc_matrix(2);
+  localparam crc_matrix_t CRC_BYTES_3 = crc_matrix(3);
+  localparam crc_matrix_t CRC_BYTES_4 = crc_matrix(4);
+
 endpackage

@@ -54,6 +54,19 @@ module lre_regfile (
 
   logic [3:0][15:0][31:0] pair_word;
 
+  // Read data, taken in the address phase
+  logic [3:0]  read_region;
+  logic [5:0]  read_word;
+  logic [3:0]  pair_select;
+  logic [15:0] word_select;
+  logic [3:0]  global_select;
+  logic [3:0][31:0] pair_view;
+  logic [31:0] read_view;
+  logic        forward_write;
+  logic [31:0] forward_mask;
+  logic        read_forward;
+  logic [31:0] write_view;
+
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp     = 1'b0;
 
@@ -138,19 +151,73 @@ module lre_regfile (
     end
   end
 
-  // Read data
+  // Read data from the address phase into a register, so hrdata leaves a flop.
+  // A write whose data phase ends at the same edge is forwarded, so that a read
+  // right after a write to the same address returns the new value.
+  assign read_region = ahb_haddr[11:8];
+  assign read_word   = ahb_haddr[7:2];
+
+  // One-hot selects, so that the late address drives AND gates only and the
+  // register data is gathered in OR trees ahead of it
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair_select
+    assign pair_select[pair] = read_region == 4'(pair + 1) && read_word[5:4] == 2'd0;
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_word_select
+    assign word_select[index] = read_word[3:0] == 4'(index);
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_global_select
+    assign global_select[index] = read_region == 4'd0 && read_word == 6'(index);
+  end
+
   always_comb begin
-    ahb_hrdata = '0;
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_view[pair] = '0;
+      for (int index = 0; index < 16; index++) begin
+        pair_view[pair] = pair_view[pair] | ({32{word_select[index]}} & pair_word[pair][index]);
+      end
+    end
+    read_view = ({32{global_select[0]}} & ID_VALUE)
+              | ({32{global_select[1]}} & {28'd0, commit_busy})
+              | ({32{global_select[2]}} & {28'd0, snapshot_busy})
+              | ({32{global_select[3]}} & {31'd0, core_configured});
+    for (int pair = 0; pair < 4; pair++) begin
+      read_view = read_view | ({32{pair_select[pair]}} & pair_view[pair]);
+    end
+  end
+
+  // Fields of the register in its data phase that a write changes. COMMIT and
+  // SNAPSHOT read back as busy from the write on; SEQ reads the snapshot.
+  always_comb begin
+    forward_write = 1'b0;
+    forward_mask = '0;
     if (region == 4'd0) begin
-      case (word)
-        6'd0: ahb_hrdata = ID_VALUE;
-        6'd1: ahb_hrdata = {28'd0, commit_busy};
-        6'd2: ahb_hrdata = {28'd0, snapshot_busy};
-        6'd3: ahb_hrdata = {31'd0, core_configured};
-        default: ;
+      forward_write = data_write && (word == 6'd1 || word == 6'd2);
+      forward_mask = 32'h0000_000f;
+    end else begin
+      forward_write = data_write && pair_hit != 4'd0 && word[3:0] < 4'd7;
+      case (word[2:0])
+        3'd0: forward_mask = 32'h0000_0001;
+        3'd1: forward_mask = 32'hffff_ffff;
+        3'd5: forward_mask = 32'h0000_001f;
+        default: forward_mask = 32'h0000_ffff;
       endcase
-    end else if (pair_hit != 4'd0) begin
-      ahb_hrdata = pair_word[region[1:0] - 2'd1][word[3:0]];
+    end
+  end
+
+  assign read_forward = forward_write && data_addr == ahb_haddr[11:2];
+  assign write_view = (ahb_hwdata & forward_mask)
+                    | {28'd0, global_write && word == 6'd1 ? commit_busy : 4'd0}
+                    | {28'd0, global_write && word == 6'd2 ? snapshot_busy : 4'd0};
+
+  // The register loads in every cycle, since hrdata counts only in a read's data
+  // phase, which keeps hsel, htrans and hready off the read path.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ahb_hrdata <= '0;
+    end else begin
+      ahb_hrdata <= read_forward ? write_view : read_view;
     end
   end
 

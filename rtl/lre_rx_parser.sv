@@ -1,8 +1,9 @@
 // Receive parser of one ring port. It packs the stream into queue words, keeps the
 // length and FCS, hashes the source address as soon as it is complete and finds the
 // HSR tag or, at the end of the frame, the PRP trailer. An HSR lookup leaves in the
-// cycle in which the pin register holds the word that completes the tag. A PRP
-// lookup and an HSR end report leave when the frame's last queue word is taken.
+// cycle in which the pin register holds the word that completes the tag. The frame
+// verdict is formed in the cycle after the last word from registers, so the last
+// queue word, the PRP lookup and the HSR end report leave one cycle later.
 module lre_rx_parser #(
   parameter logic PORT_B = 1'b0
 ) (
@@ -54,6 +55,7 @@ module lre_rx_parser #(
   localparam logic [1:0] TO_PRP_ENGINE = 2'd3;
   localparam logic [3:0] LAN_ID = PORT_B ? 4'hB : 4'hA;
 
+
   // Frame being received
   logic        in_frame;
   logic        frame_hsr;
@@ -64,6 +66,7 @@ module lre_rx_parser #(
   logic [10:0] length_next;
   logic [2:0]  word_bytes;
   logic [31:0] crc;
+  logic [31:0] crc_base;
   logic [31:0] crc_next;
 
   // Header fields
@@ -81,16 +84,25 @@ module lre_rx_parser #(
   logic        hsr_fire;
   logic [1:0]  frame_class;
 
-  // End of frame
-  logic        length_ok;
-  logic        good_now;
+  // Trailer candidate at the last word
   logic [31:0] history [2];
   logic [7:0]  history_byte;
   logic [71:0] tail;
   logic [47:0] trailer;
-  logic [11:0] lsdu_expected;
-  logic        trailer_now;
-  logic [1:0]  decision_now;
+
+  // Frame end, one cycle after the last word. The frame's flags, crc and length
+  // still hold then, because the next frame can only have delivered its first word.
+  logic        closing;
+  logic        closing_written;
+  logic        closing_slot;
+  logic        closing_user;
+  logic        closing_marker;
+  logic [11:0] closing_size;
+  logic [15:0] closing_seq;
+  logic        length_ok;
+  logic        good;
+  logic        trailer_ok;
+  logic [1:0]  decision;
 
   // PRP request, kept from the end of the frame to the take of its last word
   logic        prp_request;
@@ -126,7 +138,16 @@ module lre_rx_parser #(
   assign hsr_now = in_frame ? frame_hsr : cfg_hsr;
   assign word_bytes = 3'(rx_keep[0]) + 3'(rx_keep[1]) + 3'(rx_keep[2]) + 3'(rx_keep[3]);
   assign length_next = (in_frame ? length : 11'd0) + 11'(word_bytes);
-  assign crc_next = crc32_word(in_frame ? crc : CRC_INIT, rx_data, rx_keep);
+  assign crc_base = in_frame ? crc : CRC_INIT;
+
+  always_comb begin
+    case (rx_keep)
+      4'b0001: crc_next = crc_apply(CRC_BYTES_1, crc_base, rx_data);
+      4'b0011: crc_next = crc_apply(CRC_BYTES_2, crc_base, rx_data);
+      4'b0111: crc_next = crc_apply(CRC_BYTES_3, crc_base, rx_data);
+      default: crc_next = crc_apply(CRC_BYTES_4, crc_base, rx_data);
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,25 +240,43 @@ module lre_rx_parser #(
     endcase
   end
 
-  // Trailer bytes in wire order: sequence, LAN and size, suffix
-  assign lsdu_expected = 12'(length_next) - (vlan ? 12'd22 : 12'd18);
-  assign trailer_now = {trailer[39:32], trailer[47:40]} == PRP_SUFFIX
-                    && trailer[23:20] == LAN_ID
-                    && {trailer[19:16], trailer[31:24]} == lsdu_expected;
+  // Frame end in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+      closing_written <= 1'b0;
+    end else begin
+      closing <= rx_valid && rx_last;
+      closing_written <= rx_valid && rx_last && write;
+    end
+  end
 
-  // Frame verdict at the last word
-  assign length_ok = length_next >= 11'(MIN_FRAME) && length_next <= 11'(MAX_FRAME);
-  assign good_now = length_ok && crc_next == CRC_RESIDUE && !rx_user;
+  // Trailer bytes in wire order: sequence, LAN and size, suffix. The size is
+  // kept with the header length added, to compare with the frame length.
+  always_ff @(posedge clk) begin
+    if (rx_valid && rx_last) begin
+      closing_slot <= buffer_slot;
+      closing_user <= rx_user;
+      closing_marker <= {trailer[39:32], trailer[47:40]} == PRP_SUFFIX && trailer[23:20] == LAN_ID;
+      closing_size <= {trailer[19:16], trailer[31:24]} + (vlan ? 12'd22 : 12'd18);
+      closing_seq <= {trailer[7:0], trailer[15:8]};
+    end
+  end
+
+  // Frame verdict
+  assign length_ok = length >= 11'(MIN_FRAME) && length <= 11'(MAX_FRAME);
+  assign good = length_ok && crc == CRC_RESIDUE && !closing_user;
+  assign trailer_ok = closing_marker && closing_size == 12'(length);
 
   always_comb begin
-    if (hsr_now && (looked_up || hsr_fire)) begin
-      decision_now = TO_HSR_ENGINE;
-    end else if (hsr_now) begin
-      decision_now = good_now && !tag_at_12 && !tag_at_16 ? TO_DELIVER : TO_DROP;
-    end else if (good_now) begin
-      decision_now = trailer_now ? TO_PRP_ENGINE : TO_DELIVER;
+    if (frame_hsr && looked_up) begin
+      decision = TO_HSR_ENGINE;
+    end else if (frame_hsr) begin
+      decision = good && !tag_at_12 && !tag_at_16 ? TO_DELIVER : TO_DROP;
+    end else if (good) begin
+      decision = trailer_ok ? TO_PRP_ENGINE : TO_DELIVER;
     end else begin
-      decision_now = TO_DROP;
+      decision = TO_DROP;
     end
   end
 
@@ -246,16 +285,16 @@ module lre_rx_parser #(
       evt_good <= 1'b0;
       evt_bad <= 1'b0;
     end else begin
-      evt_good <= rx_valid && rx_last && good_now;
-      evt_bad <= rx_valid && rx_last && !good_now;
+      evt_good <= closing && good;
+      evt_bad <= closing && !good;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rx_valid && rx_last && decision_now == TO_PRP_ENGINE) begin
+    if (closing && decision == TO_PRP_ENGINE) begin
       prp_bucket <= source_bucket;
       prp_rem <= source_rem;
-      prp_seq <= {trailer[7:0], trailer[15:8]};
+      prp_seq <= closing_seq;
       prp_class <= frame_class;
     end
   end
@@ -266,8 +305,9 @@ module lre_rx_parser #(
   assign take = qw_valid && qw_ready;
 
   // A one-word frame right behind a last word can find both entries full. It is a
-  // runt, so it is left out of the queue.
-  assign write = word_done && (buffer_count != 2'd2 || take);
+  // runt, so it is left out of the queue, also when the head leaves in that cycle,
+  // which keeps qw_ready off the buffer's load enables.
+  assign write = word_done && buffer_count != 2'd2;
   assign buffer_count_next = buffer_count + 2'(write) - 2'(take);
   assign buffer_slot = buffer_read ^ buffer_count[0];
 
@@ -294,17 +334,20 @@ module lre_rx_parser #(
     if (write) begin
       buffer_data[buffer_slot] <= word_data;
       buffer_last[buffer_slot] <= rx_last;
-      buffer_length[buffer_slot] <= (in_frame && length_next < length) ? 11'h7ff : length_next;
-      buffer_good[buffer_slot] <= good_now;
-      buffer_decision[buffer_slot] <= decision_now;
-      buffer_class[buffer_slot] <= frame_class;
-      buffer_vlan[buffer_slot] <= vlan;
-      buffer_tag[buffer_slot] <= hsr_now && (tag_at_12 || tag_at_16);
-      buffer_trailer[buffer_slot] <= !hsr_now && trailer_now;
+    end
+    if (closing_written) begin
+      buffer_length[closing_slot] <= length;
+      buffer_good[closing_slot] <= good;
+      buffer_decision[closing_slot] <= decision;
+      buffer_class[closing_slot] <= frame_class;
+      buffer_vlan[closing_slot] <= vlan;
+      buffer_tag[closing_slot] <= frame_hsr && (tag_at_12 || tag_at_16);
+      buffer_trailer[closing_slot] <= !frame_hsr && trailer_ok;
     end
   end
 
-  assign qw_valid = buffer_count != 2'd0;
+  // The last word waits at the head while its end record is written
+  assign qw_valid = buffer_count != 2'd0 && !(closing_written && buffer_count == 2'd1);
   assign qw_data = buffer_data[buffer_read];
   assign qw_last = buffer_last[buffer_read];
   assign qw_length = buffer_length[buffer_read];
@@ -332,12 +375,18 @@ module lre_rx_parser #(
     end
   end
 
-  // HSR lookup from the pin register, PRP lookup from its own registers
+  // HSR lookup from the pin register, PRP lookup from its own registers. They
+  // never meet: the tag word of the next frame can only arrive three cycles
+  // after the last word of this one is taken, because rx_room holds it back.
   assign lk_valid = hsr_fire || prp_request;
   assign lk_commit = prp_request;
   assign lk_bucket = prp_request ? prp_bucket : source_bucket;
   assign lk_rem = prp_request ? prp_rem : source_rem;
   assign lk_seq = prp_request ? prp_seq : {rx_data[7:0], rx_data[15:8]};
   assign lk_class = prp_request ? prp_class : frame_class;
+
+  always_ff @(posedge clk) begin
+    assert (!(hsr_fire === 1'b1 && prp_request === 1'b1));
+  end
 
 endmodule
