@@ -110,7 +110,10 @@ addresses. It is always ready (``hreadyout`` = 1) and always answers OKAY
 (``hresp`` = 0). Only 32-bit accesses are defined; the size is ignored.
 Writes to read-only or unmapped addresses are ignored and reads there return
 0. A write takes its data in the data phase; a read in the cycle after a
-write to the same address returns the new value.
+write to the same address returns the new value. Status, busy and counter
+values are sampled at the end of a read's address phase, and a read of
+COMMIT or SNAPSHOT right after a write to it returns the busy bits ORed
+with the written bits.
 
 Global registers:
 

@@ -398,10 +398,24 @@ interlink up   first copies and plain frames from A and B, when good   when comp
 
 An HSR pass-through frame is queued at the other port's transmit unit when
 its verdict is new or pending. Its first queue word is read ahead into the
-transmit unit's head register while the lookup runs, so the transmit unit
-can raise ``tx_tvalid`` in the cycle after the verdict. It reads each later
-word only after it has been written. If the frame then ends bad, the copy on
-the ring ends with ``tuser`` set.
+transmit unit's head register while the lookup runs (at line rate about 10
+cycles before the tag word), so the transmit unit can raise ``tx_tvalid`` in
+the cycle after the verdict. A fast start needs only that first word and a
+transmit unit that is idle with nothing queued; the first word is read ahead
+only while that transmit unit is idle. The second word is read as soon as it
+has been written and reaches the transmit buffer ahead of every later word
+of the frame. Each later word is read only after it has been written; a
+queue word becomes readable one cycle after its write, and a frame's record
+is complete one cycle after its last write. If the frame then ends bad, the
+copy on the ring ends with ``tuser`` set; a cut-through frame aborted for
+lack of queue space can end on the other port before the receiving port has
+finished it. A frame that is not started fast leaves its first word only
+with the second right behind it.
+
+``tx_tready`` drives only the transmit unit's output and skid registers,
+through one gate, so the AXI4-Stream rule (the source changes its output at
+the edge of the transfer) holds. An interlink frame stalls its transmit unit
+for two cycles when its length arrives.
 
 A frame for the interlink is offered to the uplink only when it is complete
 in the queue and its delivery decision is deliver. It then streams at one
@@ -429,10 +443,18 @@ stay one queue word behind the writer.
 
 The receive parser hands the queue at most two queue words ahead of the
 SRAM. The frame's end record travels with its last word, and the end report
-and the PRP lookup leave only after the last word has been taken. The HSR
+and the PRP lookup leave only after the last word has been taken. The
+parser forms a frame's verdict (FCS, length, trailer, delivery) one cycle
+after its last word, from registers, so the last queue word is offered two
+cycles after the pin register holds the frame's last word, and the PRP
+lookup, the HSR end report and the receive events follow a cycle later. A
+one-word frame that finds both buffer entries full is left out of the
+queue; it is a runt. The interlink-in unit works the same way. The HSR
 lookup leaves, from registers only, in the cycle after the pin register
 accepted the tag word. The interlink-out unit collects eight queue words, or
 the whole frame if it is shorter, before it raises ``il_up_tvalid``.
+``il_up_tready`` loads only the pin registers and a skid register; the logic
+behind them sees it one cycle later.
 
 Transmit
 ~~~~~~~~

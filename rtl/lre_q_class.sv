@@ -18,11 +18,16 @@ module lre_q_class (
   logic [1:0] read_pointer [4];
   logic [2:0] count [4];
   logic [3:0] filled;
-  logic [1:0] write_pointer;
+  logic [1:0] write_pointer [4];
+  logic [2:0] count_up [4];
+  logic [2:0] count_down [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_flag
     assign filled[c] = count[c] != 3'd0;
     assign full[c] = count[c][2];
+    assign write_pointer[c] = read_pointer[c] + count[c][1:0];
+    assign count_up[c] = count[c] + 3'd1;
+    assign count_down[c] = count[c] - 3'd1;
   end
 
   // Highest class waiting
@@ -37,7 +42,6 @@ module lre_q_class (
 
   assign top_valid = |filled;
   assign top_page = entry[top_class][read_pointer[top_class]];
-  assign write_pointer = read_pointer[push_class] + count[push_class][1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,16 +54,23 @@ module lre_q_class (
         if (pop && top_class == 2'(c)) begin
           read_pointer[c] <= read_pointer[c] + 2'd1;
         end
-        count[c] <= count[c]
-                  + 3'(push && push_class == 2'(c))
-                  - 3'(pop && top_class == 2'(c));
+        // One up or one down, picked late from counts worked out early
+        case ({push && push_class == 2'(c), pop && top_class == 2'(c)})
+          2'b10: count[c] <= count_up[c];
+          2'b01: count[c] <= count_down[c];
+          default: count[c] <= count[c];
+        endcase
       end
     end
   end
 
+  // The page is written into the free slot of every class that has one,
+  // and only the push counts it, so the late push never reaches the entries
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[push_class][write_pointer] <= push_page;
+    for (int c = 0; c < 4; c++) begin
+      if (!full[c]) begin
+        entry[c][write_pointer[c]] <= push_page;
+      end
     end
   end
 

@@ -19,6 +19,7 @@ module lre_q_reader #(
   output logic [4:0] first,
   output logic [4:0] page,
   output logic [7:0] count,
+  output logic [7:0] count_ahead,
   output logic [1:0] source,
 
   // SRAM slot. available and cancel come from the writer and the frame
@@ -60,6 +61,7 @@ module lre_q_reader #(
       active <= 1'b0;
       word <= 4'd0;
       count <= 8'd0;
+      count_ahead <= 8'd1;
       room <= ROOM_BITS'(ROOM);
     end else begin
       room <= room - ROOM_BITS'(grant) + ROOM_BITS'(take) - ROOM_BITS'(start_fast);
@@ -67,11 +69,13 @@ module lre_q_reader #(
         active <= 1'b1;
         word <= {2'd0, start_fast, 1'b0};
         count <= {6'd0, start_fast, 1'b0};
+        count_ahead <= {6'd0, start_fast, 1'b1};
       end else if (finish) begin
         active <= 1'b0;
       end else if (grant) begin
         word <= word + 4'd1;
-        count <= count + 8'd1;
+        count <= count_ahead;
+        count_ahead <= count_ahead + 8'd1;
       end
     end
   end

@@ -201,6 +201,7 @@ module lre_queue (
   logic [4:0]  r_first [3];
   logic [4:0]  r_page [3];
   logic [7:0]  r_count [3];
+  logic [7:0]  r_count_ahead [3];
   logic [1:0]  r_source [3];
   logic        r_available [3];
   logic        r_cancel [3];
@@ -220,6 +221,8 @@ module lre_queue (
   logic        r_good [3];
   logic [10:0] r_length [3];
   logic [7:0]  r_last_word [3];
+  logic [7:0]  r_last_word_next [3];
+  logic        r_source_next [3];
   logic [7:0]  r_source_words [3];
   logic        r_interlink [3];
   logic [15:0] r_seq [3];
@@ -262,10 +265,12 @@ module lre_queue (
   logic [4:0]  pt_page [2];
 
   // Head reads
-  logic [1:0]  head_state [2];
+  logic        head_writing [2];
+  logic        head_first [2];
+  logic        head_second [2];
+  logic        head_inflight [2];
   logic [4:0]  head_page [2];
   logic        head_request [2];
-  logic        head_new [2];
   logic        head_want [2];
   logic        head_wait [2];
   logic        head_loaded [2];
@@ -389,6 +394,7 @@ module lre_queue (
   // Events
   logic [2:0]  drop_pending;
   logic [2:0]  drop_new;
+  logic [5:0]  drop_seen;
 
   assign rx_last = '{a_qw_last, b_qw_last};
   assign rx_length = '{a_qw_length, b_qw_length};
@@ -577,7 +583,7 @@ module lre_queue (
                          && (stash_valid[p] || verdict_stash[p]);
 
     // Fast start: the unit is idle, nothing else waits for it and its head
-    // register holds words 0 and 1 of this very frame
+    // register holds word 0 of this very frame
     assign fast[p] = verdict_apply[p] && verdict_forward[p] && !lk_no_page[p] && fast_ready[p];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -690,16 +696,22 @@ module lre_queue (
   end
 
   // Head register of each transmit unit, words 0 and 1 of the other port's
-  // latest frame: state 0 empty, 1 word 0 read, 2 both read; loaded once
-  // word 1 has arrived
+  // latest frame, each read once it is written. A fast start needs word 0
+  // only. Word 1 follows it into the unit's buffer ahead of every later word
+  // of the frame, because head reads rank first at the SRAM port.
   for (genvar t = 0; t < 2; t++) begin : g_head
+    // Word 1 is read even when its frame has ended, so a fast start that
+    // waits for it always gets it
+    assign head_writing[t] = w_active[1 - t] && w_first_valid[1 - t] && w_first[1 - t] == head_page[t];
+    assign head_want[t] = !head_inflight[t]
+                       && ((!head_first[t] && cfg_hsr && w_active[1 - t] && w_first_valid[1 - t] && !w_lost[1 - t]
+                            && w_words[1 - t] != 8'd0 && !r_active[t])
+                           || (head_first[t] && !head_second[t] && (!head_writing[t] || w_words[1 - t] >= 8'd2)));
+    assign head_inflight[t] = (p1_valid && p1_head && p1_reader == 2'(t))
+                           || (p2_valid && p2_head && p2_reader == 2'(t));
+
     // The request is registered and skips the cycle after its own grant,
     // whose state it has not seen yet
-    assign head_new[t] = head_state[t] == 2'd0 || head_page[t] != w_first[1 - t];
-    assign head_want[t] = cfg_hsr && w_active[1 - t] && w_first_valid[1 - t] && !w_lost[1 - t] && !r_active[t]
-                       && ((head_new[t] && w_words[1 - t] != 8'd0)
-                           || (!head_new[t] && head_state[t] == 2'd1 && w_words[1 - t] >= 8'd2));
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_wait[t] <= 1'b0;
@@ -709,29 +721,33 @@ module lre_queue (
     end
 
     assign head_request[t] = head_wait[t];
-    assign head_address[t] = {w_first[1 - t], 3'd0, !head_new[t]};
+    assign head_address[t] = head_first[t] ? {head_page[t], 4'd1} : {w_first[1 - t], 4'd0};
 
+    // A new frame may reuse the page number of the one in the register, so
+    // its start clears the register's state
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_state[t] <= 2'd0;
+        head_first[t] <= 1'b0;
+        head_second[t] <= 1'b0;
         head_loaded[t] <= 1'b0;
       end else begin
-        // A new frame may reuse the page number of the one in the register
-        if (head_grant[t]) begin
-          head_state[t] <= head_new[t] ? 2'd1 : 2'd2;
-        end else if (fast[1 - t] || w_start[1 - t]) begin
-          head_state[t] <= 2'd0;
+        if (w_start[1 - t]) begin
+          head_first[t] <= 1'b0;
+          head_second[t] <= 1'b0;
+        end else if (head_grant[t]) begin
+          head_first[t] <= 1'b1;
+          head_second[t] <= head_first[t];
         end
-        if (head_grant[t] || fast[1 - t] || w_start[1 - t]) begin
+        if (w_start[1 - t] || (head_grant[t] && !head_first[t])) begin
           head_loaded[t] <= 1'b0;
-        end else if (rd_valid && rd_head && !rd_first && rd_reader == 2'(t) && head_state[t] == 2'd2) begin
+        end else if (rd_valid && rd_head && rd_first && rd_reader == 2'(t) && head_first[t]) begin
           head_loaded[t] <= 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (head_grant[t]) begin
+      if (head_grant[t] && !head_first[t]) begin
         head_page[t] <= w_first[1 - t];
       end
     end
@@ -950,14 +966,16 @@ module lre_queue (
   for (genvar r = 0; r < 3; r++) begin : g_reader
     // Cut-through: a word is read only once written. An interlink frame
     // stays one word behind its writer, so its length is known by the word
-    // that carries its FCS. Whether the writer is still on the frame is
-    // registered; a writer that just finished has its word count back at 0,
-    // so the stale cycle only holds the reader back.
+    // that carries its FCS. Whether the writer is still on the frame after
+    // this edge is registered, so the record is complete one cycle after
+    // the last word's write.
     always_comb begin
       r_source_words[r] = 8'd0;
+      r_source_next[r] = 1'b0;
       for (int w = 0; w < 3; w++) begin
         if (r_source[r] == 2'(w)) begin
           r_source_words[r] = w_words[w];
+          r_source_next[r] = w_active[w] && w_first_valid[w] && w_first[w] == r_first[r] && !w_finish[w];
         end
       end
     end
@@ -966,12 +984,7 @@ module lre_queue (
       if (!rst_n) begin
         r_source_active[r] <= 1'b0;
       end else begin
-        r_source_active[r] <= 1'b0;
-        for (int w = 0; w < 3; w++) begin
-          if (r_source[r] == 2'(w) && w_active[w] && w_first_valid[w] && w_first[w] == r_first[r]) begin
-            r_source_active[r] <= !r_start[r];
-          end
-        end
+        r_source_active[r] <= r_source_next[r] && !r_start[r];
       end
     end
 
@@ -989,17 +1002,32 @@ module lre_queue (
       end
     end
 
+    assign r_last_word_next[r] = 8'((record_length[r_first[r]] - 11'd1) >> 3);
+
     always_ff @(posedge clk) begin
       r_good[r] <= record_good[r_first[r]];
       r_length[r] <= record_length[r_first[r]];
-      r_last_word[r] <= 8'((record_length[r_first[r]] - 11'd1) >> 3);
+      r_last_word[r] <= r_last_word_next[r];
+    end
+
+    // Whether a word can be read is registered, so the SRAM port's requests
+    // come from registers. It follows the reader's own grant at once and
+    // the writer's words a cycle late, which only holds the reader back.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        r_available[r] <= 1'b0;
+      end else if (r_start[r]) begin
+        r_available[r] <= 1'b0;
+      end else if (r_source_next[r]) begin
+        r_available[r] <= r_grant[r] ? (r_interlink[r] ? r_count_ahead[r] + 8'd1 : r_count_ahead[r]) < r_source_words[r]
+                                     : (r_interlink[r] ? r_count_ahead[r] : r_count[r]) < r_source_words[r];
+      end else begin
+        r_available[r] <= !r_source_active[r] && !r_fresh[r]
+                       && (r_grant[r] ? r_count_ahead[r] : r_count[r]) <= r_last_word_next[r];
+      end
     end
 
     assign r_cancel[r] = r_lost[r] && !r_fresh[r];
-    assign r_available[r] = !r_fresh[r]
-                         && (r_source_active[r] ? (r_interlink[r] ? r_count[r] + 8'd1 < r_source_words[r]
-                                                                  : r_count[r] < r_source_words[r])
-                                                : r_complete[r] && r_count[r] <= r_last_word[r]);
     assign r_last[r] = r_complete[r] && !r_source_active[r] && r_count[r] == r_last_word[r];
 
     lre_q_reader #(
@@ -1015,6 +1043,7 @@ module lre_queue (
       .first        (r_first[r]),
       .page         (r_page[r]),
       .count        (r_count[r]),
+      .count_ahead  (r_count_ahead[r]),
       .source       (r_source[r]),
       .available    (r_available[r]),
       .cancel       (r_cancel[r]),
@@ -1256,15 +1285,20 @@ module lre_queue (
 
   // ----------------------------------------------------------------- events
 
+  // Drops are registered where they happen and counted a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_seen <= 6'd0;
+    end else begin
+      drop_seen <= {up_drop, pass_drop[1], pass_drop[0], w_lose[2], w_lose[1], w_lose[0]};
+    end
+  end
+
   always_comb begin
     drop_new = 3'd0;
-    for (int w = 0; w < 3; w++) begin
-      drop_new = drop_new + 3'(w_lose[w]);
+    for (int k = 0; k < 6; k++) begin
+      drop_new = drop_new + 3'(drop_seen[k]);
     end
-    for (int p = 0; p < 2; p++) begin
-      drop_new = drop_new + 3'(pass_drop[p]);
-    end
-    drop_new = drop_new + 3'(up_drop);
   end
 
   // Drops of one cycle leave as one pulse a cycle

@@ -1,9 +1,9 @@
-// Transmit unit of one ring port. Pass-through frames leave as received;
-// interlink frames get the HSR tag or the PRP trailer and a fresh FCS.
-// Output words come from a 16-byte window at an even byte offset, so a
-// 6-byte insertion only moves the offset, and each word passes a staged
-// register where its FCS lanes are filled in. A pass-through frame starts
-// from the head register in the cycle after its verdict.
+// Transmit unit of one ring port. Pass-through frames leave as received,
+// interlink frames get the HSR tag or the PRP trailer and a fresh FCS. Each
+// output word is cut from two buffered queue words and passes a CRC stage
+// that fills in the FCS lanes, but a pass-through frame can also start from
+// the head register in the cycle of its verdict. A skid register behind the
+// output register lets tx_tready drive nothing but those two.
 module lre_tx #(
   parameter logic PORT_B = 1'b0
 ) (
@@ -37,252 +37,466 @@ module lre_tx #(
   import lre_pkg::*;
 
   localparam logic [3:0]  LAN = PORT_B ? 4'hB : 4'hA;
-  localparam logic [10:0] NEVER = 11'h7ff;
+  localparam logic [11:0] NEVER = 12'h7ff;
 
-  // Word buffer, two queue words
-  logic [63:0] buffer_data [2];
-  logic        buffer_first [2];
-  logic        buffer_last [2];
-  logic        buffer_abort [2];
-  logic        buffer_known [2];
-  logic [10:0] buffer_length [2];
-  logic        buffer_good [2];
-  logic        buffer_interlink [2];
-  logic        buffer_hsr [2];
-  logic [15:0] buffer_seq [2];
-  logic [1:0]  buffer_count;
-  logic        buffer_read;
-  logic        buffer_write;
-  logic        next_valid;
-  logic [63:0] next_data;
-  logic        next_abort;
+  // Byte lane of a word lies before a bound that is a signed distance
+  // ahead of the word
+  function automatic logic ahead(input logic [11:0] distance, input logic [1:0] lane);
+    return !distance[11] && (distance[10:2] != 9'd0 || distance[1:0] > lane);
+  endfunction
+
+  // The frame ends within the word
+  function automatic logic within_word(input logic [11:0] distance);
+    return distance[11] || distance[10:0] <= 11'd4;
+  endfunction
+
+  // Word buffer, which is also the window: entry 0 is the word being cut,
+  // entry 1 the one after it
+  logic [63:0] entry_data [2];
+  logic        entry_first [2];
+  logic        entry_last [2];
+  logic        entry_abort [2];
+  logic        entry_known [2];
+  logic [10:0] entry_length [2];
+  logic        entry_good [2];
+  logic        entry_interlink [2];
+  logic        entry_hsr [2];
+  logic [15:0] entry_seq [2];
+  logic [1:0]  count;
+  logic        push;
+  logic        push_second;
   logic        pop;
+  logic        have_cur;
+  logic        have_next;
 
+  // Head register: words 0 and 1 of the other port's latest frame
   logic [63:0] head_data;
   logic [63:0] head_next;
-  logic        direct;
+  logic        head_next_valid;
+  logic        second_arrives;
+  logic        want_second;
 
-  // Window and frame
-  logic [63:0] cur_data;
-  logic        cur_valid;
-  logic        cur_last;
-  logic        cur_abort;
-  logic [1:0]  offset;
+  // Frame
   logic        active;
   logic        draining;
   logic        tail_seen;
+  logic        frame_tag;
+  logic [1:0]  offset;
+  logic [10:0] position;
+  logic [8:0]  word_index;
   logic        interlink;
   logic        hsr;
   logic [15:0] seq;
   logic        good;
-  logic        known;
-  logic [10:0] length;
   logic        vlan;
-  logic [10:0] position;
-  logic [11:0] to_insert;
-  logic [11:0] to_insert_end;
-  logic [11:0] to_data_end;
-  logic [11:0] to_insert_d;
-  logic [11:0] to_insert_end_d;
-  logic [11:0] to_data_end_d;
-  logic        far_insert;
-  logic        far_insert_end;
-  logic        far_data_end;
-  logic [31:0] crc;
-  logic [10:0] remaining;
 
-  // Step
+  // Bounds of an interlink frame
+  logic        known;
+  logic        pending;
+  logic [10:0] length;
+  logic [11:0] capture_position;
+  logic        capture_hsr;
+  logic [11:0] lsdu;
+  logic [11:0] to_trailer;
+  logic [11:0] to_data;
+  logic [11:0] to_total;
+  logic [11:0] to_trailer_step;
+  logic [11:0] to_data_step;
+  logic [11:0] to_total_step;
+  logic        tag_first_step;
+  logic        tag_second_step;
+  logic [3:0]  data_step;
+  logic [3:0]  insert_step;
+  logic [3:0]  keep_step;
+  logic [2:0]  index_step [4];
+  logic [3:0]  data_bound;
+  logic [3:0]  insert_bound;
+  logic [3:0]  keep_bound;
+  logic [2:0]  index_bound [4];
+  logic [1:0]  need_step;
+  logic [1:0]  need_bound;
+  logic [1:0]  plan_need;
+  logic [3:0]  plan_lane_data;
+  logic [3:0]  plan_lane_insert;
+  logic [3:0]  plan_lane_keep;
+  logic        vlan_step;
+  logic        last_word;
+
+  // End of a pass-through frame
+  logic        tail_low;
+  logic        pass_final;
+  logic [3:0]  pass_keep;
+
+  // Lane plan
   logic        start;
   logic        skip;
-  logic        load;
-  logic        out_free;
+  logic        capture;
   logic        step;
+  logic        finish;
+  logic        consume;
+  logic        final_word;
+  logic        available;
+  logic        marker_abort;
+  logic        need_cur;
+  logic        need_next;
   logic        vlan_now;
-  logic [11:0] to_insert_now;
-  logic [11:0] bounds_insert;
-  logic [11:0] bounds_insert_end;
-  logic [11:0] bounds_data_end;
-  logic [11:0] bounds_position;
-  logic [3:0]  lane_source;
+  logic        tag_first;
+  logic        tag_second;
+  logic [1:0]  advance;
+  logic [2:0]  offset_next;
+  logic [3:0]  lane_byte [4];
+  logic [7:0]  lane_window [4];
   logic [3:0]  lane_insert;
+  logic [3:0]  lane_data;
   logic [3:0]  lane_fcs;
   logic [3:0]  lane_keep;
-  logic [7:0]  window [16];
-  logic [7:0]  lane_window [4];
-  logic [3:0]  lane_byte [4];
-  logic [7:0]  insert_byte [6];
-  logic [11:0] lsdu;
-  logic [31:0] data_word;
-  logic [3:0]  data_keep;
+  logic [2:0]  insert_index [4];
+  logic [7:0]  insert_byte [8];
+  logic [31:0] plan_word;
+  logic        frame_good;
+
+  // Planned word
+  logic        plan_valid;
+  logic [31:0] plan_data;
+  logic [3:0]  plan_data_keep;
+  logic [3:0]  plan_fcs;
+  logic [1:0]  plan_fcs_base;
+  logic [3:0]  plan_keep;
+  logic        plan_last;
+  logic        plan_user;
+  logic        plan_first;
+  logic        plan_tag;
+  logic        plan_move;
+  logic        plan_free;
+
+  // CRC stage
+  logic        crc_valid;
+  logic [31:0] crc_data;
+  logic [3:0]  crc_fcs;
+  logic [1:0]  crc_fcs_base;
+  logic [3:0]  crc_keep;
+  logic        crc_last;
+  logic        crc_user;
+  logic        crc_tag;
+  logic        crc_first;
+  logic        crc_move;
+  logic [31:0] crc;
   logic [31:0] crc_base;
   logic [31:0] crc_next;
   logic [31:0] fcs;
-  logic [31:0] out_word;
-  logic [1:0]  fcs_index [4];
+  logic [31:0] filled;
 
-  // Staged word between the lane plan and the output register; its FCS
-  // lanes are filled in on the way out
-  logic        staged_valid;
-  logic [31:0] staged_data;
-  logic [3:0]  staged_data_keep;
-  logic [3:0]  staged_fcs;
-  logic [1:0]  staged_fcs_index [4];
-  logic [3:0]  staged_keep;
-  logic        staged_last;
-  logic        staged_user;
-  logic        staged_first;
-  logic        staged_take;
-  logic        staged_free;
-  logic        marker_abort;
+  // Skid and output registers
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic [3:0]  skid_keep;
+  logic        skid_last;
+  logic        skid_user;
+  logic        skid_tag;
+  logic        out_tag;
+  logic        out_free;
   logic        starve;
-  logic        need_cur;
-  logic        need_next;
-  logic        available;
-  logic        final_word;
-  logic [3:0]  advance;
-  logic [3:0]  offset_next;
-  logic        shift;
-  logic        bounds_load;
-  logic [10:0] bounds_length;
-  logic        bounds_good;
-  logic [10:0] bounds_total;
-
-  // Byte i of the word comes before a bound that is distance ahead of it;
-  // far is a register copy of distance >= 4
-  function automatic logic ahead(input logic negative, input logic far, input logic [1:0] low,
-                                 input logic [1:0] lane);
-    return far || (!negative && low > lane);
-  endfunction
-
-  function automatic logic beyond_word(input logic [11:2] distance);
-    return !distance[11] && distance[10:2] != 9'd0;
-  endfunction
+  logic        starved;
+  logic        starve_tag;
+  logic        kill_frame;
 
   // ------------------------------------------------------------ word buffer
 
-  // A word that arrives for an empty window goes straight into it
-  assign direct = rd_valid && active && !cur_valid && !next_valid && !tail_seen;
-  assign buffer_write = (rd_valid && !direct) || fast_start;
-  assign next_valid = buffer_count != 2'd0;
-  assign next_data = buffer_data[buffer_read];
-  assign next_abort = buffer_abort[buffer_read];
-  assign rd_take = pop || direct;
+  // Word 1 of a fast start comes from the head register, or later from the
+  // head read that is still on its way
+  assign second_arrives = rd_head && !rd_first;
+  assign push_second = (fast_start && (head_next_valid || second_arrives)) || (want_second && second_arrives);
+  assign push = rd_valid || push_second;
+  assign rd_take = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_count <= 2'd0;
-      buffer_read <= 1'b0;
+      count <= 2'd0;
+      want_second <= 1'b0;
+      head_next_valid <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(buffer_write) - 2'(pop);
-      if (pop) begin
-        buffer_read <= !buffer_read;
+      count <= count + 2'(push) - 2'(pop);
+      if (fast_start) begin
+        want_second <= !head_next_valid && !second_arrives;
+      end else if (second_arrives) begin
+        want_second <= 1'b0;
+      end
+      if (fast_start || (rd_head && rd_first)) begin
+        head_next_valid <= 1'b0;
+      end else if (second_arrives && !want_second) begin
+        head_next_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    // The fast start puts head word 1 into the empty buffer
-    if (buffer_write) begin
-      buffer_data[buffer_read ^ buffer_count[0]] <= fast_start ? head_next : rd_data;
-      buffer_first[buffer_read ^ buffer_count[0]] <= rd_first && !fast_start;
-      buffer_last[buffer_read ^ buffer_count[0]] <= rd_last && !fast_start;
-      buffer_abort[buffer_read ^ buffer_count[0]] <= rd_abort && !fast_start;
-      buffer_known[buffer_read ^ buffer_count[0]] <= rd_length_known && !fast_start;
-      buffer_length[buffer_read ^ buffer_count[0]] <= rd_length;
-      buffer_good[buffer_read ^ buffer_count[0]] <= rd_good;
-      buffer_interlink[buffer_read ^ buffer_count[0]] <= rd_interlink;
-      buffer_hsr[buffer_read ^ buffer_count[0]] <= rd_hsr;
-      buffer_seq[buffer_read ^ buffer_count[0]] <= rd_seq;
-    end
     if (rd_head && rd_first) begin
       head_data <= rd_data;
     end
-    if (rd_head && !rd_first) begin
+    if (second_arrives) begin
       head_next <= rd_data;
     end
   end
 
-  // --------------------------------------------------------------- control
-
-  assign idle = !active && !draining && !tx_tvalid && !staged_valid && !next_valid;
-  assign out_free = !tx_tvalid || tx_tready;
-
-  // A frame starts from the buffer; an aborted frame that never started is skipped
-  assign start = !active && !draining && next_valid && buffer_first[buffer_read] && !fast_start;
-  assign skip = start && next_abort;
-
-  // Refill of an empty window, and the drain after a frame's last word,
-  // never past the frame's last queue word
-  assign load = (active || draining) && !cur_valid && next_valid && !tail_seen;
-
-  // Lengths arrive with the words; the frame bounds follow the first that has one
-  always_comb begin
-    bounds_load = 1'b0;
-    bounds_length = direct ? rd_length : buffer_length[buffer_read];
-    bounds_good = direct ? rd_good : buffer_good[buffer_read];
-    if (start && buffer_known[buffer_read]) begin
-      bounds_load = 1'b1;
+  always_ff @(posedge clk) begin
+    if (pop || (push && count == 2'd0)) begin
+      if (pop && count == 2'd2) begin
+        entry_data[0] <= entry_data[1];
+        entry_first[0] <= entry_first[1];
+        entry_last[0] <= entry_last[1];
+        entry_abort[0] <= entry_abort[1];
+        entry_known[0] <= entry_known[1];
+        entry_length[0] <= entry_length[1];
+        entry_good[0] <= entry_good[1];
+        entry_interlink[0] <= entry_interlink[1];
+        entry_hsr[0] <= entry_hsr[1];
+        entry_seq[0] <= entry_seq[1];
+      end else begin
+        entry_data[0] <= (push_second && head_next_valid) ? head_next : rd_data;
+        entry_first[0] <= rd_first && !push_second;
+        entry_last[0] <= rd_last && !push_second;
+        entry_abort[0] <= rd_abort && !push_second;
+        entry_known[0] <= rd_length_known && !push_second;
+        entry_length[0] <= rd_length;
+        entry_good[0] <= rd_good;
+        entry_interlink[0] <= rd_interlink;
+        entry_hsr[0] <= rd_hsr;
+        entry_seq[0] <= rd_seq;
+      end
     end
-    if ((load || (shift && next_valid && !cur_last)) && active && !known && buffer_known[buffer_read]) begin
-      bounds_load = 1'b1;
-    end
-    if (direct && !known && rd_length_known) begin
-      bounds_load = 1'b1;
+    if (push && count == 2'(1 + pop)) begin
+      entry_data[1] <= (push_second && head_next_valid) ? head_next : rd_data;
+      entry_first[1] <= rd_first && !push_second;
+      entry_last[1] <= rd_last && !push_second;
+      entry_abort[1] <= rd_abort && !push_second;
+      entry_known[1] <= rd_length_known && !push_second;
+      entry_length[1] <= rd_length;
+      entry_good[1] <= rd_good;
+      entry_interlink[1] <= rd_interlink;
+      entry_hsr[1] <= rd_hsr;
+      entry_seq[1] <= rd_seq;
     end
   end
 
-  // Bounds of a frame once its length is known: pass-through frames end at
-  // their length, HSR frames get the tag at 12 and PRP frames the trailer
-  // at the FCS, both followed by a new FCS
-  always_comb begin
-    bounds_position = start ? 12'd0 : 12'(position) + (step ? 12'd4 : 12'd0);
-    if (start ? !buffer_interlink[buffer_read] : !interlink) begin
-      bounds_total = bounds_length;
-      bounds_insert = 12'(bounds_length);
-      bounds_insert_end = 12'(bounds_length);
-      bounds_data_end = 12'(bounds_length);
-    end else if (start ? buffer_hsr[buffer_read] : hsr) begin
-      bounds_total = bounds_length + 11'd6;
-      bounds_insert = 12'd12;
-      bounds_insert_end = 12'd18;
-      bounds_data_end = 12'(bounds_length) + 12'd2;
+  // Words of the unit arrive in frame order: word 1 of a fast start is read
+  // ahead of every later word of its frame
+  always_ff @(posedge clk) begin
+    assert (!(rd_valid && push_second));
+    assert (!(push && count == 2'd2 && !pop));
+  end
+
+  // ----------------------------------------------------------- frame control
+
+  assign idle = !active && !draining && !pending && !plan_valid && !crc_valid && !skid_valid && !tx_tvalid
+             && count == 2'd0 && !want_second;
+
+  // The buffer holds words of the frame being cut until its last word has
+  // left, and entry 1 belongs to it only if entry 0 is not that word
+  assign have_cur = count != 2'd0 && !tail_seen;
+  assign have_next = count == 2'd2 && !tail_seen && !entry_last[0] && !entry_abort[0];
+
+  // A frame starts on its first word, or is skipped if it was aborted before
+  assign start = !active && !draining && count != 2'd0 && entry_first[0];
+  assign skip = start && entry_abort[0];
+
+  // A frame given up after a starved output drops what it still has
+  assign kill_frame = starved && active && frame_tag == starve_tag;
+
+  // A step that ends the frame, or a frame given up, leaves the rest of the
+  // frame to be dropped up to its last word
+  assign finish = (step && final_word) || kill_frame;
+
+  // A step that ends the frame or moves past entry 0 drops entry 0
+  assign consume = have_cur && (final_word || offset_next[2]);
+  assign pop = (step && consume) || skip || (kill_frame && have_cur) || (draining && count != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      draining <= 1'b0;
+      tail_seen <= 1'b0;
+      frame_tag <= 1'b0;
     end else begin
-      bounds_total = bounds_length + 11'd6;
-      bounds_insert = 12'(bounds_length) - 12'd4;
-      bounds_insert_end = 12'(bounds_length) + 12'd2;
-      bounds_data_end = 12'(bounds_length) + 12'd2;
+      if (fast_start || (start && !skip)) begin
+        active <= 1'b1;
+      end else if (finish) begin
+        active <= 1'b0;
+      end
+
+      if (finish) begin
+        draining <= have_cur ? !(entry_last[0] || entry_abort[0]) : !tail_seen;
+      end else if (draining && count != 2'd0 && (entry_last[0] || entry_abort[0])) begin
+        draining <= 1'b0;
+      end
+
+      if (fast_start || start) begin
+        tail_seen <= 1'b0;
+      end else if (pop && (entry_last[0] || entry_abort[0])) begin
+        tail_seen <= 1'b1;
+      end
+
+      if (fast_start || (start && !skip)) begin
+        frame_tag <= !frame_tag;
+      end
+    end
+  end
+
+  // -------------------------------------------------------- interlink bounds
+
+  // An interlink frame learns its length from the first word that carries
+  // it. The window does not step in that cycle nor in the next.
+  assign capture = entry_known[0] && (start ? entry_interlink[0] && !skip
+                                           : active && interlink && have_cur && !known && !pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      known <= 1'b0;
+    end else if (capture) begin
+      pending <= 1'b1;
+      known <= 1'b0;
+    end else if (fast_start || start || kill_frame) begin
+      pending <= 1'b0;
+      known <= 1'b0;
+    end else if (pending) begin
+      pending <= 1'b0;
+      known <= 1'b1;
+    end
+  end
+
+  // The capture cycle turns the length into distances from the word being
+  // cut, and the pending cycle turns those into the lane plan
+  assign capture_position = start ? 12'd0 : 12'(position);
+  assign capture_hsr = start ? entry_hsr[0] : hsr;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      length <= entry_length[0];
+      good <= entry_good[0];
+    end else if (start || fast_start) begin
+      good <= 1'b1;
+    end
+  end
+
+  // Distances and lanes of the next word, worked out for each case from
+  // registers alone and then picked, so the step only selects
+  assign word_index = position[10:2];
+  assign vlan_now = entry_data[0][39:32] == ETHERTYPE_VLAN[15:8] && entry_data[0][47:40] == ETHERTYPE_VLAN[7:0];
+  assign vlan_step = word_index == 9'd2 ? vlan_now : vlan;
+  assign to_trailer_step = to_trailer - 12'd4;
+  assign to_data_step = to_data - 12'd4;
+  assign to_total_step = to_total - 12'd4;
+  assign tag_first_step = interlink && hsr && word_index == (vlan_step ? 9'd3 : 9'd2);
+  assign tag_second_step = interlink && hsr && word_index == (vlan_step ? 9'd4 : 9'd3);
+
+  // The HSR tag takes the lanes of one whole word and the first two of the
+  // next. The PRP trailer lies between the trailer and data bounds.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      data_step[i] = ahead(to_data_step, 2'(i));
+      insert_step[i] = tag_first_step || (tag_second_step && i < 2)
+                    || (!ahead(to_trailer_step, 2'(i)) && data_step[i]);
+      keep_step[i] = ahead(to_total_step, 2'(i));
+      index_step[i] = hsr ? {tag_second_step, 2'(i)} : 3'(3'(i) - to_trailer_step[2:0]);
+      data_bound[i] = ahead(to_data, 2'(i));
+      insert_bound[i] = tag_first || (tag_second && i < 2) || (!ahead(to_trailer, 2'(i)) && data_bound[i]);
+      keep_bound[i] = ahead(to_total, 2'(i));
+      index_bound[i] = hsr ? {tag_second, 2'(i)} : 3'(3'(i) - to_trailer[2:0]);
+    end
+  end
+
+  // Whether a word takes bytes from entry 0 or entry 1: at offset 3 (byte
+  // 6) lanes 2 and 3 lie in entry 1
+  function automatic logic [1:0] needs(input logic [3:0] source, input logic [1:0] at);
+    return at == 2'd3 ? {source[2] || source[3], source[0] || source[1]} : {1'b0, source != 4'h0};
+  endfunction
+
+  assign need_step = needs(data_step & ~insert_step, offset_next[1:0]);
+  assign need_bound = needs(data_bound & ~insert_bound, offset);
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      to_trailer <= capture_hsr ? NEVER : 12'(entry_length[0]) - 12'd4 - capture_position;
+      to_data <= 12'(entry_length[0]) + 12'd2 - capture_position;
+      to_total <= 12'(entry_length[0]) + 12'd6 - capture_position;
+    end else if (fast_start || start) begin
+      to_trailer <= NEVER;
+      to_data <= NEVER;
+      to_total <= NEVER;
+    end else if (step) begin
+      to_trailer <= to_trailer_step;
+      to_data <= to_data_step;
+      to_total <= to_total_step;
+    end
+
+    if (fast_start || start) begin
+      tag_first <= 1'b0;
+      tag_second <= 1'b0;
+      last_word <= 1'b0;
+      plan_lane_data <= 4'hf;
+      plan_lane_insert <= 4'h0;
+      plan_lane_keep <= 4'hf;
+      plan_need <= 2'b01;
+    end else if (pending) begin
+      last_word <= within_word(to_total);
+      plan_lane_data <= data_bound;
+      plan_lane_insert <= insert_bound;
+      plan_lane_keep <= keep_bound;
+      plan_need <= need_bound;
+      for (int i = 0; i < 4; i++) begin
+        insert_index[i] <= index_bound[i];
+      end
+    end else if (step) begin
+      tag_first <= tag_first_step;
+      tag_second <= tag_second_step;
+      last_word <= within_word(to_total_step);
+      plan_lane_data <= data_step;
+      plan_lane_insert <= insert_step;
+      plan_lane_keep <= keep_step;
+      plan_need <= need_step;
+      for (int i = 0; i < 4; i++) begin
+        insert_index[i] <= index_step[i];
+      end
+    end
+  end
+
+  // LSDU size of the tag or trailer: the frame from the uplink less its
+  // addresses, FCS and VLAN tag, plus 6. It is set with the bounds and again
+  // at the VLAN check.
+  always_ff @(posedge clk) begin
+    if (pending) begin
+      lsdu <= 12'(length) - (vlan ? 12'd16 : 12'd12);
+    end else if (step && known && word_index == 9'd2) begin
+      lsdu <= 12'(length) - (vlan_now ? 12'd16 : 12'd12);
+    end
+  end
+
+  // -------------------------------------------------- end of a pass-through
+
+  // A pass-through frame keeps its bytes and its alignment, so the length
+  // bits of its last queue word alone tell where it ends
+  assign tail_low = entry_length[0][2:0] != 3'd0 && entry_length[0][2:0] <= 3'd4;
+  assign pass_final = have_cur && entry_last[0] && (offset[1] || tail_low);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pass_keep[i] = !(have_cur && entry_last[0]) || entry_length[0][2:0] == 3'd0
+                  || entry_length[0][2:0] > (offset[1] ? 3'(i + 4) : 3'(i));
     end
   end
 
   // ------------------------------------------------------------ lane plan
 
-  // HSR: the tag goes after byte 11, or after byte 15 behind a VLAN tag,
-  // which is seen at output byte 8 where bytes 12 and 13 are in the window
-  for (genvar b = 0; b < 8; b++) begin : g_window
-    assign window[b] = cur_data[8*b +: 8];
-    assign window[b + 8] = next_data[8*b +: 8];
-  end
-
-  // At output byte 8 the offset is 0, so bytes 12 and 13 are bytes 4 and 5
-  assign vlan_now = cur_data[39:32] == ETHERTYPE_VLAN[15:8] && cur_data[47:40] == ETHERTYPE_VLAN[7:0];
-  assign to_insert_now = (interlink && hsr && position == 11'd8) ? (vlan_now ? 12'd8 : 12'd4) : to_insert;
-
-  // Lane i of the word is output byte position + i. The frame's bounds are
-  // kept as distances from position, signed, so each lane test is small.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       lane_byte[i] = {1'b0, offset, 1'b0} + 4'(i);
-      lane_window[i] = window[lane_byte[i]];
-      lane_insert[i] = !ahead(to_insert[11], far_insert, to_insert[1:0], 2'(i)) && ahead(to_insert_end[11], far_insert_end, to_insert_end[1:0], 2'(i));
-      lane_source[i] = !lane_insert[i] && ahead(to_data_end[11], far_data_end, to_data_end[1:0], 2'(i));
-      lane_keep[i] = remaining > 11'(i);
-      lane_fcs[i] = !ahead(to_data_end[11], far_data_end, to_data_end[1:0], 2'(i)) && lane_keep[i];
+      lane_window[i] = entry_data[lane_byte[i][3]][8 * lane_byte[i][2:0] +: 8];
+      lane_data[i] = interlink ? plan_lane_data[i] : pass_keep[i];
+      lane_insert[i] = interlink && plan_lane_insert[i];
+      lane_keep[i] = interlink ? plan_lane_keep[i] : pass_keep[i];
+      lane_fcs[i] = !lane_data[i] && lane_keep[i];
     end
   end
-
-  // Tag or trailer bytes, in wire order. Both LSDU sizes come to the
-  // frame from the uplink less its addresses, FCS and VLAN tag, plus 6;
-  // lsdu is a register, loaded with the length and again at the VLAN check.
 
   always_comb begin
     if (hsr) begin
@@ -300,173 +514,41 @@ module lre_tx #(
       insert_byte[4] = PRP_SUFFIX[15:8];
       insert_byte[5] = PRP_SUFFIX[7:0];
     end
+    insert_byte[6] = 8'd0;
+    insert_byte[7] = 8'd0;
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      data_word[8*i +: 8] = lane_insert[i] ? insert_byte[3'(3'(i) - to_insert[2:0])] : lane_window[i];
-      data_keep[i] = ahead(to_data_end[11], far_data_end, to_data_end[1:0], 2'(i));
+      plan_word[8*i +: 8] = lane_insert[i] ? insert_byte[insert_index[i]] : lane_window[i];
     end
   end
 
-  // FCS of an interlink frame, over the staged word's data lanes
-  assign crc_base = staged_first ? CRC_INIT : crc;
-  assign crc_next = crc32_word(crc_base, staged_data, staged_data_keep);
-  assign fcs = ~crc_next;
+  // Window bytes that the word needs: a pass-through word always takes
+  // bytes of entry 0 and never of entry 1
+  assign need_cur = !interlink || plan_need[0];
+  assign need_next = interlink && plan_need[1];
 
+  assign available = (!need_cur || (have_cur && !entry_abort[0])) && (!need_next || (have_next && !entry_abort[1]));
+  assign marker_abort = (need_cur && have_cur && entry_abort[0]) || (need_next && have_next && entry_abort[1]);
+  assign final_word = marker_abort || (interlink ? last_word : pass_final);
+  assign frame_good = interlink ? good : entry_good[0];
+  assign step = active && !pending && !capture && !starved && plan_free && (available || marker_abort);
+
+  // Source bytes consumed, in pairs: four bytes, except around an HSR tag,
+  // where the offset moves by 2 over the word before the tag and stays at
+  // the tag
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      fcs_index[i] = 2'(i) - to_data_end[1:0];
-      out_word[8*i +: 8] = staged_fcs[i] ? fcs[8 * staged_fcs_index[i] +: 8] : staged_data[8*i +: 8];
+    advance = 2'd2;
+    if (interlink && hsr && ((word_index == 9'd2 && !vlan_now) || (word_index == 9'd3 && vlan))) begin
+      advance = 2'd1;
+    end
+    if (tag_first) begin
+      advance = 2'd0;
     end
   end
 
-  // Window bytes that the word needs, from the current word or the next
-  always_comb begin
-    need_cur = 1'b0;
-    need_next = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      if (lane_source[i] && !lane_byte[i][3]) begin
-        need_cur = 1'b1;
-      end
-      if (lane_source[i] && lane_byte[i][3]) begin
-        need_next = 1'b1;
-      end
-    end
-  end
-
-  assign available = (!need_cur || (cur_valid && !cur_abort)) && (!need_next || (next_valid && !next_abort));
-  assign marker_abort = (need_cur && cur_valid && cur_abort) || (need_next && next_valid && next_abort);
-  assign staged_take = out_free && staged_valid;
-  assign staged_free = !staged_valid || staged_take;
-
-  // The output must take a word now and none is staged: the frame ends at
-  // once with tuser
-  assign starve = active && tx_tvalid && !tx_tlast && tx_tready && !staged_valid;
-  assign step = active && staged_free && !starve && (available || marker_abort);
-  assign final_word = marker_abort || remaining <= 11'd4;
-
-  // Source bytes consumed: four, except around an HSR tag, where the
-  // offset moves by 2 over the word before the tag and stays at the tag
-  always_comb begin
-    advance = 4'd4;
-    if (interlink && hsr && to_insert_now == 12'd4) begin
-      advance = 4'd2;
-    end
-    if (interlink && hsr && to_insert == 12'd0 && position >= 11'd12) begin
-      advance = 4'd0;
-    end
-  end
-
-  assign offset_next = {1'b0, offset, 1'b0} + advance;
-  assign shift = step && !final_word && offset_next >= 4'd8;
-  assign pop = skip || (start && !skip) || load || (shift && next_valid && !cur_last);
-
-  // ------------------------------------------------------------ registers
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      draining <= 1'b0;
-      cur_valid <= 1'b0;
-      staged_valid <= 1'b0;
-      tx_tvalid <= 1'b0;
-    end else begin
-      if (fast_start || (start && !skip)) begin
-        active <= 1'b1;
-      end else if ((step && final_word) || starve) begin
-        active <= 1'b0;
-      end
-
-      if ((step && final_word) || starve) begin
-        draining <= !tail_seen && !(cur_valid && (cur_last || cur_abort));
-      end else if (draining && cur_valid && (cur_last || cur_abort)) begin
-        draining <= 1'b0;
-      end
-
-      // The fast start has used word 0; word 1 waits in the buffer
-      if (fast_start) begin
-        cur_valid <= 1'b0;
-      end else if (start && !skip) begin
-        cur_valid <= 1'b1;
-      end else if ((step && final_word) || starve) begin
-        cur_valid <= 1'b0;
-      end else if (direct) begin
-        cur_valid <= 1'b1;
-      end else if (shift) begin
-        cur_valid <= next_valid && !cur_last;
-      end else if (load) begin
-        cur_valid <= 1'b1;
-      end else if (draining && cur_valid) begin
-        cur_valid <= 1'b0;
-      end
-
-      if (fast_start || step) begin
-        staged_valid <= 1'b1;
-      end else if (staged_take) begin
-        staged_valid <= 1'b0;
-      end
-
-      if (fast_start || starve || staged_take) begin
-        tx_tvalid <= 1'b1;
-      end else if (tx_tready) begin
-        tx_tvalid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tail_seen <= 1'b0;
-    end else if (fast_start || start) begin
-      tail_seen <= 1'b0;
-    end else if (shift && cur_last) begin
-      tail_seen <= 1'b1;
-    end
-  end
-
-  // Output register: word 0 of a fast start, an abort word, or the staged
-  // word with its FCS lanes
-  always_ff @(posedge clk) begin
-    if (fast_start) begin
-      tx_tdata <= head_data[31:0];
-      tx_tkeep <= 4'hf;
-      tx_tlast <= 1'b0;
-      tx_tuser <= 1'b0;
-    end else if (starve) begin
-      tx_tdata <= 32'd0;
-      tx_tkeep <= 4'hf;
-      tx_tlast <= 1'b1;
-      tx_tuser <= 1'b1;
-    end else if (staged_take) begin
-      tx_tdata <= out_word;
-      tx_tkeep <= staged_keep;
-      tx_tlast <= staged_last;
-      tx_tuser <= staged_user;
-      crc <= crc_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fast_start) begin
-      staged_data <= head_data[63:32];
-      staged_data_keep <= 4'hf;
-      staged_fcs <= 4'h0;
-      staged_keep <= 4'hf;
-      staged_last <= 1'b0;
-      staged_user <= 1'b0;
-      staged_first <= 1'b0;
-    end else if (step) begin
-      staged_data <= available ? data_word : 32'd0;
-      staged_data_keep <= data_keep;
-      staged_fcs <= available ? lane_fcs : 4'h0;
-      staged_fcs_index <= fcs_index;
-      staged_keep <= available ? lane_keep : 4'hf;
-      staged_last <= final_word;
-      staged_user <= final_word && (!available || !good);
-      staged_first <= position == 11'd0;
-    end
-  end
+  assign offset_next = {1'b0, offset} + {1'b0, advance};
 
   always_ff @(posedge clk) begin
     if (fast_start) begin
@@ -474,85 +556,186 @@ module lre_tx #(
       position <= 11'd8;
       interlink <= 1'b0;
       hsr <= 1'b0;
-      known <= 1'b0;
-      good <= 1'b1;
-      remaining <= NEVER - 11'd8;
-    end else begin
-      if (direct) begin
-        cur_data <= rd_data;
-        cur_last <= rd_last;
-        cur_abort <= rd_abort;
-      end else if (start || load || (shift && next_valid && !cur_last)) begin
-        cur_data <= next_data;
-        cur_last <= buffer_last[buffer_read];
-        cur_abort <= next_abort;
-      end
-      if (start) begin
-        offset <= 2'd0;
-        position <= 11'd0;
-        interlink <= buffer_interlink[buffer_read];
-        hsr <= buffer_hsr[buffer_read];
-        seq <= buffer_seq[buffer_read];
-        known <= 1'b0;
-        good <= 1'b1;
-        vlan <= 1'b0;
-        remaining <= NEVER;
-      end
-      if (step) begin
-        offset <= offset_next[2:1];
-        position <= position + 11'd4;
-        remaining <= remaining - 11'd4;
-        if (position == 11'd8) begin
-          vlan <= vlan_now;
-          lsdu <= 12'(length) - 12'd12 - {9'd0, vlan_now, 2'd0};
-        end
-      end
-
-      // Frame bounds once the length is known
-      if (bounds_load) begin
-        known <= 1'b1;
-        length <= bounds_length;
-        good <= bounds_good;
-        lsdu <= 12'(bounds_length) - 12'd12 - {9'd0, (step && position == 11'd8) ? vlan_now : vlan, 2'd0};
-        remaining <= bounds_total - bounds_position[10:0];
+      vlan <= 1'b0;
+    end else if (start) begin
+      offset <= 2'd0;
+      position <= 11'd0;
+      interlink <= entry_interlink[0];
+      hsr <= entry_hsr[0];
+      seq <= entry_seq[0];
+      vlan <= 1'b0;
+    end else if (step) begin
+      offset <= offset_next[1:0];
+      position <= position + 11'd4;
+      if (word_index == 9'd2) begin
+        vlan <= vlan_now;
       end
     end
   end
 
-  // Distances to the frame's bounds
-  always_comb begin
-    to_insert_d = to_insert;
-    to_insert_end_d = to_insert_end;
-    to_data_end_d = to_data_end;
-    if (fast_start || start) begin
-      to_insert_d = {1'b0, NEVER};
-      to_insert_end_d = {1'b0, NEVER};
-      to_data_end_d = {1'b0, NEVER};
-    end
-    if (step && !fast_start) begin
-      to_insert_d = to_insert - 12'd4;
-      to_insert_end_d = to_insert_end - 12'd4;
-      to_data_end_d = to_data_end - 12'd4;
-      if (interlink && hsr && position == 11'd8) begin
-        to_insert_d = to_insert_now - 12'd4;
-        to_insert_end_d = to_insert_now + 12'd2;
-      end
-    end
-    if (bounds_load && !fast_start) begin
-      to_insert_d = bounds_insert - bounds_position;
-      to_insert_end_d = bounds_insert_end - bounds_position;
-      to_data_end_d = bounds_data_end - bounds_position;
+  // ------------------------------------------------------------ planned word
+
+  assign plan_free = !plan_valid || (!starved && (!crc_valid || !skid_valid));
+  assign plan_move = plan_valid && !starved && (!crc_valid || crc_move);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_valid <= 1'b0;
+    end else if (step) begin
+      plan_valid <= 1'b1;
+    end else if (plan_move || (starved && plan_tag == starve_tag)) begin
+      plan_valid <= 1'b0;
     end
   end
 
-  // The far flags are computed from the next distances
+  // The planned word's data are loaded in every free cycle and only its
+  // valid bit waits for the step, which keeps the step's load small
   always_ff @(posedge clk) begin
-    to_insert <= to_insert_d;
-    to_insert_end <= to_insert_end_d;
-    to_data_end <= to_data_end_d;
-    far_insert <= beyond_word(to_insert_d[11:2]);
-    far_insert_end <= beyond_word(to_insert_end_d[11:2]);
-    far_data_end <= beyond_word(to_data_end_d[11:2]);
+    if (plan_free) begin
+      plan_data <= available ? plan_word : 32'd0;
+      plan_data_keep <= lane_data;
+      plan_fcs <= available ? lane_fcs : 4'h0;
+      plan_fcs_base <= to_data[1:0];
+      plan_keep <= available ? lane_keep : 4'hf;
+      plan_last <= final_word;
+      plan_user <= final_word && (!available || !frame_good);
+      plan_first <= position == 11'd0;
+      plan_tag <= frame_tag;
+    end
+  end
+
+  // --------------------------------------------------------------- CRC stage
+
+  // The CRC register takes each word's data lanes as the word enters this
+  // stage, so it already covers the word whose FCS lanes are filled on the
+  // way out
+  assign crc_base = plan_first ? CRC_INIT : crc;
+
+  always_comb begin
+    case (plan_data_keep)
+      4'b0001: crc_next = crc_apply(CRC_BYTES_1, crc_base, plan_data);
+      4'b0011: crc_next = crc_apply(CRC_BYTES_2, crc_base, plan_data);
+      4'b0111: crc_next = crc_apply(CRC_BYTES_3, crc_base, plan_data);
+      4'b1111: crc_next = crc_apply(CRC_BYTES_4, crc_base, plan_data);
+      default: crc_next = crc_base;
+    endcase
+  end
+
+  // The first word of a frame goes out only with the next one right behind
+  // it, because the MAC can take both in consecutive turns
+  assign crc_move = crc_valid && !skid_valid && !starved && !(crc_first && !crc_last && !plan_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_valid <= 1'b0;
+    end else if (plan_move) begin
+      crc_valid <= 1'b1;
+    end else if (crc_move || (starved && crc_tag == starve_tag)) begin
+      crc_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_move) begin
+      crc <= crc_next;
+      crc_data <= plan_data;
+      crc_fcs <= plan_fcs;
+      crc_fcs_base <= plan_fcs_base;
+      crc_keep <= plan_keep;
+      crc_last <= plan_last;
+      crc_user <= plan_user;
+      crc_tag <= plan_tag;
+      crc_first <= plan_first;
+    end
+  end
+
+  assign fcs = ~crc;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      filled[8*i +: 8] = crc_fcs[i] ? fcs[8 * 2'(2'(i) - crc_fcs_base) +: 8] : crc_data[8*i +: 8];
+    end
+  end
+
+  // ------------------------------------------------------- skid and output
+
+  // tx_tready enables the output register and clears the skid register,
+  // nothing else. A word taken in the middle of a frame with nothing behind
+  // it ends the frame at once with tuser. The stages learn of it a cycle
+  // later and drop the rest of that frame, which they tell by its tag bit.
+  assign out_free = !tx_tvalid || tx_tready;
+  assign starve = out_free && tx_tvalid && !tx_tlast && !skid_valid && !crc_move;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+      starved <= 1'b0;
+    end else begin
+      if (fast_start) begin
+        tx_tvalid <= 1'b1;
+      end else if (out_free) begin
+        tx_tvalid <= skid_valid || crc_move || (tx_tvalid && !tx_tlast);
+      end
+
+      if (fast_start) begin
+        skid_valid <= 1'b1;
+      end else if (skid_valid) begin
+        skid_valid <= !out_free;
+      end else if (crc_move) begin
+        skid_valid <= !out_free;
+      end
+
+      starved <= starve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fast_start) begin
+      tx_tdata <= head_data[31:0];
+      tx_tkeep <= 4'hf;
+      tx_tlast <= 1'b0;
+      tx_tuser <= 1'b0;
+      out_tag <= !frame_tag;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        tx_tdata <= skid_data;
+        tx_tkeep <= skid_keep;
+        tx_tlast <= skid_last;
+        tx_tuser <= skid_user;
+        out_tag <= skid_tag;
+      end else if (crc_move) begin
+        tx_tdata <= filled;
+        tx_tkeep <= crc_keep;
+        tx_tlast <= crc_last;
+        tx_tuser <= crc_user;
+        out_tag <= crc_tag;
+      end else begin
+        tx_tdata <= 32'd0;
+        tx_tkeep <= 4'hf;
+        tx_tlast <= 1'b1;
+        tx_tuser <= 1'b1;
+      end
+    end
+    if (starve) begin
+      starve_tag <= out_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fast_start) begin
+      skid_data <= head_data[63:32];
+      skid_keep <= 4'hf;
+      skid_last <= 1'b0;
+      skid_user <= 1'b0;
+      skid_tag <= !frame_tag;
+    end else if (!skid_valid && crc_move) begin
+      skid_data <= filled;
+      skid_keep <= crc_keep;
+      skid_last <= crc_last;
+      skid_user <= crc_user;
+      skid_tag <= crc_tag;
+    end
   end
 
 endmodule
