@@ -76,7 +76,7 @@ module lre_q_class (
 
   // A push into a full class is the caller's fault
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (rst_n && push) begin
       assert (!full[push_class]);
     end
   end

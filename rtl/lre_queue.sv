@@ -801,9 +801,12 @@ module lre_queue (
       end
     end
 
+    // Checked out of reset only: a random start may hold anything before it
     always_ff @(posedge clk) begin
-      assert (!(dq_push[p] && dq_count[p] == 3'd4 && !(decide && decide_port == 1'(p))));
-      assert (!(dl_push[p] && dl_count[p] == 2'd2 && !dl_pop[p]));
+      if (rst_n) begin
+        assert (!(dq_push[p] && dq_count[p] == 3'd4 && !(decide && decide_port == 1'(p))));
+        assert (!(dl_push[p] && dl_count[p] == 2'd2 && !dl_pop[p]));
+      end
     end
   end
 

@@ -386,7 +386,9 @@ module lre_rx_parser #(
   assign lk_class = prp_request ? prp_class : frame_class;
 
   always_ff @(posedge clk) begin
-    assert (!(hsr_fire === 1'b1 && prp_request === 1'b1));
+    if (rst_n) begin
+      assert (!(hsr_fire === 1'b1 && prp_request === 1'b1));
+    end
   end
 
 endmodule

@@ -281,8 +281,10 @@ module lre_tx #(
   // Words of the unit arrive in frame order: word 1 of a fast start is read
   // ahead of every later word of its frame
   always_ff @(posedge clk) begin
-    assert (!(rd_valid && push_second));
-    assert (!(push && count == 2'd2 && !pop));
+    if (rst_n) begin
+      assert (!(rd_valid && push_second));
+      assert (!(push && count == 2'd2 && !pop));
+    end
   end
 
   // ----------------------------------------------------------- frame control
