@@ -577,7 +577,11 @@ register, a three-entry buffer so that ``tready`` comes from a register at
 full rate, and an output register).
 
 ``up_rx`` frames go to the slice named by ``up_rx_tdest`` at the first word;
-the steering holds until ``tlast``. ``up_rx_tready`` follows that slice's
+the steering holds until ``tlast``. After ``rst_n``, ``up_rx_tready`` stays
+low until the first slice's interlink input is ready (the ready time plus
+that pair's reboot interval). From then on a frame waits only for its own
+slice; a frame for a slice that is still in its reboot interval holds the
+uplink until that slice opens, because the uplink is one stream. ``up_rx_tready`` follows that slice's
 ``il_dn_tready``, so a slice that is busy holds up only its own frames' line.
 ``up_rx_tuser`` gives the class.
 
@@ -622,6 +626,15 @@ synchronized ``ack`` is low. The holding register has no asynchronous reset
 and changes only while ``req`` and the synchronized ``ack`` are both low, so
 a reset on either side in any cycle of a transfer either completes the
 transfer with whole data or drops it.
+
+Transfers, both from ``COMMIT`` and from the core's own request, start only
+after the ``hclk`` side has seen the core leave reset (through a
+synchronizer), so a ``COMMIT`` written while ``rst_n`` is low waits until
+then. A transfer whose ``req`` is still high when the core leaves reset is
+acknowledged without a load, and its pair is transferred again with the
+registers as they are then. A sequence set that travelled in such a
+transfer is lost, as it is in a transfer dropped by ``hresetn``; the counter
+restarts at 0 with ``rst_n`` anyway.
 
 The shadow of a pair is a set of registers on ``clk`` that change only in
 the cycle of a transfer. The slice samples each frame's mode at its start,

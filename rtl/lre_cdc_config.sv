@@ -2,7 +2,7 @@
 // (clk). Pairs go one at a time through a single holding register and a
 // four-phase req/ack handshake, and each shadow loads whole in one gated edge.
 // The core side reports the pairs it still lacks, which is how a core reset
-// asks the register file for a full transfer.
+// asks the register file for a full transfer once the core is out of reset.
 module lre_cdc_config (
   input  logic             hclk,
   input  logic             hresetn,
@@ -49,6 +49,9 @@ module lre_cdc_config (
   logic       req_sync;
   logic       ack_sync;
   logic       req_seen;
+  logic       armed;
+  logic       armed_sync;
+  logic       drop;
   logic [1:0] load_pair;
   logic [1:0] current_pair;
   logic [3:0] pending;
@@ -84,11 +87,20 @@ module lre_cdc_config (
     );
   end
 
+  // The req synchronizer has no reset, so that a req raised before a core
+  // reset is seen in the first cycle after it and can be dropped.
   lre_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_sync)
+  );
+
+  lre_sync u_armed_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (armed),
+    .q     (armed_sync)
   );
 
   // The ack synchronizer leaves reset high, so after hresetn the holding
@@ -102,7 +114,9 @@ module lre_cdc_config (
     .q     (ack_sync)
   );
 
-  // Requests: COMMIT writes and pairs the core lacks
+  // Requests: COMMIT writes and pairs the core lacks. They wait while the
+  // core is in reset, so that a transfer carries the registers as they stand
+  // after the writes made during the reset.
   always_comb begin
     next_pair = 2'd0;
     for (int pair = 3; pair >= 0; pair--) begin
@@ -112,7 +126,7 @@ module lre_cdc_config (
     end
   end
 
-  assign start      = (phase == IDLE) && !ack_sync && (pending != 4'd0);
+  assign start      = (phase == IDLE) && !ack_sync && armed_sync && (pending != 4'd0);
   assign start_mask = start ? (4'd1 << next_pair) : 4'd0;
   assign in_flight  = (phase != IDLE) ? (4'd1 << current_pair) : 4'd0;
 
@@ -186,15 +200,21 @@ module lre_cdc_config (
   // req is seen, which gives the holding register an extra cycle to settle.
   // The pair number is taken into a clk register first, so that the shadow
   // clock gates are enabled from this domain alone.
-  assign load = req_sync && req_seen && !ack;
+  // A req that is still high when the core leaves reset was started before
+  // the reset and may predate writes made during it. It is acknowledged
+  // without a load, and its pair stays missing, so it is sent again.
+  assign load = req_sync && req_seen && armed && !ack;
+  assign drop = req_sync && !armed && !ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_seen <= 1'b0;
+      armed    <= 1'b0;
       ack      <= 1'b0;
     end else begin
       req_seen <= req_sync;
-      ack      <= load || (ack && req_sync);
+      armed    <= armed || !req_sync;
+      ack      <= load || drop || (ack && req_sync);
     end
   end
 

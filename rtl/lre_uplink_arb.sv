@@ -245,7 +245,7 @@ module lre_uplink_arb (
   logic [2:0]                rx_fill;
   logic                      rx_head_valid;
   logic [2:0][WORD_BITS+1:0] rx_slot;
-  logic [3:0]                slice_open;
+  logic                      slice_open;
 
   // Uplink pins land in a register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,14 +266,15 @@ module lre_uplink_arb (
   assign rx_fill            = 3'(rx_count) + 3'(rx_push) + 3'(up_rx_tready);
   assign rx_count_after_pop = rx_count - 2'(rx_pop);
 
-  // After a core reset up_rx stays not ready until every slice has raised
-  // il_dn_tready once, that is after its table clear, configuration and
-  // reboot interval
+  // After a core reset up_rx stays not ready until the first slice raises
+  // il_dn_tready, which is after the ready time. Waiting for all four would
+  // tie every pair to the longest reboot interval. From then on a frame waits
+  // only for its own slice, through the output register below.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slice_open <= 4'd0;
+      slice_open <= 1'b0;
     end else begin
-      slice_open <= slice_open | il_dn_tready;
+      slice_open <= slice_open || (il_dn_tready != 4'd0);
     end
   end
 
@@ -285,7 +286,7 @@ module lre_uplink_arb (
     end else begin
       rx_count      <= rx_count_after_pop + 2'(rx_push);
       rx_head_valid <= (rx_count_after_pop != 2'd0) || rx_push;
-      up_rx_tready  <= (slice_open == 4'hF) && (rx_pop ? (rx_fill <= 3'd3) : (rx_fill <= 3'd2));
+      up_rx_tready  <= slice_open && (rx_pop ? (rx_fill <= 3'd3) : (rx_fill <= 3'd2));
     end
   end
 
