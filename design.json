@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=prp",
       "+test=uplink"
     ]

@@ -54,12 +54,13 @@
       "+test=errors",
       "+test=table",
       "+test=modes",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reboot",
       "+test=returning",
       "+test=simultaneous",
       "+test=abort",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

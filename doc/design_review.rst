@@ -41,15 +41,15 @@ First review
      - serious
      - Interlink frames insert their source and sequence number when they
        take their number.
-     - ``lre_slice:interlink`` (both returning copies discarded)
+     - ``lre_slice:returning`` (both returning copies discarded), ``lre_slice:models`` (case P2)
    * - R3
      - Tag words on A and B in one cycle: the other port's lookup first, a
        slot off by one and a busy queue port give 10 or 11 cycles.
      - serious
      - Head read-ahead into the transmit unit; lookups rank first; worst
        case 8.
-     - ``lre_slice:workload`` (``passthrough_cycles`` at most 9, with
-       simultaneous tag words)
+     - ``lre_slice:simultaneous`` and ``lre_slice:workload``
+       (``passthrough_cycles`` 8)
    * - R4
      - A 1.65 x 1.03 mm slice is over the area estimate, and a 200 um band
        over 784 um strips does not fit.
@@ -80,7 +80,8 @@ First review
      - serious
      - Superseded by C1: a lookup only reads, and a bad frame never
        writes. The end of a frame is handled after its lookup's verdict.
-     - protocol and pipeline models (``make model``), ``lre_slice:errors``
+     - protocol and pipeline models (``make model``), ``lre_slice:abort``,
+       ``lre_slice:errors``
    * - R8
      - An AHB write in the first ``hclk`` cycle after ``hresetn`` is lost
        behind a reset synchronizer.
@@ -136,7 +137,7 @@ Second review
      - One scheduler picks the next interlink frame by class; the frame
        takes its number and inserts at that pick; both ports send in pick
        order.
-     - ``lre_slice:interlink`` (two classes, numbers in send order)
+     - ``lre_slice:models`` (two classes in HSR and PRP, numbers in send order)
    * - S3
      - Two 1,528-byte PRP copies and an interlink frame overflow the
        4,096-byte queue, and both copies are lost with both LANs healthy.
@@ -182,7 +183,8 @@ Review of the changes
      - The record stays open until the commit's write; a lookup that reads
        before that write takes the write register by forwarding. The
        pipeline model checks every interleaving at one bucket.
-     - pipeline model (``make model``), ``lre_slice:workload``
+     - pipeline model (``make model``), ``lre_slice:models`` (cases P1,
+       P3, M1 to M7)
    * - C2
      - In HSR the three shares add up to 36 of 32 pages, so a receive frame
        can find no page.
@@ -195,4 +197,4 @@ Review of the changes
        one cycle.
      - serious
      - The engine handles a port's end after that port's verdict.
-     - ``lre_slice:errors`` (abort on every tag word)
+     - ``lre_slice:abort``, ``lre_slice:models`` (case M1)
