@@ -297,8 +297,12 @@ module lre_tx #(
   assign have_cur = count != 2'd0 && !tail_seen;
   assign have_next = count == 2'd2 && !tail_seen && !entry_last[0] && !entry_abort[0];
 
-  // A frame starts on its first word, or is skipped if it was aborted before
-  assign start = !active && !draining && count != 2'd0 && entry_first[0];
+  // A frame starts once its second queue word is buffered behind the first,
+  // or is skipped if it was aborted before. Started on the first alone, the
+  // MAC can take both its halves before the second arrives, because the
+  // reader is no longer urgent and can lose the port to interlink-out.
+  assign start = !active && !draining && entry_first[0]
+              && (count == 2'd2 || (count != 2'd0 && (entry_last[0] || entry_abort[0])));
   assign skip = start && entry_abort[0];
 
   // A frame given up after a starved output drops what it still has
