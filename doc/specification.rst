@@ -409,8 +409,15 @@ queue word becomes readable one cycle after its write, and a frame's record
 is complete one cycle after its last write. If the frame then ends bad, the
 copy on the ring ends with ``tuser`` set; a cut-through frame aborted for
 lack of queue space can end on the other port before the receiving port has
-finished it. A frame that is not started fast leaves its first word only
-with the second right behind it.
+finished it. A transmit unit starts a frame that is not started fast only
+when its first two queue words are both in its buffer, or when the first is
+also its last or aborted word.
+
+While higher-class frames keep a transmit output busy, lower-class frames
+wait in their class queue; once it holds 4 frames, each further frame of
+that class is dropped and counted in ``evt_drop``. For example, ten
+back-to-back class-1 interlink frames on a pair that also carries class-0
+ring traffic at line rate make the class-0 pass-through queue overflow.
 
 ``tx_tready`` drives only the transmit unit's output and skid registers,
 through one gate, so the AXI4-Stream rule (the source changes its output at
