@@ -1,7 +1,18 @@
 # Place and route tool for the layout flow (flow/flow.mk includes this file)
 
+PNR_TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
 # laypnr takes OpenROAD's command line and Tcl, so the stock flow runs on it as is
 export OPENROAD_EXE ?= /usr/local/bin/laypnr
 
 # OpenROAD reads the pictures and checks from DEF, since it can't read laypnr's .odb
 PNR_VIEWER ?= openroad
+
+# laypnr's own clock tree options. Without -max_skew its tree builder spends skew on
+# timing. -latency_as_skew builds the ideal latencies that PRE_CTS_TCL sets on pins
+# (the SRAM clock lead) into the tree and then removes them.
+export PNR_CTS_OPTIONS ?= -max_skew 0.3 -latency_as_skew
+
+# laypnr's own hook for the top's ring ports, which lie on the slice pins at the die
+# edge: promote_pins gives each the metal of its slice pin, and its net gets no wire
+export PNR_RING_PORTS_TCL ?= $(PNR_TOOLS_DIR)/pnr_ring_ports.tcl
