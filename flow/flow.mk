@@ -128,6 +128,7 @@ $(call pnr_stamp,$(1),$(2).done): $(call pnr_stamp,$(1),$(2).inputs)
 		cp $($(1)_SDC) $(call pnr_results,$(1))/1_2_yosys.sdc)
 	$$(call pnr_make,$(1)) $(addprefix do-,$($(2)_steps))
 	LRE_ODB=$(call pnr_results,$(1))/$($(2)_result).odb LRE_DEF=$(call pnr_results,$(1))/$($(2)_result).def \
+		LRE_VERILOG=$(call pnr_results,$(1))/$($(2)_result).v \
 		$(pnr_tool) $(LRE_FLOW_DIR)/scripts/write_def.tcl > $(call pnr_dir,$(1))/stamps/$(2).def.log
 	@touch $$@
 
@@ -137,15 +138,30 @@ endef
 
 # The slice as a block for the top: abstract and timing views, one corner a session
 SLICE_VIEWS_DIR := $(BUILD)/lre_slice/views
-SLICE_VIEWS := $(SLICE_VIEWS_DIR)/lre_slice.lef $(SLICE_VIEWS_DIR)/lre_slice_slow.lib $(SLICE_VIEWS_DIR)/lre_slice_fast.lib
+SLICE_VIEW_CORNERS := slow typ fast
+SLICE_VIEWS := $(SLICE_VIEWS_DIR)/lre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS_DIR)/lre_slice_$(corner).lib)
 slice_views_stage := $(firstword $(foreach stage,$(PNR_STAGES),$(if $(filter $(SLICE_ABSTRACT_FROM),$($(stage)_result)),$(stage))))
 
-$(SLICE_VIEWS) &: $(call pnr_stamp,lre_slice,$(slice_views_stage).done)
+$(SLICE_VIEWS) &: $(call pnr_stamp,lre_slice,$(slice_views_stage).done) $(LRE_FLOW_DIR)/scripts/abstract.tcl $(lre_slice_SDC)
 	$(call pnr_make,lre_slice) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-abstract \
-		LRE_STAGE=$(SLICE_ABSTRACT_FROM) LRE_ABSTRACT_DIR=$(abspath $(SLICE_VIEWS_DIR))
+		LRE_STAGE=$(SLICE_ABSTRACT_FROM) LRE_ABSTRACT_DIR=$(abspath $(SLICE_VIEWS_DIR)) \
+		LRE_VIEW_CORNERS="$(SLICE_VIEW_CORNERS)"
+
+# Run-time copies of the SRAM views for the slice's layout. The kit gives A_DOUT a
+# max_capacitance of 6.4e-14 pF, which no load meets and which repair would buffer in
+# vain, so the copies take the 0.064 pF that its delay tables reach, as the SDC does.
+SRAM_VIEWS_DIR := $(BUILD)/sram_views
+SRAM_VIEWS := $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(SRAM_VIEWS_DIR)/$(sram)_$(corner).lib))
+
+$(SRAM_VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.new
+	@grep -q 'max_capacitance : 0.064' $@.new || { echo "$<: no A_DOUT limit of 6.4e-14 to replace"; exit 1; }
+	@mv $@.new $@
 
 # Extra inputs of the first stage: the netlist, the constraints and, at the top, the slice's views
-lre_slice_inputs = $(lre_slice_NETLIST) $(lre_slice_SDC)
+lre_slice_inputs = $(lre_slice_NETLIST) $(lre_slice_SDC) $(SRAM_VIEWS)
 lre_top_inputs = $(lre_top_NETLIST) $(lre_top_SDC) $(SLICE_VIEWS)
 
 $(foreach level,lre_slice lre_top,$(foreach stage,$(PNR_STAGES),\
@@ -159,31 +175,78 @@ PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pl
 	$(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(sram).lef)
 lre_slice_LEFS = $(PNR_LEFS)
 lre_top_LEFS = $(PNR_LEFS) $(SLICE_VIEWS_DIR)/lre_slice.lef
+PICTURE_LIMIT_KB := 200
+lre_slice_UNITS := u_rx_a u_rx_b u_engine u_queue u_tx_a u_tx_b u_il_up u_il_dn
+lre_top_UNITS := u_uplink_arb u_cdc_stats u_stats u_cdc_config u_regfile u_seq_counters
+SIGNOFF ?= signoff
 
 define pnr_level
-.PHONY: report-$(1) picture-$(1) check-$(1) place-$(1)
+.PHONY: report-$(1) picture-$(1) check-$(1) cells-$(1) early-$(1) place-$(1)
 report-$(1): $(call pnr_stamp,$(1),dp.done)
 	$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-report LRE_STAGE=3_place
 
 picture-$(1): $(call pnr_stamp,$(1),dp.done)
-	LRE_LEFS="$$($(1)_LEFS)" LRE_DEF=$(call pnr_results,$(1))/3_place.def LRE_PICTURE=$(call pnr_dir,$(1))/$(1)_placed.png \
-		QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) $(PNR_VIEWER) -no_init -no_splash -exit \
-		$(LRE_FLOW_DIR)/scripts/picture.tcl > $(call pnr_dir,$(1))/picture.log 2>&1
+	LRE_LEFS="$$($(1)_LEFS)" LRE_UNITS="$$($(1)_UNITS)" LRE_DEF=$(call pnr_results,$(1))/3_place.def \
+		LRE_PICTURE=$(call pnr_dir,$(1))/$(1)_placed.ppm QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) \
+		$(PNR_VIEWER) -no_init -no_splash -exit $(LRE_FLOW_DIR)/scripts/picture.tcl > $(call pnr_dir,$(1))/picture.log 2>&1
+	$(PYTHON) $(LRE_FLOW_DIR)/scripts/palette_png.py --limit-kb $(PICTURE_LIMIT_KB) \
+		$(call pnr_dir,$(1))/$(1)_placed.ppm $(call pnr_dir,$(1))/$(1)_placed.png
 
 check-$(1): $(call pnr_stamp,$(1),dp.done)
 	taskset -c $(PNR_CPUS) $(PNR_VIEWER) -python -no_init -no_splash -exit tests/check_floorplan.py \
 		--level $(1) --def $(call pnr_results,$(1))/3_place.def --lef $$($(1)_LEFS) \
 		--settings $(call pnr_stamp,$(1),dp.inputs).listing --scan $(call pnr_results,$(1))/$(1).scandef
 
+cells-$(1): $(call pnr_stamp,$(1),dp.done)
+	@$(PYTHON) tests/check_cell_list.py --lib $(STD_SLOW_LIB) $(call pnr_results,$(1))/3_place.v \
+		> $(call pnr_dir,$(1))/cell_list_placed.txt; status=$$$$?; \
+		grep -E 'OUTSIDE|cannot run|instances of' $(call pnr_dir,$(1))/cell_list_placed.txt; \
+		tail -1 $(call pnr_dir,$(1))/cell_list_placed.txt; exit $$$$status
+
+# Early sign-off of the placed level: constraints in every mode and corner. Its best
+# verdict is PARTIAL, and anything else fails.
+early-$(1): $(call pnr_stamp,$(1),dp.done)
+	@mkdir -p $(BUILD)/signoff-early
+	@taskset -c $(PNR_CPUS) $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) --early $(call pnr_results,$(1))/3_place.def \
+		-j $(PNR_THREADS) --out $(BUILD)/signoff-early/$(1) > $(BUILD)/signoff-early/$(1).log 2>&1; status=$$$$?; \
+		grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +fail' $(BUILD)/signoff-early/$(1).log; \
+		test $$$$status -eq 0 && tail -1 $(BUILD)/signoff-early/$(1).log | grep -q '^SIGNOFF PARTIAL'
+
 place-$(1): report-$(1) picture-$(1) check-$(1)
+
+# Later stages: the same summary, and the hold-buffer share once the tree is built
+.PHONY: report-cts-$(1) report-grt-$(1)
+report-cts-$(1): $(call pnr_stamp,$(1),cts.done)
+	$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-report LRE_STAGE=4_cts
+	$(PYTHON) tests/check_hold_buffers.py --def $(call pnr_results,$(1))/4_cts.def --lef $$($(1)_LEFS)
+
+report-grt-$(1): $(call pnr_stamp,$(1),grt.done)
+	$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-report LRE_STAGE=5_1_grt
+	$(PYTHON) tests/check_hold_buffers.py --def $(call pnr_results,$(1))/5_1_grt.def --lef $$($(1)_LEFS)
 endef
 $(foreach level,lre_slice lre_top,$(eval $(call pnr_level,$(level))))
 
-# The floorplan check must fail on a slice with its faults placed on purpose
-FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south edge" "not under the east region" \
-	"0 scan chains" "not scan flops" "highest routing layer" "grid on"
+.PHONY: place
+place: place-lre_slice place-lre_top
 
-.PHONY: check-floorplan-cases
+# Continuous integration at full size, through detailed placement. Each make below
+# reads what the one before built: the top's synthesis needs the slice's views.
+.PHONY: ci-flow ci-checks-fail
+ci-flow:
+	$(MAKE) --no-print-directory dp-lre_slice
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)
+	$(MAKE) --no-print-directory dp-lre_top
+	$(MAKE) --no-print-directory -k $(foreach level,lre_slice lre_top,check-$(level) cells-$(level) early-$(level))
+
+# Each own check must fail on its bad case, for every fault placed in it
+FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south edge" "not under the east region" \
+	"0 scan chains" "not scan flops" "highest routing layer" "grid on" "macros overlap" "outside the core" \
+	"not fixed" "off the site grid" "no supply net"
+CELL_LIST_FAULTS := sg13g2_nand4_1 sg13g2_mux4_1 sg13g2_dlygate4sd3_1 sg13g2_ebufn_2 lre_unknown_macro
+
+.PHONY: check-floorplan-cases check-cell-list-cases
+ci-checks-fail: check-floorplan-cases check-cell-list-cases
+
 check-floorplan-cases:
 	@mkdir -p $(BUILD)/tests
 	@if $(PNR_VIEWER) -python -no_init -no_splash -exit tests/check_floorplan.py --level lre_slice \
@@ -196,5 +259,11 @@ check-floorplan-cases:
 	done
 	@echo "check_floorplan: the bad slice fails on every listed fault"
 
-.PHONY: place
-place: place-lre_slice place-lre_top
+check-cell-list-cases:
+	@mkdir -p $(BUILD)/tests
+	@$(PYTHON) tests/check_cell_list.py --lib $(STD_SLOW_LIB) tests/cases/cell_list_bad.v > $(BUILD)/tests/cell_list_bad.log 2>&1; \
+		status=$$?; test $$status -eq 1 || { echo "check_cell_list: the bad netlist gave exit $$status, not 1"; exit 1; }
+	@for cell in $(CELL_LIST_FAULTS); do \
+		grep -q "$$cell .*OUTSIDE" $(BUILD)/tests/cell_list_bad.log || { echo "check_cell_list: missed $$cell"; exit 1; }; \
+	done
+	@echo "check_cell_list: the bad netlist fails on every cell outside the list"

@@ -2,10 +2,14 @@
 include = "signoff/lre_slice.limits.toml"
 design = "designs/lre_slice.json"
 
+# Build folder of the layout, which the make flow passes as -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/lre_slice/synth.v"
-def = "build/lre_slice/final.def"
-gds = "build/lre_slice/final.gds"
+synth = "$build/lre_slice/synth.v"
+def = "$build/lre_slice/final.def"
+gds = "$build/lre_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +24,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["*/A_DOUT*"]
+reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, which no cell input meets; the SDC holds these pins to 0.064 pF, where their delay tables end"
 
 # Slice port budgets: every port is registered in the slice. MAC ports carry
 # the top's 2.8 ns plus 0.4 ns for the top's port buffer, wire and clock offset;

@@ -2,10 +2,14 @@
 include = "signoff/lre_top.limits.toml"
 design = "design.json"
 
+# Build folder of the layout, which the make flow passes as -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/lre_top/synth.v"
-def = "build/lre_top/final.def"
-gds = "build/lre_top/final.gds"
+synth = "$build/lre_top/synth.v"
+def = "$build/lre_top/final.def"
+gds = "$build/lre_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +27,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "lre_slice"
-lef = "build/lre_slice/views/lre_slice.lef"
-gds = "build/lre_slice/final.gds"
-lib = { slow = "build/lre_slice/views/lre_slice_slow.lib", typical = "build/lre_slice/views/lre_slice_typ.lib", fast = "build/lre_slice/views/lre_slice_fast.lib" }
+lef = "$build/lre_slice/views/lre_slice.lef"
+gds = "$build/lre_slice/final.gds"
+lib = { slow = "$build/lre_slice/views/lre_slice_slow.lib", typical = "$build/lre_slice/views/lre_slice_typ.lib", fast = "$build/lre_slice/views/lre_slice_fast.lib" }
 
 # Ports outside the locked budgets (scan, hresetn) and the shift mode
 [[timing.port]]

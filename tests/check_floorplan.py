@@ -124,6 +124,47 @@ def check_keepouts(block, halo_x, halo_y, check):
     check.expect(not unplaced, f"{len(unplaced)} instances are not placed, such as {unplaced[:3]}")
 
 
+def check_macros(block, level, check):
+    """Macros placed for good, inside their area, on the rows' grid and clear of each other."""
+    die = box(block, block.getDieArea())
+    core = box(block, block.getCoreArea())
+    area, area_name = (core, "core") if level == "lre_slice" else (die, "die")
+    row = block.getRows()[0] if block.getRows() else None
+    site = row.getSite() if row else None
+    macros = [inst for inst in block.getInsts() if is_macro(inst)]
+    for inst in macros:
+        name = inst.getName()
+        llx, lly, urx, ury = box(block, inst.getBBox())
+        check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED", "COVER"),
+                     f"macro {name} is not fixed ({inst.getPlacementStatus()})")
+        check.expect(llx >= area[0] - 1e-3 and lly >= area[1] - 1e-3 and urx <= area[2] + 1e-3 and ury <= area[3] + 1e-3,
+                     f"macro {name} at ({llx:.2f}, {lly:.2f}) to ({urx:.2f}, {ury:.2f}) lies outside the {area_name}")
+        if level == "lre_slice" and site is not None:
+            columns = (llx - core[0]) / microns(block, site.getWidth())
+            rows = (lly - core[1]) / microns(block, site.getHeight())
+            check.expect(abs(columns - round(columns)) < 1e-3 and abs(rows - round(rows)) < 1e-3,
+                         f"macro {name} at ({llx:.3f}, {lly:.3f}) is off the site grid")
+    for i, first in enumerate(macros):
+        a = box(block, first.getBBox())
+        for second in macros[i + 1:]:
+            b = box(block, second.getBBox())
+            if min(a[2], b[2]) - max(a[0], b[0]) > 1e-3 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-3:
+                check.failures.append(f"macros overlap: {first.getName()} and {second.getName()}")
+
+
+def check_supplies(block, check):
+    """Every supply pin of every instance is on a supply net."""
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check.expect(not loose, f"{len(loose)} supply pins are on no supply net, such as {loose[:3]}")
+
+
 def slice_roles(block, settings):
     roles = {}
     for inst in block.getInsts():
@@ -389,6 +430,8 @@ def main():
     check = Check()
     check_utilization(block, target["utilization"], check)
     check_keepouts(block, float(settings["LRE_HALO_X"]), float(settings["LRE_HALO_Y"]), check)
+    check_macros(block, arguments.level, check)
+    check_supplies(block, check)
     if arguments.level == "lre_slice":
         check_slice(block, settings, check)
     else:

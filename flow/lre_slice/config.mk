@@ -7,13 +7,16 @@ export DESIGN_NAME = lre_slice
 export PLATFORM = ihp-sg13g2
 export WORK_HOME = $(LRE_BUILD_DIR)/lre_slice/pnr
 
-# Views: cells, the table and queue SRAMs, slow and fast corners
+# Views: cells, the table and queue SRAMs, slow and fast corners. The SRAMs' Liberty
+# comes from the run-time copies that flow/flow.mk makes, with a read data limit that
+# a load can meet.
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS = $(LRE_BUILD_DIR)/sram_views
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
 # Approved cell list, on top of the platform's own exclusions
@@ -64,10 +67,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# Clock tree: buffers of drive 4 and up, Liberty's fanout limit of 8 at the leaves
+# Clock tree: buffers of drive 4 and up, Liberty's fanout limit of 8 at the leaves,
+# the router's own options (a skew bound, latencies built as skew), and the SRAM
+# clock pins ahead of the registers by the latencies that PRE_CTS_TCL sets
 export CTS_BUF_LIST := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_cells.py --clock-buffers)
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-buf_list {$(CTS_BUF_LIST)} $(PNR_CTS_OPTIONS)
+export PRE_CTS_TCL = $(LRE_FLOW_DIR)/scripts/pre_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LRE_FLOW_DIR)/scripts/post_cts.tcl

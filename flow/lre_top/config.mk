@@ -19,13 +19,14 @@ export DONT_USE_CELLS := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_
 
 # Outline: two rows of two slices with a plain channel between the slices of a
 # row, and the spine for the top logic between the rows. The slice's size comes
-# from its abstract. The spine is sized for the top's cells (0.43 mm2 with scan)
-# at about 65 % of its rows.
+# from its abstract. The spine is sized by its east-west wiring rather than by its
+# cells (0.47 mm2 with scan and repair, about 51 % of its rows): at 190 um global
+# routing needed 111 % of Metal3, at 260 um it needs 68 %.
 SLICE_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(SLICE_VIEWS)/lre_slice.lef 2>/dev/null)
 export LRE_SLICE_WIDTH = $(or $(word 1,$(SLICE_SIZE)),1830)
 export LRE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1140)
 export LRE_SLICE_CHANNEL = 30
-export LRE_SPINE = 190
+export LRE_SPINE = 260
 export LRE_WIDTH = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_WIDTH) + $(LRE_SLICE_CHANNEL)}")
 export LRE_HEIGHT = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_HEIGHT) + $(LRE_SPINE)}")
 export DIE_AREA = 0 0 $(LRE_WIDTH) $(LRE_HEIGHT)
@@ -60,10 +61,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# Clock tree: buffers of drive 4 and up, Liberty's fanout limit of 8 at the leaves
+# Clock tree: buffers of drive 4 and up, Liberty's fanout limit of 8 at the leaves,
+# and the router's own options (a skew bound). The slices' clock pins are balanced
+# with the insertion delay that their timing views give.
 export CTS_BUF_LIST := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_cells.py --clock-buffers)
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-buf_list {$(CTS_BUF_LIST)} $(PNR_CTS_OPTIONS)
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LRE_FLOW_DIR)/scripts/post_cts.tcl

@@ -6,7 +6,7 @@ endif
 
 # Libraries and views count for every stage, the project's own settings from the floorplan on
 ALWAYS_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES \
-	CORNERS DONT_USE_CELLS OPENROAD_EXE LRE_NETLIST LRE_SDC
+	CORNERS DONT_USE_CELLS OPENROAD_EXE PNR_RING_PORTS_TCL LRE_NETLIST LRE_SDC
 ifneq ($(STAGE),synth)
 ALWAYS_VARIABLES += $(filter LRE_%,$(.VARIABLES))
 endif
@@ -35,7 +35,7 @@ lre-report:
 .PHONY: lre-abstract
 lre-abstract:
 	mkdir -p $(LRE_ABSTRACT_DIR)
-	for corner in $(CORNERS); do \
+	for corner in $(or $(LRE_VIEW_CORNERS),$(CORNERS)); do \
 		LRE_STAGE=$(LRE_STAGE) LRE_CORNER=$$corner $(OPENROAD_CMD) -no_splash \
 			$(LRE_FLOW_DIR)/scripts/abstract.tcl > $(LOG_DIR)/abstract_$$corner.log 2>&1 || exit 1; \
 	done

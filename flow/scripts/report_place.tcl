@@ -1,7 +1,12 @@
 # Summary of a laid-out level: slack by corner, utilization, cell counts
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LRE_STAGE).odb $::env(LRE_STAGE).sdc
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/route.guide] && [string match 5_* $::env(LRE_STAGE)]} {
+  read_guides $::env(RESULTS_DIR)/route.guide
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

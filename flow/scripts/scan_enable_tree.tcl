@@ -52,9 +52,11 @@ while {[llength $loads] > $fanout} {
   incr level
   set upper {}
   foreach group [groups $loads $fanout] {
-    set name "scan_enable_${level}_[incr count]"
-    set inst [odb::dbInst_create $block $buffer $name]
-    set net [odb::dbNet_create $block $name]
+    # Instance and net take different names, since a SPEF name map that gives one
+    # name to both loses the net's parasitics.
+    incr count
+    set inst [odb::dbInst_create $block $buffer "scan_enable_buffer_${level}_$count"]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$count"]
     set x 0
     set y 0
     foreach load $group {
@@ -80,4 +82,7 @@ foreach load $loads {
     $iterm connect $root
   }
 }
+
+# The new buffers join the supply nets by the grid's rules
+global_connect
 puts "scan_enable_tree: $count buffers in $level levels"

@@ -1,3 +1,4 @@
-# DEF copy of a stage's database
+# DEF and netlist copies of a stage's database
 read_db $::env(LRE_ODB)
 write_def $::env(LRE_DEF)
+write_verilog $::env(LRE_VERILOG)

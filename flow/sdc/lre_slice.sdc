@@ -29,6 +29,10 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode bypasses the reset synchronizers and opens every clock gate
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The flow times both modes in one view. test_mode is held in each of them, so
+    # a path that starts at it (into the reset bypass and the clock gates) never switches.
+    set_false_path -from [get_ports test_mode]
 }
 
 # Derates
@@ -48,6 +52,12 @@ set_load 0.010 [all_outputs]
 if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
+
+# SRAM read data
+# The kit's views give A_DOUT a max_capacitance of 6.4e-14 pF, which no load can
+# meet. Their delay tables reach 0.064 pF, so that is the limit here.
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
+set_max_capacitance 0.064 [get_pins -of_objects $srams -filter "direction == output"]
 
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -35,6 +35,10 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode bypasses the reset synchronizers and opens every clock gate
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The flow times both modes in one view. test_mode is held in each of them, so
+    # a path that starts at it (into the reset bypass and the clock gates) never switches.
+    set_false_path -from [get_ports test_mode]
 }
 
 # Derates

@@ -4,7 +4,9 @@ BUSBITCHARS "[]" ;
 DESIGN lre_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1830000 1140000 ) ;
-COMPONENTS 9 ;
+ROW ROW_0 CoreSite 4800 3780 N DO 3792 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 4800 1134000 N DO 3792 BY 1 STEP 480 0 ;
+COMPONENTS 11 ;
     - u_engine.u_way0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 4800 207900 ) W ;
     - u_engine.u_way1.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 183840 207900 ) W ;
     - u_engine.u_win0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 305280 207900 ) W ;
@@ -12,6 +14,8 @@ COMPONENTS 9 ;
     - u_engine.g_way2.u_way2.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 605760 207900 ) W ;
     - u_engine.g_way3.u_way3.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 784800 207900 ) FW ;
     - u_queue.u_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 906240 207900 ) FW ;
+    - u_spare0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + PLACED ( 500001 207900 ) W ;
+    - u_spare1.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 1750080 207900 ) W ;
     - u_engine.hit_q$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 124800 400680 ) N ;
     - u_queue.count$_DFF_PP0_ sg13g2_dfrbpq_1 + PLACED ( 1400160 120960 ) N ;
 END COMPONENTS
