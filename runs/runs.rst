@@ -14,4 +14,11 @@ r01    7efa6df     slice      synthesis          --        --        --         
 r01    7efa6df     top        synthesis          --        --        --         --        --     349,486     15,201 cells, slices as blocks
 r02    f919b09     slice      detailed place     -1.077    -68.6     -0.285     --        --     --          44,096 cells placed, 66.3% utilization
 r02    f919b09     top        detailed place     -5.285    -720      +0.095     --        --     --          19,176 cells placed, 66.1% utilization
+r03    a725755     both       bench, mutants     --        --        --         --        --     --          slice 12/12 runs, top 4/5 (prp open); pass-through 8; mutants 73%/60%
+r04    f34b018     slice      detailed place     -0.988    -43.7     -0.281     --        --     --          44,855 cells, 68.0%; CI flow, early check PARTIAL
+r04    f34b018     top        detailed place     -3.379    -41.2     +0.087     --        --     --          17,834 cells, 48.7%; early check PARTIAL
+r05    f34b018     slice      clock tree         +0.193    0         +0.100     --        --     --          46,780 cells, 69.7%; hold buffers 0.51%
+r05    f34b018     top        clock tree         -0.204    -9.36     +0.039     --        --     --          19,637 cells; hold buffers 0.00%
+r06    f34b018     slice      global route       +0.307    0         +0.100     49        --     --          47,137 cells, 69.9%; hold buffers 0.57%
+r06    f34b018     top        global route       +0.131    0         +0.050     7,413     --     --          spine 260 um, 3.33 x 2.33 mm; hold buffers 0.04%
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
