@@ -122,8 +122,9 @@ check-hold-cases:
 
 check-cases: check-tm2-cases check-hold-cases check-flat-timing-cases ci-checks-fail
 
+# Mutants at the slice, whose bench passes whole; the top's joins when its bench does
 function-slice:
-	signoff run signoff/lre_slice.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_slice
+	signoff run signoff/lre_slice.toml --only $(SIGNOFF_FUNCTION_CHECKS),mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_slice
 
 function-top:
 	signoff run signoff/lre_top.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_top

@@ -734,6 +734,60 @@ can move in the cycle in which an asynchronous reset arrives; that affects
 only a read, and the table is cleared after every reset.
 
 
+Floorplan and clocking
+----------------------
+
+The slice is a rectangle of 1.65 x 1.035 mm (1.6:1), drawn with its outer
+edge to the north. Port A's ring pins sit on the west half of the north
+edge and port B's on the east half; the interlink, sequence, configuration,
+event, scan, clock and reset pins sit on the south (inner) edge above the
+logic that uses them. A band of at most 150 um under the north edge holds
+the receive parsers and transmit units. Below it the SRAMs stand as
+vertical strips, 784 um tall: the two way macros face each other across a
+shared channel that holds their read, compare and write registers, the
+window macro stands next to them, and the queue macro stands east of the
+table with its pins toward the queue logic and the interlink units in the
+east region. The macro and pin scripts find the SRAMs by master and by
+instance name, so the same scripts place any ``WAYS``.
+
+The outline was first derived for 28,000 cells (1.55 x 0.97 mm); with
+``WAYS`` = 2 the slice has about 39,000 cells at synthesis and the outline
+was grown at the same aspect ratio to keep 66% utilization by the plan's
+definition (standard cells over the core area that the macros leave free).
+It is fixed again at RTL freeze.
+
+The top is 3.33 x 2.33 mm. It places ``u_slice0`` and ``u_slice1`` (R0)
+along the north edge and ``u_slice2`` and ``u_slice3`` (MX) along the south
+edge, each slice's outer edge on the die edge, with a plain channel of at
+most 30 um between the two slices of a row. The spine between the rows is
+260 um high and holds the top logic; 190 um overflowed Metal3 in global
+routing. The uplink, AHB-Lite and scan pins sit on the west edge of the
+spine. The top's ring ports lie on the slice pins at the die edge and take
+their metal, so they need no wire.
+
+Power. The slice's grid is Metal1 followpins, Metal5 stripes and TopMetal1
+straps 2.2 um wide (the TopVia2 cut needs at least 1.9 um), with its supply
+pins on TopMetal1. The turned SRAMs' Metal4 supply pins run east-west,
+parallel to Metal5, so they are reached from the TopMetal1 straps by via
+stacks. The top routes signals up to TopMetal1 and owns TopMetal2: straps
+4 um wide and 16 um apart, which join the slices' TopMetal1 pins. No
+TopMetal2 line is wider than 5 um, so the kit's wide-line spacing rule
+(TM2.bR) does not bind; the project's own check measures it anyway.
+
+Clocks. Each level builds its tree from buffers and inverters of drive 4 and
+up, with a skew bound of 0.3 ns. The SRAM clock pins are clocked about
+0.7 ns ahead of the registers that feed them (0.72 to 0.74 ns in the
+slice's tree, registers at 1.47 to 1.52 ns), which takes most of the SRAMs'
+hold requirement of up to 1.05 ns at the slow corner without hold buffers
+and gives the read path the same time. The top's tree is balanced against
+the slices' insertion delay taken from their timing views.
+
+Scan. The chains are stitched by location after the first global placement,
+west to east in serpentine columns: eight in each slice (856 or 857 flops
+each) and four at the top (three on ``clk``, one on ``hclk``). No chain ends
+on a synchronizer's first stage. ``scan_en`` has its own buffer tree.
+
+
 Sizes
 -----
 
