@@ -63,3 +63,10 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset directly"
+
+# Directed cases against the mutants that the main bench left: interlink frames
+# byte for byte on both ports, port order on the ring, way order, page reuse
+[[extra_bench]]
+top = "lre_slice_check_tb"
+files = ["tb/lre_tb_pkg.sv", "tb/lre_slice_check_tb.sv"]
+plusargs = ["+test=interlink", "+test=ring", "+test=order", "+test=reuse"]

@@ -23,11 +23,12 @@ export CORNERS = slow fast
 export DONT_USE_CELLS := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_cells.py --dont-use)
 
 # Outline with the outer edge to the north, at 1.6:1, sized so that the placed
-# cells of the synthesis at WAYS = 2 (about 39,000 cells, 0.83 mm2 with scan and
-# repair) fill 66 % of the core that the SRAMs leave free. The plan's first
-# outline of 1.55 x 0.97 mm was sized for 28,000 cells.
-export LRE_WIDTH = 1650
-export LRE_HEIGHT = 1035
+# cells of the synthesis at WAYS = 2 (about 41,500 cells, 0.864 mm2 placed with
+# scan and repair) fill 66 % of the core that the SRAMs leave free. The plan's
+# first outline of 1.55 x 0.97 mm was sized for 28,000 cells; 1.65 x 1.035 mm
+# gave 69.1 % once the datapath's timing fixes had landed.
+export LRE_WIDTH = 1680
+export LRE_HEIGHT = 1050
 export DIE_AREA = 0 0 $(LRE_WIDTH) $(LRE_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell awk "BEGIN {print $(LRE_WIDTH) - 4.8, $(LRE_HEIGHT) - 3.78}")
 
