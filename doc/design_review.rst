@@ -128,7 +128,8 @@ Second review
      - serious
      - HSR lookups only read. A good frame commits after it ends; a bad
        frame leaves the table unchanged (C1).
-     - ``lre_slice:errors``, reference model test, protocol model
+     - ``lre_slice:prp`` (a bad copy never enters the table),
+       ``lre_slice:errors``, reference-model test of the case, protocol model
    * - S2
      - Sequence numbers taken at interlink-in, before the class queues:
        40 high-class frames overtake a low-class one, which then lies
@@ -145,7 +146,9 @@ Second review
      - Page shares per input (C2); in PRP the interlink frame goes
        cut-through from 48 words and can never take the receive ports'
        space.
-     - ``lre_slice:prp`` (maximum frames on both LANs with interlink-in)
+     - not yet: the directed case (two 1,528-byte copies starting together
+       with a 1,522-byte interlink frame) is open and listed;
+       ``lre_slice:prp`` sends maximum frames only one at a time
    * - S4
      - After ``rst_n`` the pair reuses sequence numbers that its peers
        still hold as seen, and both copies of its next frames are

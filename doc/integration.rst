@@ -44,8 +44,8 @@ ports               outside delay, in and out   clock
 Floorplan
 ---------
 
-The core is a rectangle of about 3.13 x 2.09 mm (first outline; the final
-one is fixed at RTL freeze). The four slices sit in the corners, with their
+The core is a rectangle of 3.39 x 2.36 mm (the outline before RTL freeze;
+the final one is fixed at the freeze). The four slices sit in the corners, with their
 ring ports on the die edges of the core: pairs 0 and 1 on the north edge,
 pairs 2 and 3 on the south edge, port A on the west half and port B on the
 east half of each slice. The uplink, AHB-Lite and scan ports sit on the west

@@ -737,7 +737,7 @@ only a read, and the table is cleared after every reset.
 Floorplan and clocking
 ----------------------
 
-The slice is a rectangle of 1.65 x 1.035 mm (1.6:1), drawn with its outer
+The slice is a rectangle of 1.68 x 1.05 mm (1.6:1), drawn with its outer
 edge to the north. Port A's ring pins sit on the west half of the north
 edge and port B's on the east half; the interlink, sequence, configuration,
 event, scan, clock and reset pins sit on the south (inner) edge above the
@@ -756,7 +756,7 @@ was grown at the same aspect ratio to keep 66% utilization by the plan's
 definition (standard cells over the core area that the macros leave free).
 It is fixed again at RTL freeze.
 
-The top is 3.33 x 2.33 mm. It places ``u_slice0`` and ``u_slice1`` (R0)
+The top is 3.39 x 2.36 mm. It places ``u_slice0`` and ``u_slice1`` (R0)
 along the north edge and ``u_slice2`` and ``u_slice3`` (MX) along the south
 edge, each slice's outer edge on the die edge, with a plain channel of at
 most 30 um between the two slices of a row. The spine between the rows is

@@ -21,4 +21,6 @@ r05    f34b018     slice      clock tree         +0.193    0         +0.100     
 r05    f34b018     top        clock tree         -0.204    -9.36     +0.039     --        --     --          19,637 cells; hold buffers 0.00%
 r06    f34b018     slice      global route       +0.307    0         +0.100     49        --     --          47,137 cells, 69.9%; hold buffers 0.57%
 r06    f34b018     top        global route       +0.131    0         +0.050     7,413     --     --          spine 260 um, 3.33 x 2.33 mm; hold buffers 0.04%
+r07    359b758     slice      detailed place     --        --        --         --        --     --          CI dry run from a clean clone, 21 min: 40,450 cells at synthesis, 66.1% on 1.68 x 1.05 mm
+r07    359b758     top        detailed place     --        --        --         --        --     --          15,242 cells at synthesis, 47.9% in the spine, die 3.39 x 2.36 mm; early checks PARTIAL
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

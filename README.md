@@ -17,23 +17,33 @@ the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice -1.077 ns, top -5.285 ns (placed, before tree and repair) | r02, f919b09 |
-| hold, fast corner | >= 0 | slice -0.285 ns, top +0.095 ns (placed) | r02, f919b09 |
-| fabric clock | 10.0 ns | in the top's figure above | r02, f919b09 |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | bench, 0ad7daa |
-| ring pass-through | at most 9 cycles | 16 cycles (fails) | bench, 0ad7daa |
-| slice utilization | 66% | 66.3% | r02, f919b09 |
-| plain channel between slices | at most 30 um | within the floorplan check | r02, f919b09 |
-| cells per slice / top | about 28,000 / 16,000 | 39,608 / 15,201 (WAYS 2) | r01, 7efa6df |
-| SRAMs | 28 | 16 (WAYS 2, see r01) | r01, 7efa6df |
-| core area | 6.6 mm2 | 7.5 mm2 (3.33 x 2.26 mm) | r02, f919b09 |
-| scan | 8 chains a slice, 4 at the top | stitched, 8 and 3 + 1 | r02, f919b09 |
-| cells outside the approved list | none | none in the synthesized netlists | r01, 7efa6df |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.307 ns, top +0.131 ns at global route (before detailed routing and extraction); placed before the tree: -0.988 and -3.379 ns | r06, r04 at f34b018 |
+| hold, fast corner | >= 0 | slice +0.100 ns, top +0.050 ns at global route | r06 at f34b018 |
+| fabric clock | 10.0 ns | in the top's figure above | r06 at f34b018 |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | CI dry run at 359b758 |
+| ring pass-through | at most 9 cycles | 8 cycles | CI dry run at 359b758 |
+| slice utilization | 66% | 66.1% placed on 1.68 x 1.05 mm | CI dry run at 359b758 |
+| plain channel between slices | at most 30 um | held by the floorplan check | r04 at f34b018 |
+| cells per slice / top | about 28,000 / 16,000 | 40,450 / 15,242 at synthesis (WAYS 2) | CI dry run at 359b758 |
+| SRAMs | 28 | 16 (WAYS 2, see r01) | r01 at 7efa6df |
+| core area | 6.6 mm2 | 8.00 mm2 (3.39 x 2.36 mm: slices 1.68 x 1.05 mm, spine 260 um) | CI dry run at 359b758 |
+| scan | 8 chains a slice, 4 at the top | stitched: 8, and 3 on clk + 1 on hclk | r04 at f34b018 |
+| cells outside the approved list | none | none in the synthesized and placed netlists | CI dry run at 359b758 |
+| hold buffers | under 2% of cell area | slice 0.57%, top 0.04% at global route | r06 at f34b018 |
 | static IR drop | 2.0% slice, 1.0% top | not measured yet | -- |
-| hold buffers | under 2% of cell area | not measured on a flow run yet | -- |
+| mutants caught (slice) | 85% of 30, 70% of 20 in control | 73% and 65% | CI dry run at 359b758 |
 
-What is open is listed in `tb/pending` (bench runs that fail) and in
-`runs/`. Routing, GDS and the sign-off runs come next.
+What is open is listed in `signoff/pending`: the top's prp run, whose
+expected delivery disagrees with the output-queue drop rule; the slice's
+mutant figures; the targets that the measured figures miss; and two
+weaknesses found by reasoning. Detailed routing, GDS, the views for
+hand-off and the whole sign-off runs come next; the own checks for flat
+timing, hold-buffer share, TopMetal2 spacing and scan shift are written and
+fail on their bad cases, but have not run on a final layout.
+
+The `WAYS` parameter is 2: every value from 2 to 4 missed the 28,000-cell
+estimate by about 40%, and two ways came nearest (r01). Each slice therefore
+holds three 256x64 table macros and the 512x64 queue, 16 SRAMs in the core.
 
 ## Layout of the repository
 
