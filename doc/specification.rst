@@ -155,8 +155,11 @@ Table
 
 The table has 256 buckets of ``WAYS`` ways (2 to 4). Each way has its own
 256x64 SRAM (way macro), and each pair of ways shares one 256x64 window
-macro, so ``WAYS`` = 4 uses four way macros and two window macros. All
-macros of a slice are read and written at one address, the bucket.
+macro, so ``WAYS`` = 4 uses four way macros and two window macros. The
+product has ``WAYS`` = 2 (two way macros and one window macro, 512 sources
+per pair), chosen at the first synthesis as the value nearest the cell
+estimate. All macros of a slice are read and written at one address, the
+bucket.
 
 Way word:
 
@@ -751,7 +754,7 @@ east region. The macro and pin scripts find the SRAMs by master and by
 instance name, so the same scripts place any ``WAYS``.
 
 The outline was first derived for 28,000 cells (1.55 x 0.97 mm); with
-``WAYS`` = 2 the slice has about 39,000 cells at synthesis and the outline
+``WAYS`` = 2 the slice has about 40,500 cells at synthesis and the outline
 was grown at the same aspect ratio to keep 66% utilization by the plan's
 definition (standard cells over the core area that the macros leave free).
 It is fixed again at RTL freeze.
