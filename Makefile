@@ -49,6 +49,7 @@ define content_key
 endef
 
 include tools/tools.mk
+include tools/eqcheck.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
@@ -99,7 +100,7 @@ FORCE:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: test-model test-engine check-cases check-tm2-cases check-hold-cases check-flat-timing-cases function-slice function-top ci
+.PHONY: check-reset-x test-model test-engine check-cases check-tm2-cases check-hold-cases check-flat-timing-cases function-slice function-top ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -120,17 +121,21 @@ check-hold-cases:
 	@$(PYTHON) tests/check_hold_buffers.py --def tests/cases/hold_buffers_bad.def --lef $(TECH_LEF) $(STD_LEF); \
 	  test $$? -eq 1 || { echo "check_hold_buffers did not fail on its bad case"; exit 1; }
 
-check-cases: check-tm2-cases check-hold-cases check-flat-timing-cases ci-checks-fail
+check-cases: check-tm2-cases check-hold-cases check-flat-timing-cases check-floorplan-fill-cases ci-checks-fail
 
 # Mutants at the slice, whose bench passes whole; the top's joins when its bench does
 function-slice:
-	signoff run signoff/lre_slice.toml --only $(SIGNOFF_FUNCTION_CHECKS),mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_slice
+	signoff run signoff/lre_slice.toml --only $(SIGNOFF_FUNCTION_CHECKS),coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_slice
 
 function-top:
 	signoff run signoff/lre_top.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_top
 
+# Four-state reset check of both levels, with its bad case
+check-reset-x:
+	bash tests/check_reset_x.sh
+
 # The README's test command
-ci: test-model test-engine check-cases function-slice function-top ci-flow
+ci: test-model test-engine check-cases check-reset-x function-slice function-top ci-flow
 
 FLAT_CASE = tests/cases/flat_timing
 check-flat-timing-cases:

@@ -7,8 +7,8 @@ BUILD ?= build
 PYTHON ?= python3
 
 # Cores that a run is pinned to, and its threads
-PNR_CPUS ?= 4-7
-PNR_THREADS ?= $(or $(THREADS),4)
+PNR_CPUS ?= 0-7
+PNR_THREADS ?= 8
 
 lre_slice_NETLIST ?= $(BUILD)/lre_slice/synth.v
 lre_slice_SDC ?= flow/sdc/lre_slice.sdc
@@ -16,7 +16,7 @@ lre_top_NETLIST ?= $(BUILD)/lre_top/synth.v
 lre_top_SDC ?= flow/sdc/lre_top.sdc
 
 # The top reads the slice as a block, from this stage of the slice's layout
-SLICE_ABSTRACT_FROM ?= 3_place
+SLICE_ABSTRACT_FROM ?= 6_final
 
 pnr_dir = $(BUILD)/$(1)/pnr
 pnr_results = $(call pnr_dir,$(1))/results/ihp-sg13g2/$(1)/base
@@ -30,7 +30,7 @@ pnr_tool = taskset -c $(PNR_CPUS) $(OPENROAD_EXE) -no_init -no_splash -threads $
 # Stages in order. Each names the flow's steps that it runs, the stage before it, the
 # flow stage whose settings it reads, the settings that only it reads among the steps of
 # that stage, and the database that it leaves.
-PNR_STAGES := synth floorplan macro tapcell pdn gp_skip_io io gp resize dp cts grt route final
+PNR_STAGES := synth floorplan macro tapcell pdn gp_skip_io io gp resize dp cts grt route final gds
 
 synth_steps := 1_synth
 synth_settings := synth
@@ -109,6 +109,11 @@ final_after := route
 final_settings := final
 final_result := 6_final
 
+gds_steps := gds
+gds_after := final
+gds_settings := final
+gds_result := 6_final
+
 # One stage of one level, as STAGE-LEVEL. Its inputs stamp holds the hash of its
 # settings, the files they name and the database of the stage before, and is
 # rewritten only when that hash changes, so make runs the stage only then.
@@ -142,10 +147,15 @@ SLICE_VIEW_CORNERS := slow typ fast
 SLICE_VIEWS := $(SLICE_VIEWS_DIR)/lre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS_DIR)/lre_slice_$(corner).lib)
 slice_views_stage := $(firstword $(foreach stage,$(PNR_STAGES),$(if $(filter $(SLICE_ABSTRACT_FROM),$($(stage)_result)),$(stage))))
 
-$(SLICE_VIEWS) &: $(call pnr_stamp,lre_slice,$(slice_views_stage).done) $(LRE_FLOW_DIR)/scripts/abstract.tcl $(lre_slice_SDC)
+# From the final layout each corner's view reads the parasitics extracted for it
+slice_views_spef_dir := $(if $(filter 6_final,$(SLICE_ABSTRACT_FROM)),$(BUILD)/handoff/lre_slice)
+slice_views_spefs := $(if $(slice_views_spef_dir),$(foreach corner,$(SLICE_VIEW_CORNERS),$(slice_views_spef_dir)/lre_slice_$(corner).spef))
+
+$(SLICE_VIEWS) &: $(call pnr_stamp,lre_slice,$(slice_views_stage).done) $(LRE_FLOW_DIR)/scripts/abstract.tcl $(lre_slice_SDC) \
+		$(slice_views_spefs)
 	$(call pnr_make,lre_slice) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-abstract \
 		LRE_STAGE=$(SLICE_ABSTRACT_FROM) LRE_ABSTRACT_DIR=$(abspath $(SLICE_VIEWS_DIR)) \
-		LRE_VIEW_CORNERS="$(SLICE_VIEW_CORNERS)"
+		LRE_VIEW_CORNERS="$(SLICE_VIEW_CORNERS)" LRE_SPEF_DIR=$(if $(slice_views_spef_dir),$(abspath $(slice_views_spef_dir)))
 
 # Run-time copies of the SRAM views for the slice's layout. The kit gives A_DOUT a
 # max_capacitance of 6.4e-14 pF, which no load meets and which repair would buffer in
@@ -169,6 +179,17 @@ $(foreach level,lre_slice lre_top,$(foreach stage,$(PNR_STAGES),\
 
 .PHONY: FORCE
 FORCE:
+
+# The files that sign-off reads: the final DEF and GDS of each level
+define signoff_files
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds &: $(call pnr_stamp,$(1),gds.done)
+	cp $(call pnr_results,$(1))/6_final.def $(BUILD)/$(1)/final.def
+	cp $(call pnr_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+
+.PHONY: layout-$(1)
+layout-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
+endef
+$(foreach level,lre_slice lre_top,$(eval $(call signoff_files,$(level))))
 
 # Placed level: summary, picture and floorplan check
 PNR_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -223,20 +244,33 @@ report-cts-$(1): $(call pnr_stamp,$(1),cts.done)
 report-grt-$(1): $(call pnr_stamp,$(1),grt.done)
 	$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-report LRE_STAGE=5_1_grt
 	$(PYTHON) tests/check_hold_buffers.py --def $(call pnr_results,$(1))/5_1_grt.def --lef $$($(1)_LEFS)
+
+.PHONY: report-final-$(1) picture-final-$(1)
+report-final-$(1): $(call pnr_stamp,$(1),final.done)
+	$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-report LRE_STAGE=6_final
+	$(PYTHON) tests/check_hold_buffers.py --def $(call pnr_results,$(1))/6_final.def --lef $$($(1)_LEFS)
+
+picture-final-$(1): $(call pnr_stamp,$(1),final.done)
+	LRE_LEFS="$$($(1)_LEFS)" LRE_UNITS="$$($(1)_UNITS)" LRE_DEF=$(call pnr_results,$(1))/6_final.def \
+		LRE_PICTURE=$(call pnr_dir,$(1))/$(1)_final.ppm QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) \
+		$(PNR_VIEWER) -no_init -no_splash -exit $(LRE_FLOW_DIR)/scripts/picture.tcl > $(call pnr_dir,$(1))/picture_final.log 2>&1
+	$(PYTHON) $(LRE_FLOW_DIR)/scripts/palette_png.py --limit-kb $(PICTURE_LIMIT_KB) \
+		$(call pnr_dir,$(1))/$(1)_final.ppm $(call pnr_dir,$(1))/$(1)_final.png
 endef
 $(foreach level,lre_slice lre_top,$(eval $(call pnr_level,$(level))))
 
 .PHONY: place
 place: place-lre_slice place-lre_top
 
-# Continuous integration at full size, through detailed placement. Each make below
-# reads what the one before built: the top's synthesis needs the slice's views.
-.PHONY: ci-flow ci-checks-fail
+# Continuous integration at full size, through detailed routing and the GDS. Each
+# make below reads what the one before built: the top's synthesis needs the slice's views.
+.PHONY: ci-flow
 ci-flow:
-	$(MAKE) --no-print-directory dp-lre_slice
+	$(MAKE) --no-print-directory layout-lre_slice
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)
-	$(MAKE) --no-print-directory dp-lre_top
-	$(MAKE) --no-print-directory -k $(foreach level,lre_slice lre_top,check-$(level) cells-$(level) early-$(level))
+	$(MAKE) --no-print-directory layout-lre_top
+	$(MAKE) --no-print-directory -k $(foreach level,lre_slice lre_top,check-$(level) early-$(level) routed-check-$(level) \
+		final-checks-$(level)) eqcheck check-eqcheck-cases check-scan-cases
 
 # Each own check must fail on its bad case, for every fault placed in it
 FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south edge" "not under the east region" \
@@ -245,7 +279,7 @@ FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south
 CELL_LIST_FAULTS := sg13g2_nand4_1 sg13g2_mux4_1 sg13g2_dlygate4sd3_1 sg13g2_ebufn_2 lre_unknown_macro
 
 .PHONY: check-floorplan-cases check-cell-list-cases
-ci-checks-fail: check-floorplan-cases check-cell-list-cases
+ci-checks-fail: check-floorplan-cases check-cell-list-cases check-routed-cases
 
 check-floorplan-cases:
 	@mkdir -p $(BUILD)/tests
@@ -267,3 +301,6 @@ check-cell-list-cases:
 		grep -q "$$cell .*OUTSIDE" $(BUILD)/tests/cell_list_bad.log || { echo "check_cell_list: missed $$cell"; exit 1; }; \
 	done
 	@echo "check_cell_list: the bad netlist fails on every cell outside the list"
+
+include $(LRE_FLOW_DIR)/routed.mk
+include $(LRE_FLOW_DIR)/handoff.mk

@@ -1,4 +1,4 @@
-"""Holds a placed level to the floorplan and scan targets: run by openroad -python on the level's DEF."""
+"""Holds a placed or final level to the floorplan and scan targets: run by openroad -python on the level's DEF."""
 
 import argparse
 import collections
@@ -91,17 +91,20 @@ def is_flop(inst):
 def check_utilization(block, target, check):
     core = box(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    macro_area = cell_area = 0.0
+    macro_area = cell_area = fill_area = 0.0
     for inst in block.getInsts():
         llx, lly, urx, ury = box(block, inst.getBBox())
         if is_macro(inst):
             width = max(0.0, min(urx, core[2]) - max(llx, core[0]))
             height = max(0.0, min(ury, core[3]) - max(lly, core[1]))
             macro_area += width * height
+        elif inst.getMaster().getType() == "CORE_SPACER":
+            fill_area += (urx - llx) * (ury - lly)
         else:
             cell_area += (urx - llx) * (ury - lly)
     utilization = 100.0 * cell_area / (core_area - macro_area)
-    print(f"utilization {utilization:.1f} % ({cell_area:.0f} um2 of cells, {core_area - macro_area:.0f} um2 free)")
+    print(f"utilization {utilization:.1f} % ({cell_area:.0f} um2 of cells, {core_area - macro_area:.0f} um2 free, "
+          f"{fill_area:.0f} um2 of fill left out)")
     if target:
         check.expect(target[0] <= utilization <= target[1],
                      f"utilization {utilization:.1f} % is outside {target[0]} to {target[1]} %")

@@ -115,6 +115,7 @@ if {![regexp {Found (\d+) unannotated drivers} $report]} {
   cannot_run "no parasitic annotation report"
 }
 set unannotated {}
+set on_slice_pins {}
 foreach line [split $report "\n"] {
   if {![regexp {^ (\S.*)$} $line -> name]} {
     continue
@@ -132,12 +133,24 @@ foreach line [split $report "\n"] {
       && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
     continue
   }
+
+  # A ring port of the top lies on its slice pin and has no wire of its own, so its
+  # parasitics are the slice's, which the slice's SPEF gives to the net inside the copy
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set top_loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "is_hierarchical == false"]
+    set outside [lsearch -all -inline -not -regexp [lmap load $top_loads {get_full_name $load}] "^([join [lmap instance $slices {get_full_name $instance}] |])/"]
+    if {[llength $outside] == 0} {
+      lappend on_slice_pins $name
+      continue
+    }
+  }
   lappend unannotated $name
 }
 
 # Constraints of the mode, with the tree's clock arrivals. Recovery and removal count
 # as setup and hold, as they do at sign-off.
 set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
 set messages [captured {read_sdc $sdc}]
 set sdc_notes [lsort -unique [regexp -all -inline -line {^Warning.*} $messages]]
 set_propagated_clock [all_clocks]
@@ -162,6 +175,7 @@ puts "  parasitics   $top_spef, $slice_spef at [join [lsort [lmap instance $slic
 puts "  constraints  $sdc"
 puts "  SPEF lines   [llength $spef_misses] not matched to the netlist"
 puts "  unannotated  [llength $unannotated] loaded drivers without parasitics"
+puts "  slice pins   [llength $on_slice_pins] top ports on a slice pin, with no wire of their own"
 puts [format "  %-6s %10s %12s %10s" check "WNS (ns)" "TNS (ns)" violating]
 set failed [expr {[llength $spef_misses] > 0 || [llength $unannotated] > 0}]
 foreach check {setup hold} {

@@ -10,6 +10,7 @@ export WORK_HOME = $(LRE_BUILD_DIR)/lre_top/pnr
 
 # Views: cells and the slice as a hardened block, slow and fast corners
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/lre_slice.lef
+export ADDITIONAL_GDS = $(LRE_BUILD_DIR)/lre_slice/pnr/results/ihp-sg13g2/lre_slice/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(SLICE_VIEWS)/lre_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SLICE_VIEWS)/lre_slice_fast.lib
 export CORNERS = slow fast

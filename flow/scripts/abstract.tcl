@@ -8,7 +8,11 @@ read_db $::env(RESULTS_DIR)/$::env(LRE_STAGE).odb
 set ::env(SDC_NO_DRIVING_CELL) 1
 read_sdc $::env(LRE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(LRE_SPEF_DIR)] && $::env(LRE_SPEF_DIR) ne ""} {
+  read_spef $::env(LRE_SPEF_DIR)/$::env(DESIGN_NAME)_$::env(LRE_CORNER).spef
+} else {
+  estimate_parasitics -placement
+}
 if {[scan $::env(LRE_STAGE) %d stage] == 1 && $stage >= 4} {
   set_propagated_clock [all_clocks]
 }
@@ -78,12 +82,60 @@ puts $lef "  FOREIGN $name 0 0 ;"
 puts $lef "  SIZE [microns [$die dx]] BY [microns [$die dy]] ;"
 puts $lef "  SYMMETRY X Y ;"
 
+# Antenna areas of the cells' and macros' pins, from their LEFs
+set antenna [dict create]
+foreach file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  set stream [open $file]
+  set macro ""
+  set pin ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind area]} {
+      dict set antenna $macro/$pin $kind [expr {max($area, [expr {[dict exists $antenna $macro/$pin $kind] ? [dict get $antenna $macro/$pin $kind] : 0.0}])}]
+    }
+  }
+  close $stream
+}
+
+# Each pin carries the gate and diffusion areas that its net reaches inside the
+# block, so that the level above counts them when it checks and repairs antennas.
+# Without them the top's wires into a slice input look harmless.
+proc pin_antenna {bterm antenna} {
+  set areas [dict create GATE 0.0 DIFF 0.0]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return $areas
+  }
+  foreach iterm [$net getITerms] {
+    set key [[$iterm getInst] getMaster]
+    set key "[$key getName]/[[$iterm getMTerm] getName]"
+    foreach kind {GATE DIFF} {
+      if {[dict exists $antenna $key $kind]} {
+        dict set areas $kind [expr {[dict get $areas $kind] + [dict get $antenna $key $kind]}]
+      }
+    }
+  }
+  return $areas
+}
+
 # Pins, with the holes that they leave in the closed layers
 set holes [dict create]
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   puts $lef "  PIN [$bterm getName]"
   puts $lef "    DIRECTION [$bterm getIoType] ;"
   puts $lef "    USE [$bterm getSigType] ;"
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    set areas [pin_antenna $bterm $antenna]
+    if {[dict get $areas DIFF] > 0} {
+      puts $lef "    ANTENNADIFFAREA [format %.4f [dict get $areas DIFF]] ;"
+    }
+    if {[dict get $areas GATE] > 0} {
+      puts $lef "    ANTENNAMODEL OXIDE1 ;"
+      puts $lef "    ANTENNAGATEAREA [format %.4f [dict get $areas GATE]] ;"
+    }
+  }
   foreach bpin [$bterm getBPins] {
     puts $lef "    PORT"
     foreach shape [$bpin getBoxes] {

@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
     dict incr counts macros
     continue
   }
+  if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   dict incr counts cells
   if {[$master isSequential]} {
