@@ -81,12 +81,12 @@ define eq_run
 	  echo $${PIPESTATUS[0]} > exit_code; }
 endef
 
-.PHONY: eqcheck $(addprefix eqcheck-,$(EQ_LEVELS)) check-eqcheck-cases
+.PHONY: equivalence $(addprefix equivalence-,$(EQ_LEVELS)) check-equivalence-cases
 
-eqcheck: $(addprefix eqcheck-,$(EQ_LEVELS))
+equivalence: $(addprefix equivalence-,$(EQ_LEVELS))
 
 # Only exit 0 passes: eqcheck ends a real fault that it can't pin down as 2 (no answer)
-$(addprefix eqcheck-,$(EQ_LEVELS)): eqcheck-%:
+$(addprefix equivalence-,$(EQ_LEVELS)): equivalence-%:
 	$(call eq_run,$*,$(EQ_$*_NETLIST),$(EQ_DIR)/$*)
 	@code=$$(cat $(EQ_DIR)/$*/exit_code); test "$$code" = 0 || { echo "equivalence of $*: FAIL, exit $$code"; exit 1; }
 
@@ -96,7 +96,7 @@ $(addprefix eqcheck-,$(EQ_LEVELS)): eqcheck-%:
 # seconds, where the slice ran 11 minutes to no answer (exit 2).
 EQ_CASE_DIR := $(EQ_DIR)/cases
 
-check-eqcheck-cases:
+check-equivalence-cases:
 	@test -f "$(EQ_lre_top_NETLIST)" || { echo "equivalence case: no netlist $(EQ_lre_top_NETLIST)"; exit 1; }
 	@mkdir -p $(EQ_CASE_DIR)
 	$(PYTHON) tests/cases/swap_gate.py $(EQ_lre_top_NETLIST) $(EQ_CASE_DIR)/lre_top_swapped.v

@@ -36,3 +36,4 @@ tool-versions:
 	@echo "place, route   $(or $(PNR_VERSION),$(PNR_EXE) not found)"
 	@echo "simulation     $(or $(SIM_VERSION),$(SIM_EXE) not found)"
 	@echo "equivalence    $(or $(EQUIV_VERSION),$(EQUIV_EXE) not found)"
+include $(dir $(lastword $(MAKEFILE_LIST)))eqcheck.mk
