@@ -49,7 +49,6 @@ define content_key
 endef
 
 include tools/tools.mk
-include tools/eqcheck.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif

@@ -270,7 +270,7 @@ ci-flow:
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)
 	$(MAKE) --no-print-directory layout-lre_top
 	$(MAKE) --no-print-directory -k $(foreach level,lre_slice lre_top,check-$(level) early-$(level) routed-check-$(level) \
-		final-checks-$(level)) eqcheck check-eqcheck-cases check-scan-cases
+		final-checks-$(level)) equivalence check-equivalence-cases check-scan-cases
 
 # Each own check must fail on its bad case, for every fault placed in it
 FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south edge" "not under the east region" \
