@@ -20,7 +20,7 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 foreach folder $::env(SYNTH_INCLUDES) {
     read_rtl -include $folder
 }
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+read_rtl -top $top -arrays bits {*}$::env(SYNTH_RTL)
 
 # Register rules
 # Every register of the RTL keeps its name and its polarity, also where it is
