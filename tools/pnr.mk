@@ -12,7 +12,3 @@ PNR_VIEWER ?= openroad
 # timing. -latency_as_skew builds the ideal latencies that PRE_CTS_TCL sets on pins
 # (the SRAM clock lead) into the tree and then removes them.
 export PNR_CTS_OPTIONS ?= -max_skew 0.3 -latency_as_skew
-
-# laypnr's own hook for the top's ring ports, which lie on the slice pins at the die
-# edge: promote_pins gives each the metal of its slice pin, and its net gets no wire
-export PNR_RING_PORTS_TCL ?= $(PNR_TOOLS_DIR)/pnr_ring_ports.tcl
