@@ -57,3 +57,32 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset directly"
 
+
+# AHB-Lite slave with no wait states and no error response, and word accesses only
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file is always ready and always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "only 32-bit word accesses are defined, so the byte offset and size are ignored, and a SEQ transfer is taken as NONSEQ"
+
+# Register file to core and counter snapshots back, each a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_config.ack", "u_cdc_config.armed", "u_cdc_config.missing", "u_cdc_config.req", "u_cdc_stats.ack", "u_cdc_stats.req"]
+reason = "request, acknowledge and status flags of the handshakes, each through a two-stage lre_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_config.hold_seq_value", "u_cdc_config.hold_seq_armed", "u_cdc_config.hold_pair", "u_cdc_config.hold_reboot_time",
+        "u_cdc_config.hold_node_addr", "u_cdc_config.hold_hsr", "u_cdc_config.hold_forget_age", "u_cdc_config.hold_class_map",
+        "u_cdc_config.hold_age_period"]
+reason = "configuration holding registers, stable from the request until the acknowledge; the core loads its shadows only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_stats.current_pair", "u_cdc_stats.hold_count", "u_cdc_stats.hold_seq"]
+reason = "the pair select is stable while the request is up, the core copies the counters on the synchronized request, and the readable registers load on the synchronized acknowledge"

@@ -22,14 +22,16 @@ export DONT_USE_CELLS := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_
 # row, and the spine for the top logic between the rows. The slice's size comes
 # from its abstract. The spine is sized by its east-west wiring rather than by its
 # cells (0.47 mm2 with scan and repair, about 51 % of its rows): at 190 um global
-# routing needed 111 % of Metal3, at 260 um it needs 68 %.
+# routing needed 111 % of Metal3, at 260 um it needs 68 %. A strip of rows along
+# the north and south edges holds the ring ports' buffers.
 SLICE_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(SLICE_VIEWS)/lre_slice.lef 2>/dev/null)
 export LRE_SLICE_WIDTH = $(or $(word 1,$(SLICE_SIZE)),1830)
 export LRE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1140)
 export LRE_SLICE_CHANNEL = 30
 export LRE_SPINE = 260
+export LRE_RING_MARGIN = 20
 export LRE_WIDTH = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_WIDTH) + $(LRE_SLICE_CHANNEL)}")
-export LRE_HEIGHT = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_HEIGHT) + $(LRE_SPINE)}")
+export LRE_HEIGHT = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_HEIGHT) + $(LRE_SPINE) + 2 * $(LRE_RING_MARGIN)}")
 export DIE_AREA = 0 0 $(LRE_WIDTH) $(LRE_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell awk "BEGIN {print $(LRE_WIDTH) - 4.8, $(LRE_HEIGHT) - 3.78}")
 export LRE_TOP_PLAN = $(LRE_FLOW_DIR)/scripts/top_plan.tcl
@@ -56,7 +58,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export LRE_SCAN_CHAINS = clk:0-2 hclk:3
 export LRE_SYNC_PATTERN = (^|[./])(stage[12]|sync_assert)(_reg)?([^A-Za-z0-9_]|$$)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LRE_FLOW_DIR)/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scripts/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scripts/top_post_place.tcl
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -69,6 +71,9 @@ export CTS_BUF_LIST := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_ce
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
 	-buf_list {$(CTS_BUF_LIST)} $(PNR_CTS_OPTIONS)
 export HOLD_SLACK_MARGIN = 0.1
+# The flow's parasitics are nominal, where sign-off's slow corner takes 1.12 times
+# the capacitance: repair keeps that much slack in hand on the spine's long wires
+export SETUP_SLACK_MARGIN = 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LRE_FLOW_DIR)/scripts/post_cts.tcl
 

@@ -15,45 +15,31 @@ dict for {pair slice} $slices {
   puts "macros_top: [$inst getName] [dict get $slice orient] at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 }
 
-# Ring ports: each lies right over the slice pin of the same name on the die edge.
-# The router's own hook gives each port that pin's metal, so the net needs no wire.
-# Without it each port gets a pin of the same shape there.
-if {[info exists ::env(PNR_RING_PORTS_TCL)]} {
-  source $::env(PNR_RING_PORTS_TCL)
-} else {
-  dict for {pair slice} $slices {
-    set inst [dict get $slice inst]
-    foreach iterm [$inst getITerms] {
-      set port [$block findBTerm "p${pair}_[[$iterm getMTerm] getName]"]
-      if {$port ne "NULL"} {
-        set shape [$iterm getBBox]
-        set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
-        set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
-        set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
-        place_pin -pin_name [$port getName] -layer $layer -location [list $x $y] -force_to_die_boundary
-      }
+# Ring ports on the die edge, each straight above or below the slice pin of the
+# same name, on its metal. The strip between takes the port's buffer.
+set die [$block getDieArea]
+set missing {}
+dict for {pair slice} $slices {
+  set inst [dict get $slice inst]
+  set edge [expr {$pair < 2 ? [$die yMax] : [$die yMin]}]
+  foreach iterm [$inst getITerms] {
+    set port [$block findBTerm "p${pair}_[[$iterm getMTerm] getName]"]
+    if {$port eq "NULL"} {
+      continue
     }
+    set shape [$iterm getBBox]
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name [$port getName] -layer $layer -location [list $x [expr {$edge / double($dbu)}]] -force_to_die_boundary
   }
 }
-
-# A ring port is its slice pin, so its net needs no wire and takes no buffer. A
-# special net is left to itself by the router's pin access and signal routing, and
-# dont_touch keeps port buffering and repair off it.
-set loose {}
 foreach bterm [$block getBTerms] {
-  if {![regexp {^p[0-3]_} [$bterm getName]]} {
-    continue
+  if {[regexp {^p[0-3]_} [$bterm getName]] && [llength [$bterm getBPins]] == 0} {
+    lappend missing [$bterm getName]
   }
-  if {[llength [$bterm getBPins]] == 0} {
-    lappend loose [$bterm getName]
-    continue
-  }
-  set net [$bterm getNet]
-  $net setSpecial
-  $net setDoNotTouch 1
 }
-if {$loose ne ""} {
-  error "macros_top: [llength $loose] ring ports lie on no slice pin, such as [lrange $loose 0 4]"
+if {$missing ne ""} {
+  error "macros_top: [llength $missing] ring ports have no slice pin, such as [lrange $missing 0 4]"
 }
 
 # The channel between the slices of a row takes no cells

@@ -1,5 +1,5 @@
 # Top pins on the west edge of the spine: the uplink, AHB-Lite, clocks, resets and
-# scan. The ring ports take the metal of their slice pins once the slices are placed.
+# scan. The ring ports are placed with the slices, on the die edge by their slice pins.
 
 source $::env(LRE_TOP_PLAN)
 

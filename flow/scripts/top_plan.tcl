@@ -1,8 +1,9 @@
 # Slice places of the top, shared by macro and pin placement
 
 # Pairs 0 and 1 upright along the north edge, pairs 2 and 3 mirrored along the
-# south edge, so that every slice has its outer edge on the die edge and its
-# inner edge on the spine. Odd pairs stand on the east side.
+# south edge, so that every slice has its outer edge near the die edge and its
+# inner edge on the spine. Odd pairs stand on the east side. Between the outer
+# edge and the die edge a strip of rows holds the ring ports' buffers.
 proc top_slices {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -20,7 +21,8 @@ proc top_slices {} {
     set height [expr {[$master getHeight] / double($dbu)}]
     set north [expr {$pair < 2}]
     set llx [expr {$pair % 2 ? [$die xMax] / double($dbu) - $width : [$die xMin] / double($dbu)}]
-    set lly [expr {$north ? [$die yMax] / double($dbu) - $height : [$die yMin] / double($dbu)}]
+    set lly [expr {$north ? [$die yMax] / double($dbu) - $::env(LRE_RING_MARGIN) - $height
+                          : [$die yMin] / double($dbu) + $::env(LRE_RING_MARGIN)}]
     dict set slices $pair [dict create inst $inst llx $llx lly $lly urx [expr {$llx + $width}] \
       ury [expr {$lly + $height}] orient [expr {$north ? "R0" : "MX"}]]
   }
