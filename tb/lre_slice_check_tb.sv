@@ -155,10 +155,12 @@ module lre_slice_check_tb;
   lane_c got[3];
   lane_c ring[2];
   int pace[3] = '{4, 4, 1};
+  int gap[3] = '{20, 20, 1};
   int word_index[3] = '{0, 0, 0};
   longint next_word[3] = '{0, 0, 0};
   longint taken_words[3] = '{0, 0, 0};
   longint frames_in[3] = '{0, 0, 0};
+  longint last_in[3] = '{0, 0, 0};
 
   function automatic void offer(int port, bytes_t data, bit [1:0] class_id, longint at);
     lane_c lane;
@@ -187,6 +189,7 @@ module lre_slice_check_tb;
           note($sformatf("input %0d word %0d taken, last %0d, %0d queued, %0d bytes", i, word_index[i], in_tlast[i],
                          lane.data.size(), lane.data[0].size()));
           taken_words[i]++;
+          last_in[i] = cycle;
           in_tvalid[i] <= 1'b0;
           if (in_tlast[i]) begin
             void'(lane.data.pop_front());
@@ -194,7 +197,7 @@ module lre_slice_check_tb;
             void'(lane.at.pop_front());
             word_index[i] = 0;
             frames_in[i]++;
-            next_word[i] = cycle + (i == DOWN ? 1 : 20);
+            next_word[i] = cycle + gap[i];
           end else begin
             word_index[i]++;
             next_word[i] = cycle + pace[i];
@@ -299,9 +302,20 @@ module lre_slice_check_tb;
     end
   end
 
+  int duplicates = 0;
+  int bad_ends = 0;
+
   always @(posedge clk)
-    if (rst_n && evt_drop)
-      drops++;
+    if (rst_n) begin
+      if (evt_drop)
+        drops++;
+      if (evt_dup)
+        duplicates++;
+      if (evt_err_a)
+        bad_ends++;
+      if (evt_err_b)
+        bad_ends++;
+    end
 
   // Expectations
   bytes_t want_up[$];          // frames on il_up
@@ -378,15 +392,23 @@ module lre_slice_check_tb;
       @(posedge clk);
   endtask
 
-  // Wait until every input is empty and every output has been quiet for a while
+  // Wait until every input is empty and every output has been quiet for a while. Quiet counts from the
+  // call and from the last input word at the earliest, because a held output has an old last_out and a
+  // stored frame leaves only after its last word came in.
   task automatic settle(int quiet);
     longint last;
+    longint called;
+    called = cycle;
     while (1) begin
       @(posedge clk);
-      last = last_out[0] > last_out[1] ? last_out[0] : last_out[1];
-      last = last > last_out[2] ? last : last_out[2];
+      last = called;
+      for (int i = 0; i < 3; i++) begin
+        last = last > last_out[i] ? last : last_out[i];
+        last = last > last_in[i] ? last : last_in[i];
+      end
       if (send[0].data.size() == 0 && send[1].data.size() == 0 && send[2].data.size() == 0
-          && !in_tvalid[0] && !in_tvalid[1] && !in_tvalid[2] && cycle > last + quiet)
+          && !in_tvalid[0] && !in_tvalid[1] && !in_tvalid[2] && !in_frame[0] && !in_frame[1] && !in_frame[2]
+          && cycle > last + quiet)
         break;
     end
   endtask
@@ -512,13 +534,21 @@ module lre_slice_check_tb;
     check(hsr ? "interlink hsr" : "interlink prp");
 
     // Frames back to back while one transmit port is held
-    hold[0] = 1;
-    for (int i = 0; i < 4; i++)
-      interlink(next_plain(48'h02_DD_00_00_20_00 + 48'(i), i[0], 3'd0, 64 + 40 * i), 2'd0, 0);
-    repeat (400) @(posedge clk);
-    hold[0] = 0;
+    for (int p = 0; p < 2; p++) begin
+      hold[p] = 1;
+      for (int i = 0; i < 4; i++)
+        interlink(next_plain(48'h02_DD_00_00_20_00 + 48'(4 * p + i), i[0], 3'd0, 64 + 40 * i), 2'd0, 0);
+      repeat (400) @(posedge clk);
+      hold[p] = 0;
+      settle(300);
+      check($sformatf("interlink %s, %s held", hsr ? "hsr" : "prp", p ? "B" : "A"));
+    end
+
+    // Frames back to back that end at every byte of a queue word
+    for (int i = 0; i < 16; i++)
+      interlink(next_plain(48'h02_DD_00_00_40_00 + 48'(i), i / 8 == 1, 3'd0, 64 + i), 2'd0, 0);
     settle(300);
-    check(hsr ? "interlink hsr held" : "interlink prp held");
+    check(hsr ? "interlink hsr lengths" : "interlink prp lengths");
   endtask
 
   // Ring frames with and without VLAN, and copies on both ports
@@ -596,6 +626,29 @@ module lre_slice_check_tb;
       settle(100);
     end
     check("commit order");
+
+    // Ends in one cycle, where A's commit goes first, and one cycle apart, each at four slot phases
+    for (int offset = 0; offset < 12; offset++) begin
+      int lead;
+      int shift;
+      bit a_first;
+      lead = offset / 4 - 1;
+      shift = offset % 4;
+      a_first = lead >= 0;
+      first = source_in(8'(48 + offset), 40'h02_C3_00_00_00 + 40'(offset));
+      second = source_in(8'(48 + offset), 40'h02_C4_00_00_00 + 40'(offset));
+      third = source_in(8'(48 + offset), 40'h02_C5_00_00_00 + 40'(offset));
+      ring_hsr(PORT_A, next_hsr(a_first ? first : second, 16'd1, 0, 3'd0, 64), 1, cycle + 10 + shift + (lead < 0));
+      ring_hsr(PORT_B, next_hsr(a_first ? second : first, 16'd1, 0, 3'd0, 64), 1, cycle + 10 + shift + (lead > 0));
+      settle(100);
+      ring_hsr(PORT_A, next_hsr(third, 16'd1, 0, 3'd0, 64), 1, 0);
+      settle(100);
+      offer(PORT_B, next_hsr(second, 16'd1, 0, 3'd0, 64), 0, 0);
+      settle(100);
+      ring_hsr(PORT_A, next_hsr(first, 16'd1, 0, 3'd0, 64), 1, 0);
+      settle(100);
+    end
+    check("commit order close");
   endtask
 
   // Receive shares of 14 pages with the uplink held, then every page back
@@ -648,17 +701,177 @@ module lre_slice_check_tb;
     settle(400);
     check(hsr ? "interlink share hsr" : "interlink share prp");
 
-    // Every page came back: two maximum frames per port once more
+    // Every page came back: a maximum frame on each port and an interlink frame of 8 pages use all 32.
+    // In HSR the shares add up to 36 pages, so the interlink frame is kept to 1000 bytes there.
+    baseline = drops;
     for (int p = 0; p < 2; p++)
+      if (hsr)
+        ring_hsr(p, next_hsr(48'h02_E4_00_00_00_00 + 48'(p), 16'd9, 0, 3'd0, 1528), 1, 0);
+      else
+        ring_prp(p, prp_frame(48'h01_15_4E_00_01_00, 48'h02_E4_00_00_00_00 + 48'(p), 16'd9, 0, 3'd0, 1528, 4, p),
+                 1, 0);
+    interlink(next_plain(48'h02_DD_00_00_30_02, 1, 3'd0, hsr ? 1000 : 1522), 2'd1, 0);
+    settle(400);
+    if (drops != baseline)
+      fail($sformatf("shares: %0d frames dropped with 32 pages in use", drops - baseline));
+    check(hsr ? "after shares hsr" : "after shares prp");
+
+    // Two maximum frames back to back on one port: the second starts in the 2 spare pages of the share
+    // while the first waits for the uplink.
+    for (int p = 0; p < 2; p++) begin
+      baseline = drops;
       for (int i = 0; i < 2; i++)
         if (hsr)
-          ring_hsr(p, next_hsr(48'h02_E4_00_00_00_00 + 48'(2 * p + i), 16'd9, 0, 3'd0, 1528), 1, 0);
+          ring_hsr(p, next_hsr(48'h02_E5_00_00_00_00 + 48'(2 * p + i), 16'd9, 0, 3'd0, 1528), 1, 0);
         else
-          ring_prp(p, prp_frame(48'h01_15_4E_00_01_00, 48'h02_E4_00_00_00_00 + 48'(2 * p + i), 16'd9, 0, 3'd0,
-                                1528, 4 + i, p), 1, 0);
-    interlink(next_plain(48'h02_DD_00_00_30_02, 1, 3'd0, 1522), 2'd1, 0);
-    settle(400);
-    check(hsr ? "after shares hsr" : "after shares prp");
+          ring_prp(p, prp_frame(48'h01_15_4E_00_01_00, 48'h02_E5_00_00_00_00 + 48'(2 * p + i), 16'd9, 0, 3'd0,
+                                1528, 5 + i, p), 1, 0);
+      settle(400);
+      if (drops != baseline)
+        fail($sformatf("shares: %0d frames dropped of two back to back on one port", drops - baseline));
+      check(hsr ? "back to back hsr" : "back to back prp");
+    end
+  endtask
+
+  // Case S3 of the design review: two maximum PRP copies and a maximum interlink frame at once. Two receive
+  // frames of 12 pages and the interlink share of 8 fit in the 32 pages, so nothing is lost and one copy is
+  // counted as a duplicate. A later start keeps the interlink frame at its full share while the copies take
+  // their last pages.
+  task automatic case_s3();
+    bytes_t frame;
+    bytes_t other;
+    int lag[5] = '{0, 400, 800, 1100, 1300};
+    int drop_base;
+    int duplicate_base;
+    int bad_base;
+    start(0);
+    foreach (lag[i]) begin
+      drop_base = drops;
+      duplicate_base = duplicates;
+      bad_base = bad_ends;
+      frame = prp_frame(48'h01_15_4E_00_01_00, 48'h02_5C_00_00_00_00 + 48'(i), 16'(500 + i), 0, 3'd0, 1528,
+                        32'(600 + i), PORT_A);
+      other = prp_frame(48'h01_15_4E_00_01_00, 48'h02_5C_00_00_00_00 + 48'(i), 16'(500 + i), 0, 3'd0, 1528,
+                        32'(600 + i), PORT_B);
+      ring_prp(PORT_A, frame, 1, cycle + 10);
+      ring_prp(PORT_B, other, 0, cycle + 10);
+      interlink(next_plain(48'h02_DD_00_00_50_00 + 48'(i), 0, 3'd0, 1522), 2'd0, cycle + 10 + lag[i]);
+      settle(400);
+      if (drops != drop_base)
+        fail($sformatf("s3 lag %0d: %0d frames dropped", lag[i], drops - drop_base));
+      if (bad_ends != bad_base)
+        fail($sformatf("s3 lag %0d: %0d bad frame ends", lag[i], bad_ends - bad_base));
+      if (duplicates - duplicate_base != 1)
+        fail($sformatf("s3 lag %0d: %0d duplicates counted, expected 1", lag[i], duplicates - duplicate_base));
+      check($sformatf("s3 lag %0d", lag[i]));
+    end
+  endtask
+
+  // A held transmit port: one frame in the unit, four in its class 3 queue, the next one dropped for that
+  // port but still delivered, and a class 0 frame behind them
+  task automatic case_queues();
+    bytes_t frame;
+    int drop_base;
+    start(1);
+    for (int p = 0; p < 2; p++) begin
+      drop_base = drops;
+      hold[1 - p] = 1;
+      for (int i = 0; i < 7; i++) begin
+        frame = next_hsr(48'h02_7C_00_00_00_00 + 48'(8 * p + i), 16'(40 + i), 1, i == 6 ? 3'd0 : 3'd6, 64 + 8 * i);
+        if (i == 5) begin
+          offer(p, frame, 0, 0);
+          want_up.push_back(add_fcs(hsr_remove(strip_fcs(frame))));
+          want_up_class.push_back(class_of(frame));
+        end else begin
+          ring_hsr(p, frame, 1, 0);
+        end
+      end
+      while (send[p].data.size() != 0)
+        @(posedge clk);
+      repeat (100) @(posedge clk);
+      hold[1 - p] = 0;
+      settle(300);
+      if (drops - drop_base != 1)
+        fail($sformatf("queues: %0d drops with a full class queue, expected 1", drops - drop_base));
+      check(p ? "class queue of transmit A" : "class queue of transmit B");
+    end
+  endtask
+
+  // Frame records: tagged and untagged frames take the first 20 pages in turn while the uplink is held. The
+  // rounds swap the kinds and then the ports, so every page holds each kind from each port once.
+  task automatic case_records();
+    bytes_t frame;
+    int port;
+    longint base;
+    start(1);
+    for (int round = 0; round < 4; round++) begin
+      hold[UP] = 1;
+      base = cycle + 10;
+      for (int i = 0; i < 10; i++) begin
+        port = (i + round / 2) % 2;
+        if ((i + round) % 2 == 0) begin
+          frame = next_hsr(48'h02_9C_00_00_00_00 + 48'(16 * round + i), 16'(70 + i), 1, 3'(2 * (i % 4)), 200);
+          ring_hsr(port, frame, 1, base + 60 * i);
+        end else begin
+          frame = next_plain(48'h02_9D_00_00_00_00 + 48'(16 * round + i), 1, 3'(2 * (i % 4)), 200);
+          offer(port, frame, 0, base + 60 * i);
+          want_up.push_back(frame);
+          want_up_class.push_back(class_of(frame));
+        end
+      end
+      while (send[0].data.size() != 0 || send[1].data.size() != 0)
+        @(posedge clk);
+      repeat (100) @(posedge clk);
+      hold[UP] = 0;
+      settle(300);
+      check($sformatf("records round %0d", round));
+    end
+  endtask
+
+  // Receive words in every cycle, the frames of a burst one cycle apart, so a verdict can come before the
+  // head read of a frame's second queue word. The uplink is held during each burst, because the queue port
+  // is scheduled for ring streams at line rate and interlink-out would otherwise run short of slots.
+  task automatic case_fast();
+    int lengths[8] = '{64, 129, 130, 131, 132, 133, 260, 261};
+    start(1);
+    for (int p = 0; p < 2; p++) begin
+      pace[p] = 1;
+      gap[p] = 1;
+      for (int burst = 0; burst < 8; burst++) begin
+        hold[UP] = 1;
+        for (int i = 0; i < 3; i++)
+          ring_hsr(p, next_hsr(48'h02_FA_00_00_00_00 + 48'(64 * p + 8 * burst + i), 16'(200 + i),
+                               (burst + i) % 3 == 0, 3'd0, lengths[(burst + i) % 8]), 1, 0);
+        while (send[p].data.size() != 0)
+          @(posedge clk);
+        hold[UP] = 0;
+        settle(150);
+      end
+      pace[p] = 4;
+      gap[p] = 20;
+      check(p ? "fast input on B" : "fast input on A");
+    end
+  endtask
+
+  // An interlink frame too long for the queue takes its sequence number and is skipped by both transmit
+  // units, while a ring frame for one of them arrives at each cycle around the skip
+  task automatic case_skip();
+    longint base;
+    int drop_base;
+    start(1);
+    for (int i = 0; i < 48; i++) begin
+      drop_base = drops;
+      base = cycle + 10;
+      offer(DOWN, next_plain(48'h02_DD_00_00_60_00 + 48'(i), 0, 3'd0, 1600), 2'd0, base);
+      ring_hsr(i % 2, next_hsr(48'h02_5A_00_00_00_00 + 48'(i), 16'(900 + i), 0, 3'd0, 64), 1, base + 360 + i / 2);
+      settle(100);
+      if (drops - drop_base != 1)
+        fail($sformatf("skip %0d: %0d drops for a frame over 12 pages", i, drops - drop_base));
+      if (takes.size() != 1)
+        fail($sformatf("skip %0d: %0d seq_take pulses for one lost interlink frame", i, takes.size()));
+      takes.delete();
+      check($sformatf("skip %0d", i));
+    end
   endtask
 
   // Long mixed run in HSR: pages, records and class queues are reused many times
@@ -739,6 +952,11 @@ module lre_slice_check_tb;
         case_shares(1);
       end
       "reuse": case_reuse();
+      "s3": case_s3();
+      "queues": case_queues();
+      "records": case_records();
+      "fast": case_fast();
+      "skip": case_skip();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("FIGURE cycles %0d", cycle);
