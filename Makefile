@@ -127,7 +127,7 @@ function-slice:
 	signoff run signoff/lre_slice.toml --only $(SIGNOFF_FUNCTION_CHECKS),coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_slice
 
 function-top:
-	signoff run signoff/lre_top.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_top
+	signoff run signoff/lre_top.toml --only $(SIGNOFF_FUNCTION_CHECKS),coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lre_top
 
 # Four-state reset check of both levels, with its bad case
 check-reset-x:

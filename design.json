@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=prp",
-      "+test=uplink"
+      "+test=uplink",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",
