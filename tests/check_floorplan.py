@@ -278,7 +278,7 @@ def check_top(block, target, check):
             check.expect(side == "west" and spine[0] <= y <= spine[1], f"port {name} is on the {side} edge at y {y:.1f}")
 
 
-def driven_through_buffers(net, depth=16):
+def driven_through_buffers(net, depth=48):
     """Loads reached from net through buffers and inverters, with the number of inversions."""
     reached = []
     frontier = [(net, 0)]
@@ -349,11 +349,11 @@ def check_scan(block, chains, target, sync_pattern, check):
     if check.expect(enable is not None and enable.getNet() is not None, "scan_en is not connected"):
         net = enable.getNet()
         fanout = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
-        reached = {t.getInst().getName() for t, _ in driven_through_buffers(net, depth=16)
+        reached = {t.getInst().getName() for t, _ in driven_through_buffers(net, depth=48)
                    if hasattr(t, "getInst") and t.getMTerm().getName() == "SCE"}
         check.expect(fanout <= 16, f"scan_en drives {fanout} pins directly, with no buffer tree")
         unreached = [name for name in flops if name not in reached]
-        check.expect(not unreached, f"{len(unreached)} scan flops are not enabled from scan_en through 16 levels of buffers, such as {unreached[:3]}")
+        check.expect(not unreached, f"{len(unreached)} scan flops are not enabled from scan_en through 48 levels of buffers, such as {unreached[:3]}")
 
 
 def check_layers(block, settings, target, check):

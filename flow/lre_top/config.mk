@@ -59,6 +59,8 @@ export LRE_SCAN_CHAINS = clk:0-2 hclk:3
 export LRE_SYNC_PATTERN = (^|[./])(stage[12]|sync_assert)(_reg)?([^A-Za-z0-9_]|$$)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LRE_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scripts/top_post_place.tcl
+export LRE_SCAN_ENABLE_TCL = $(LRE_FLOW_DIR)/scripts/scan_enable_tree.tcl
+export LRE_RING_BUFFERS_TCL = $(LRE_FLOW_DIR)/scripts/ring_buffers.tcl
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -77,6 +79,9 @@ export SETUP_SLACK_MARGIN = 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LRE_FLOW_DIR)/scripts/post_cts.tcl
 
-# Routing
+# Routing. Repair after global routing is left out: its estimate of the fast
+# corner's tree put the ring outputs 0.3 ns short on hold, and the 2,400 buffers
+# that it strung there stood 0.3 ns over once the routed top was extracted.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LRE_FLOW_DIR)/scripts/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
