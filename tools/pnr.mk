@@ -12,3 +12,6 @@ PNR_VIEWER ?= openroad
 # timing. -latency_as_skew builds the ideal latencies that PRE_CTS_TCL sets on pins
 # (the SRAM clock lead) into the tree and then removes them.
 export PNR_CTS_OPTIONS ?= -max_skew 0.3 -latency_as_skew
+
+# laypnr's repair on the routed design, a hook after detailed routing
+export PNR_ROUTED_REPAIR_TCL ?= $(PNR_TOOLS_DIR)/pnr_routed_repair.tcl

@@ -1,0 +1,7 @@
+# Timing repair on the routed design (laypnr), run after detailed routing and its
+# antenna repair. It extracts with the kit's rules, repairs, routes the changed nets
+# again and takes back a round that made things worse. Sign-off's slow corner takes
+# 1.12 times the extracted capacitance, which cost the top's wire-heavy AHB decode
+# 0.33 ns, so setup keeps 0.35 ns in hand.
+repair_routed_timing -setup_margin 0.35 -hold_margin 0.03 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
