@@ -45,6 +45,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
+# Each slice synchronizes rst_n itself, which its own sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n"]
+reason = "the slice's own lre_reset_sync releases its reset; the slice's sign-off checks that crossing"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -84,4 +84,7 @@ export POST_CTS_TCL = $(LRE_FLOW_DIR)/scripts/post_cts.tcl
 # that it strung there stood 0.3 ns over once the routed top was extracted.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LRE_FLOW_DIR)/scripts/global_route.tcl
+# The last setup and hold misses are repaired on the routed design, with extracted
+# parasitics, by the router's own hook
+export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR_TCL)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
