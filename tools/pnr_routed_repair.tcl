@@ -2,6 +2,8 @@
 # antenna repair. It extracts with the kit's rules, repairs, routes the changed nets
 # again and takes back a round that made things worse. Sign-off's slow corner takes
 # 1.12 times the extracted capacitance, which cost the top's wire-heavy AHB decode
-# 0.33 ns, so setup keeps 0.35 ns in hand.
+# 0.33 ns, so setup keeps 0.35 ns in hand. The route step's session has no dont-use
+# list of its own, so the approved cell list is set here first.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_routed_timing -setup_margin 0.35 -hold_margin 0.03 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
