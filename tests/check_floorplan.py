@@ -230,7 +230,7 @@ def check_slice(block, settings, check):
                 check.expect(x >= east_region, f"port {name} at x {x:.1f} is not under the east region")
 
 
-def check_top(block, target, check):
+def check_top(block, target, margin, check):
     die = box(block, block.getDieArea())
     slices = {}
     for inst in block.getInsts():
@@ -241,15 +241,16 @@ def check_top(block, target, check):
     if sorted(slices) != [0, 1, 2, 3]:
         return
 
-    # Slices: 0 and 1 upright on the north edge, 2 and 3 mirrored on the south edge
+    # Slices: 0 and 1 upright on the north edge, 2 and 3 mirrored on the south edge,
+    # each outer edge the ring margin in from the die edge
     boxes = {pair: box(block, inst.getBBox()) for pair, inst in slices.items()}
     for pair, inst in slices.items():
         llx, lly, urx, ury = boxes[pair]
         north = pair < 2
         orient = str(inst.getOrient())
         check.expect(orient == ("R0" if north else "MX"), f"slice {pair} is {orient}")
-        check.expect(abs((die[3] - ury) if north else (lly - die[1])) < 1e-3,
-                     f"slice {pair}: outer edge is not on the die edge")
+        check.expect(abs(((die[3] - ury) if north else (lly - die[1])) - margin) < 1e-3,
+                     f"slice {pair}: outer edge is not {margin:g} um from the die edge")
         check.expect(abs((llx - die[0]) if pair % 2 == 0 else (die[2] - urx)) < 1e-3,
                      f"slice {pair}: side edge is not on the die edge")
     spine = (boxes[2][3], boxes[0][1])
@@ -438,7 +439,7 @@ def main():
     if arguments.level == "lre_slice":
         check_slice(block, settings, check)
     else:
-        check_top(block, target, check)
+        check_top(block, target, float(settings.get("LRE_RING_MARGIN", 0)), check)
     check_scan(block, read_chains(arguments.scan), target, settings["LRE_SYNC_PATTERN"], check)
     check_layers(block, settings, target, check)
 
