@@ -269,7 +269,7 @@ ci-flow:
 	$(MAKE) --no-print-directory layout-lre_slice
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)
 	$(MAKE) --no-print-directory layout-lre_top
-	$(MAKE) --no-print-directory -k $(foreach level,lre_slice lre_top,check-$(level) early-$(level) routed-check-$(level) \
+	$(MAKE) --no-print-directory -k -j 4 $(foreach level,lre_slice lre_top,check-$(level) early-$(level) routed-check-$(level) \
 		final-checks-$(level)) equivalence check-equivalence-cases check-scan-cases
 
 # Each own check must fail on its bad case, for every fault placed in it
