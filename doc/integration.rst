@@ -44,9 +44,11 @@ ports               outside delay, in and out   clock
 Floorplan
 ---------
 
-The core is a rectangle of 3.39 x 2.36 mm (the outline before RTL freeze;
-the final one is fixed at the freeze). The four slices sit in the corners, with their
-ring ports on the die edges of the core: pairs 0 and 1 on the north edge,
+The core is a rectangle of 3.39 x 2.40 mm in the first full pass, and
+3.41 x 2.42 mm on the slice outline fixed at RTL freeze (see the
+specification, Floorplan and clocking). The four slices sit in the corners,
+20 um in from the north and south edges, with their ring ports on the die
+edges of the core, each above or below its slice pin: pairs 0 and 1 on the north edge,
 pairs 2 and 3 on the south edge, port A on the west half and port B on the
 east half of each slice. The uplink, AHB-Lite and scan ports sit on the west
 edge, between the slice rows.
@@ -77,3 +79,29 @@ There are 36 scan chains: four in the top (three on ``clk``, one on
 ``scan_out[n]`` ends it. ``test_mode`` must be 1 during the whole test,
 ``scan_en`` selects shift. In shift, every clock runs at 25 MHz. The chain
 order and lengths are in the scan definition file written by the flow.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's set into ``build/handoff/LEVEL`` with a
+``manifest.sha256`` of its files. Every view is built from the committed
+files, so a fresh checkout gives the same set.
+
+==========================  ==============================================
+file                        contents
+==========================  ==============================================
+``LEVEL.gds``               final layout, SRAMs and slices merged in
+``LEVEL.v``                 final netlist, fill cells included
+``LEVEL_slow.spef``         parasitics at the slow RC corner (1.12 x C)
+``LEVEL_typ.spef``          parasitics at nominal RC
+``LEVEL_fast.spef``         parasitics at the fast RC corner (0.88 x C)
+``LEVEL_func.sdc``          constraints of the functional mode
+``LEVEL_shift.sdc``         constraints of the scan shift mode
+``LEVEL_scan.txt``          chains with their ports, order and lengths
+``lre_slice.lef``           slice abstract with antenna areas on its pins
+``lre_slice_CORNER.lib``    slice timing views at slow, typical and fast
+==========================  ==============================================
+
+The slice's timing views are written one corner a session, each from the
+parasitics extracted for its corner. The SDC files hold the clock arrivals
+that the port budgets refer to as numbers, so they need no helper script.

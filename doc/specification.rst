@@ -571,7 +571,9 @@ lre_cdc_config       configuration transfers from ``hclk`` to ``clk``
 lre_cdc_stats        counter snapshots from ``clk`` to ``hclk``
 ===================  =========================================================
 
-The MAC ports of the top are wired straight to the slice pins.
+The MAC ports of the top reach the slice pins through one buffer each, with
+no logic and no register, so the pass-through count is the same at both
+levels.
 
 Uplink
 ~~~~~~
@@ -754,19 +756,25 @@ east region. The macro and pin scripts find the SRAMs by master and by
 instance name, so the same scripts place any ``WAYS``.
 
 The outline was first derived for 28,000 cells (1.55 x 0.97 mm); with
-``WAYS`` = 2 the slice has about 40,500 cells at synthesis and the outline
+``WAYS`` = 2 the slice has about 40,700 cells at synthesis and the outline
 was grown at the same aspect ratio to keep 66% utilization by the plan's
 definition (standard cells over the core area that the macros leave free).
-It is fixed again at RTL freeze.
+The first routed slice placed 882,756 um2 of cells, 67.6% on 1.68 x 1.05 mm.
+At 66% that area needs a core of 1,767,000 um2, which at 1.6:1 and on the
+row and track grid is a slice of 1.69 x 1.06 mm (1692.48 x 1058.40 um,
+65.9%). That is the outline fixed at RTL freeze.
 
-The top is 3.39 x 2.36 mm. It places ``u_slice0`` and ``u_slice1`` (R0)
-along the north edge and ``u_slice2`` and ``u_slice3`` (MX) along the south
-edge, each slice's outer edge on the die edge, with a plain channel of at
-most 30 um between the two slices of a row. The spine between the rows is
-260 um high and holds the top logic; 190 um overflowed Metal3 in global
-routing. The uplink, AHB-Lite and scan pins sit on the west edge of the
-spine. The top's ring ports lie on the slice pins at the die edge and take
-their metal, so they need no wire.
+The top places ``u_slice0`` and ``u_slice1`` (R0) along the north edge and
+``u_slice2`` and ``u_slice3`` (MX) along the south edge, each slice's outer
+edge 20 um in from the die edge, with a plain channel of 30 um between the
+two slices of a row. The spine between the rows is 260 um high and holds the
+top logic; 190 um overflowed Metal3 in global routing. The uplink, AHB-Lite
+and scan pins sit on the west edge of the spine. Each ring port lies on the
+die edge straight above or below its slice pin, and its buffer stands in the
+strip between, so the top's MAC ports are buffered without long wires. The
+top is 2 x 1680 + 30 = 3390 um wide and 2 x 1050 + 260 + 2 x 20 = 2400 um
+high on the current slice, and 3.41 x 2.42 mm (8.25 mm2) on the slice
+outline fixed at freeze.
 
 Power. The slice's grid is Metal1 followpins, Metal5 stripes and TopMetal1
 straps 2.2 um wide (the TopVia2 cut needs at least 1.9 um), with its supply
@@ -778,8 +786,9 @@ TopMetal2 line is wider than 5 um, so the kit's wide-line spacing rule
 (TM2.bR) does not bind; the project's own check measures it anyway.
 
 Clocks. Each level builds its tree from buffers and inverters of drive 4 and
-up, with a skew bound of 0.3 ns. The SRAM clock pins are clocked about
-0.7 ns ahead of the registers that feed them (0.72 to 0.74 ns in the
+up, with a skew bound of 0.3 ns. The slice's tree measured 0.085 ns of
+skew and 1.32 ns of latency at the slow corner. The SRAM clock pins are
+clocked about 0.7 ns ahead of the registers that feed them (0.72 to 0.74 ns in the
 slice's tree, registers at 1.47 to 1.52 ns), which takes most of the SRAMs'
 hold requirement of up to 1.05 ns at the slow corner without hold buffers
 and gives the read path the same time. The top's tree is balanced against
@@ -804,3 +813,22 @@ pipeline capacity      42 operations per 84 cycles
 sweep pass             at least 512 cycles, one per age tick
 queue per slice        32 pages x 16 words x 8 bytes = 4096 bytes
 =====================  ==============================================
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8ff80d7, the last commit that changed ``rtl/``.
+The first full pass (both levels routed, GDS and whole sign-off runs, run
+record r08) ran on it and called for no RTL change: the slice signs off, and
+the top's findings were mended in the layout and the sign-off configuration.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and it is recorded with that reason.
+
+Three weaknesses of the frozen RTL are known and listed as open items: an
+HSR interlink frame can start on the ring before its insert is written, a
+transfer after ``rst_n`` carries register writes that software has not
+committed, and with receive words in every cycle (four times line rate) the
+interlink-up stream can drop ``il_up_tvalid`` inside a frame. The receive
+streams are specified at line rate, so the last lies outside the
+specification until it states the fastest receive rate.

@@ -23,4 +23,9 @@ r06    f34b018     slice      global route       +0.307    0         +0.100     
 r06    f34b018     top        global route       +0.131    0         +0.050     7,413     --     --          spine 260 um, 3.33 x 2.33 mm; hold buffers 0.04%
 r07    359b758     slice      detailed place     --        --        --         --        --     --          CI dry run from a clean clone, 21 min: 40,450 cells at synthesis, 66.1% on 1.68 x 1.05 mm
 r07    359b758     top        detailed place     --        --        --         --        --     --          15,242 cells at synthesis, 47.9% in the spine, die 3.39 x 2.36 mm; early checks PARTIAL
+r08    a9bb2c6     slice      sign-off           +0.564    0         +0.060     --        0      886,383     first routed slice: 27 checks pass; RTL comparison fails on array bit names
+r08    6e12dff     slice      sign-off           +0.837    0         +0.073     --        0      882,756     SIGNOFF PASS; 40,673 cells, 67.6%; IR 0.049%; hold buffers 0.51%; mutants 90% / 80%
+r08    a9bb2c6     top        sign-off           -0.054    -0.058    -0.006     --        0      470,378     first routed top: ring ports unbuffered, crossings unlisted
+r08    12a6fc1     top        sign-off           +0.347    0         +0.080     --        0      485,310     SIGNOFF PASS; 201 delay cells outside the approved list
+r08    47b4e72     top        routed             +0.345    0         +0.065     --        0      481,010     delay cells gone; hold buffers 0.81%; --only slack,electrical PASS
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

@@ -9,37 +9,46 @@ and send interlink frames on both ports. The top (`lre_top`) joins the
 slices to a 32-bit AXI4-Stream uplink and carries the AHB-Lite register
 file on its own clock.
 
-![Placed top: four slices around the spine](runs/lre_top_placed.png)
+![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-The design is **not signed off**. The table below gives each target against
-the latest measured figure and the run that made it; `runs/runs.rst` lists
-the runs.
+Both levels are laid out to GDS and the slice is **signed off**
+(`SIGNOFF PASS lre_slice`, run r08). The top's last whole run (r08, commit
+12a6fc1) also ended in `SIGNOFF PASS lre_top`, but its layout held 201 delay
+cells outside the approved list, which the project's own cell-list check
+rejects; the layout that replaces them is the one committed, and its whole
+run is recorded in `runs/r08_first_full_pass.rst`. The RTL is frozen at
+commit 8ff80d7 (see the specification, RTL freeze). The table gives each
+target against the latest measured figure and the run that made it;
+`runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.307 ns, top +0.131 ns at global route (before detailed routing and extraction); placed before the tree: -0.988 and -3.379 ns | r06, r04 at f34b018 |
-| hold, fast corner | >= 0 | slice +0.100 ns, top +0.050 ns at global route | r06 at f34b018 |
-| fabric clock | 10.0 ns | in the top's figure above | r06 at f34b018 |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | CI dry run at 359b758 |
-| ring pass-through | at most 9 cycles | 8 cycles | CI dry run at 359b758 |
-| slice utilization | 66% | 66.1% placed on 1.68 x 1.05 mm | CI dry run at 359b758 |
-| plain channel between slices | at most 30 um | held by the floorplan check | r04 at f34b018 |
-| cells per slice / top | about 28,000 / 16,000 | 40,450 / 15,242 at synthesis (WAYS 2) | CI dry run at 359b758 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.837 ns (func), +1.916 ns (shift); top +0.345 ns | r08: slice at 6e12dff, top at 47b4e72 (`--only slack`) |
+| hold, all corners | >= 0 | slice +0.073 ns (fast); top +0.065 ns (fast) | r08, as above |
+| fabric clock | 10.0 ns | in the top's figures above | r08 |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r08 |
+| ring pass-through | at most 9 cycles | 8 cycles | r08 |
+| slice utilization | 66% | 67.6% routed on 1.68 x 1.05 mm; 1.69 x 1.06 mm gives 65.9% (outline at freeze) | r08 at 6e12dff |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r08 |
+| cells per slice / top | about 28,000 / 16,000 | 40,673 / 16,356 at synthesis (WAYS 2) | r08 |
 | SRAMs | 28 | 16 (WAYS 2, see r01) | r01 at 7efa6df |
-| core area | 6.6 mm2 | 8.00 mm2 (3.39 x 2.36 mm: slices 1.68 x 1.05 mm, spine 260 um) | CI dry run at 359b758 |
-| scan | 8 chains a slice, 4 at the top | stitched: 8, and 3 on clk + 1 on hclk | r04 at f34b018 |
-| cells outside the approved list | none | none in the synthesized and placed netlists | CI dry run at 359b758 |
-| hold buffers | under 2% of cell area | slice 0.57%, top 0.04% at global route | r06 at f34b018 |
-| static IR drop | 2.0% slice, 1.0% top | not measured yet | -- |
-| mutants caught (slice) | 85% of 30, 70% of 20 in control | 73% and 65% | CI dry run at 359b758 |
+| core area | 6.6 mm2 | 8.14 mm2 (3.39 x 2.40 mm); 8.25 mm2 on the outline at freeze | r08 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain | r08 |
+| cells outside the approved list | none | none in the final netlists of the committed layouts | r08 |
+| hold buffers | under 2% of cell area | slice 0.51%, top 0.81% | r08 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.049%, top within its limit (sign-off PASS) | r08 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r08 |
+| coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.4% | r08 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90% / 80%, top 100% / 100% | r08 |
+| power, workload at 8 ns | -- | slice 55.1 mW, top 241.6 mW with four slices | r08 |
 
-What is open is listed in `signoff/pending`: the top's prp run, whose
-expected delivery disagrees with the output-queue drop rule; the slice's
-mutant figures; the targets that the measured figures miss; and two
-weaknesses found by reasoning. Detailed routing, GDS, the views for
-hand-off and the whole sign-off runs come next; the own checks for flat
-timing, hold-buffer share, TopMetal2 spacing and scan shift are written and
-fail on their bad cases, but have not run on a final layout.
+What is open is listed in `signoff/pending`: the targets that the measured
+figures miss (cells per slice, SRAM count, core area, slice utilization),
+the locked cell limits, and three weaknesses of the frozen RTL (interlink
+insert order, a transfer after `rst_n`, receive streams above line rate).
+The slice outline for 66% utilization is fixed at freeze but not yet laid
+out. The mutant figures count the slice's extra bench; its main bench alone
+catches 73%, which is the figure that binds at a release.
 
 The `WAYS` parameter is 2: every value from 2 to 4 missed the 28,000-cell
 estimate by about 40%, and two ways came nearest (r01). Each slice therefore
@@ -66,11 +75,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference-model tests, the engine unit bench, every own check
-on its bad case, the sign-off command's function checks at both levels, and
-the layout flow at full size at both levels as far as it goes, with the
-floorplan check, the cell-list check and the early sign-off check on each
-placed level. `make place` runs the flow alone, `make model` the Murphi
-models (needs the Debian package `rumur`).
+on its bad case, the four-state reset check, the sign-off command's function
+checks at both levels (bench, coverage and mutants), and the layout flow at
+full size at both levels through detailed routing and the GDS. On the routed
+levels it runs the floorplan check, the early sign-off check, a gate on the
+routed design (unconstrained endpoints, constraints that match nothing,
+macros, supplies, unrouted nets, router DRC and slack not listed in
+`signoff/pending`), the own checks on the final layouts (hold-buffer share,
+utilization and channels, approved cell list, scan shift through every
+chain, TopMetal2 spacing and flat timing across the hierarchy in both modes
+at the slow and fast corners) and the equivalence of each final netlist with
+the RTL. `make layout-lre_slice layout-lre_top` runs the flow alone,
+`make handoff` writes the hand-off views (see `doc/integration.rst`),
+`make model` the Murphi models (needs the Debian package `rumur`).
 
 The project needs the machine's EDA tools: OpenROAD with
 OpenROAD-flow-scripts, OpenSTA, Yosys, Verilator, KLayout, the IHP SG13G2
