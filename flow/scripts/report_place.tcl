@@ -1,6 +1,14 @@
 # Summary of a laid-out level: slack by corner, utilization, cell counts
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LRE_STAGE).odb $::env(LRE_STAGE).sdc
+
+# Before the tree, timing is read in the functional mode, as sign-off reads it,
+# with the SRAM clock lead that the tree will build set as ideal latency
+if {[scan $::env(LRE_STAGE) %d stage] == 1 && $stage < 4} {
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(LRE_SDC)
+  source [file join [file dirname [info script]] pre_cts.tcl]
+}
 if {[file exists $::env(RESULTS_DIR)/route.guide] && [string match 5_* $::env(LRE_STAGE)]} {
   read_guides $::env(RESULTS_DIR)/route.guide
   estimate_parasitics -global_routing
