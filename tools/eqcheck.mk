@@ -47,7 +47,7 @@ define eq_run
 	rm -rf $(3)
 	mkdir -p $(3)/in
 
-	$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(EQ_$(1)_LIBS)) $(addprefix --blackbox ,$(EQ_$(1)_BOXES)) \
+	$(SYNTH_EXE) ref --top $(1) --names slang $(addprefix --lib ,$(EQ_$(1)_LIBS)) $(addprefix --blackbox ,$(EQ_$(1)_BOXES)) \
 	  $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) --findings $(3)/in/ref.findings --threads $(EQ_THREADS) \
 	  -o $(3)/in/ref.v $(EQ_$(1)_RTL) > $(3)/ref.log 2>&1 || { cat $(3)/ref.log; exit 1; }
 	@grep -E '^(x|z|undriven|latch|full_case|parallel_case|stop|warning) ' $(3)/in/ref.findings || true
