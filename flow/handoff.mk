@@ -197,6 +197,6 @@ check-scan-cases: $(call handoff_dir,lre_slice)/lre_slice.v
 		--chains $(call pnr_results,lre_slice)/lre_slice.scandef --build $(FINAL_CHECKS_DIR)/cases/scan_shift \
 		--jobs $(PNR_THREADS) > $(FINAL_CHECKS_DIR)/cases/scan_cut.log 2>&1; then \
 		echo "scan shift: the slice with a cut chain passed"; exit 1; fi
-	@grep -q "chain3.*FAIL\|FAIL.*chain3" $(FINAL_CHECKS_DIR)/cases/scan_cut.log || \
+	@grep -qE '^ +3 +clk .*FAIL' $(FINAL_CHECKS_DIR)/cases/scan_cut.log || \
 		{ tail -5 $(FINAL_CHECKS_DIR)/cases/scan_cut.log; echo "scan shift: the cut chain3 was not named"; exit 1; }
 	@echo "scan shift: the slice with a cut chain fails on chain3"

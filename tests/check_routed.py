@@ -56,6 +56,7 @@ def new_view(name, database):
         "sdc_errors": [],
         "checks": [],
         "timed_inputs": set(),
+        "timed_endpoints": set(),
         "unloaded_ports": set(),
         "die": None,
         "macros": [],
@@ -122,6 +123,8 @@ def read_report(path):
                 raise ReportError(f"line {line_number}: cannot parse the check_setup line '{rest}'")
         elif key == "timed-input" and len(fields) == 1:
             view["timed_inputs"].add(fields[0])
+        elif key == "timed-endpoint" and len(fields) == 1:
+            view["timed_endpoints"].add(fields[0])
         elif key == "unloaded-port" and len(fields) == 1:
             view["unloaded_ports"].add(fields[0])
         elif key == "die" and len(fields) == 4:
@@ -208,13 +211,13 @@ def judge(views, modes, corners):
             if MISSING_INPUT_DELAY.match(check["what"]):
                 excused = view["timed_inputs"]
             elif UNCONSTRAINED_ENDPOINTS.match(check["what"]):
-                excused = view["unloaded_ports"]
+                excused = view["unloaded_ports"] | view["timed_endpoints"]
             items = [item for item in check["items"] if item not in excused]
             if items or check["count"] != len(check["items"]):
                 count = check["count"] - (len(check["items"]) - len(items))
                 faults["unconstrained"].append(f"{mode}: {count} {check['what']} ({shown(items, count)})")
     notes["unconstrained"] = f"check_setup clean in {', '.join(modes)}"
-    bounded = sorted(set().union(*(views[mode]["timed_inputs"] for mode in modes)))
+    bounded = sorted(set().union(*(views[mode]["timed_inputs"] | views[mode]["timed_endpoints"] for mode in modes)))
     if bounded:
         notes["unconstrained"] += f"; timed by set_max_delay alone: {shown(bounded)}"
     unloaded = sorted(set().union(*(views[mode]["unloaded_ports"] for mode in modes)))

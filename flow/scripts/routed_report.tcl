@@ -65,6 +65,13 @@ if {$view ne "flow"} {
       set name [string trim $line]
       set port [get_ports -quiet $name]
       if {[llength $port] != 1} {
+        # A block's pin counts as constrained where a set_max_delay bounds the
+        # paths into it, as for the slices' reset pins at the top
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [string match unconstrained* $listing] &&
+            [llength [find_timing_paths -to $pin -path_delay max -group_path_count 1]] > 0} {
+          emit "timed-endpoint $name"
+        }
         continue
       }
       if {[string match input* $listing]} {
