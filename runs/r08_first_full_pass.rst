@@ -101,21 +101,30 @@ The repair now sets the approved list first. Without delay cells it padded
 hold with 795 buffers (2.00% of cell area, just over the limit), so it now
 keeps no hold margin above zero, since hold already met by 0.07 ns after
 routing. The committed layout (commit 47b4e72) has 0.81% hold buffers and
-no cell outside the list; sign-off's timing checks pass on it::
+no cell outside the list, and its whole run ends in::
 
-    PASS  electrical   19 of 19 items passed
-    PASS  slack        48 of 48 items passed
-    figures: period_ns=8 setup_slack_ns=0.34495 hold_slack_ns=0.064972
+    PASS  drc          3 of 3 items passed, 3267 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS lre_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=========================================  ===========================  ===========================
+figure (top, 47b4e72)                      func                         shift
+=========================================  ===========================  ===========================
+setup slack, slow / typical / fast (ns)    +0.345 / +1.775 / +2.481     +1.386 / +3.919 / +5.386
+hold slack, slow / typical / fast (ns)     +0.270 / +0.146 / +0.065     +0.270 / +0.146 / +0.065
+TNS, setup and hold                        0                            0
+=========================================  ===========================  ===========================
 
 =====================================  ==================================================
-item                                   top (12a6fc1 whole run; 47b4e72 where noted)
+item                                   top (47b4e72)
 =====================================  ==================================================
-cells at synthesis                     16,356 (4,854 registers)
-cells placed (fill left out)           22,083, 481,010 um2 (47b4e72)
+cells at synthesis                     16,356 (4,854 registers), four slices as blocks
+cells placed (fill left out)           22,083, 481,010 um2, 46.8% of the rows
 die                                    3.39 x 2.40 mm, 8.14 mm2
-router violations, DRC, LVS            0, 0, clean (slices as checked blocks)
-setup / hold slack                     +0.347 / +0.080 ns; +0.345 / +0.065 ns (47b4e72)
-hold buffers                           0.81% of cell area (47b4e72)
+router violations, DRC, LVS            0, 0, clean (slices as signed-off blocks)
+static IR drop                         0.031% (VDD), 0.030% (VSS), limit 1.0%
+hold buffers                           0.81% of cell area (519 cells)
+clock skew, latency (slow)             0.157 ns, 2.54 ns
 power, workload at 8 ns, typical       241.6 mW, each slice at its own 55.1 mW
 coverage, lines and branches           98.0%, 96.4%
 mutants                                30 of 30, 20 of 20 control

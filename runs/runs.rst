@@ -27,5 +27,5 @@ r08    a9bb2c6     slice      sign-off           +0.564    0         +0.060     
 r08    6e12dff     slice      sign-off           +0.837    0         +0.073     --        0      882,756     SIGNOFF PASS; 40,673 cells, 67.6%; IR 0.049%; hold buffers 0.51%; mutants 90% / 80%
 r08    a9bb2c6     top        sign-off           -0.054    -0.058    -0.006     --        0      470,378     first routed top: ring ports unbuffered, crossings unlisted
 r08    12a6fc1     top        sign-off           +0.347    0         +0.080     --        0      485,310     SIGNOFF PASS; 201 delay cells outside the approved list
-r08    47b4e72     top        routed             +0.345    0         +0.065     --        0      481,010     delay cells gone; hold buffers 0.81%; --only slack,electrical PASS
+r08    47b4e72     top        sign-off           +0.345    0         +0.065     --        0      481,010     SIGNOFF PASS; delay cells gone; hold buffers 0.81%; IR 0.031%
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
