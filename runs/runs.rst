@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. WNS and TNS are setup at the slow
 corner (1.08 V, 125 C, 5% OCV, uncertainty in), hold is the worst hold slack
 at the fast corner, area is the standard-cell area. A record of each run is
-in this folder under its id.
+in this folder under its id. ``signoff.csv`` holds the main figures of the
+last whole sign-off run of each level; the sign-off command writes it
+(``signoff run ... --record``) and its record check compares later runs with it.
 
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
 id     commit      level      stage reached      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)  note
