@@ -136,3 +136,23 @@ strict antenna deck for the slice inputs at the top was not run; the slice's
 abstract now carries each pin's gate and diffusion areas, and the top's own
 antenna check finds no violation.
 
+CI from a clean clone
+---------------------
+
+``.ci/run`` passed on a fresh clone of commit 03c4627 in 61 minutes: function
+checks with coverage and mutants at both levels (31 minutes), both layouts to
+GDS, the routed gate, the early sign-off checks, equivalence and every own
+check on the final layouts. Flat timing of the top with its four slices as
+netlists and their own parasitics, from that run:
+
+=========  ==============  ==============  ==============  ==============
+mode       setup, slow     hold, slow      setup, fast     hold, fast
+=========  ==============  ==============  ==============  ==============
+func       +0.357 ns       +0.144 ns       +2.668 ns       +0.040 ns
+shift      +0.288 ns       +0.144 ns       +5.002 ns       +0.040 ns
+=========  ==============  ==============  ==============  ==============
+
+The earlier dry run of commit 47b4e72 failed on the top's slice reset pins in
+the routed gate, on the pattern of the cut-chain scan case and on the slice's
+equivalence (no answer, exit 2, since the reference named array bits another
+way than synthesis); commits c36de14 and 1501443 mended the three.

@@ -34,6 +34,7 @@ target against the latest measured figure and the run that made it;
 | hold buffers | under 2% of cell area | slice 0.51%, top 0.81% | r08 |
 | static IR drop | 2.0% slice, 1.0% top | slice 0.049%, top 0.031% (each level's own top-layer pins as ideal supplies) | r08 |
 | router violations, DRC, LVS | none | 0, 0, clean at both levels | r08 |
+| flat timing, top with four slices | slack >= 0 | setup +0.357 ns (slow), hold +0.040 ns (fast), func; shift +0.288 / +0.040 ns | CI dry run at 03c4627 (r08) |
 | coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.4% | r08 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 90% / 80%, top 100% / 100% | r08 |
 | power, workload at 8 ns | -- | slice 55.1 mW, top 241.6 mW with four slices | r08 |
