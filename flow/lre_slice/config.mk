@@ -22,13 +22,11 @@ export CORNERS = slow fast
 # Approved cell list, on top of the platform's own exclusions
 export DONT_USE_CELLS := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_cells.py --dont-use)
 
-# Outline with the outer edge to the north, at 1.6:1, sized so that the placed
-# cells of the synthesis at WAYS = 2 (about 41,500 cells, 0.864 mm2 placed with
-# scan and repair) fill 66 % of the core that the SRAMs leave free. The plan's
-# first outline of 1.55 x 0.97 mm was sized for 28,000 cells; 1.65 x 1.035 mm
-# gave 69.1 % once the datapath's timing fixes had landed.
-export LRE_WIDTH = 1680
-export LRE_HEIGHT = 1050
+# Outline with the outer edge to the north, at 1.6:1, fixed at RTL freeze: the first
+# routed slice placed 882,756 um2 of cells, and 66 % of the core that the SRAMs leave
+# free needs 1692.48 x 1058.40 um on the row and track grid (1.68 x 1.05 mm gave 67.6 %).
+export LRE_WIDTH = 1692.48
+export LRE_HEIGHT = 1058.40
 export DIE_AREA = 0 0 $(LRE_WIDTH) $(LRE_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell awk "BEGIN {print $(LRE_WIDTH) - 4.8, $(LRE_HEIGHT) - 3.78}")
 
@@ -67,6 +65,8 @@ export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export LRE_CLOCK_LEAD_TCL = $(LRE_FLOW_DIR)/scripts/pre_cts.tcl
+export POST_RESIZE_TCL = $(LRE_FLOW_DIR)/scripts/place_repair.tcl
 
 # Clock tree: buffers of drive 4 and up, Liberty's fanout limit of 8 at the leaves,
 # the router's own options (a skew bound, latencies built as skew), and the SRAM
