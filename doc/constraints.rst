@@ -217,10 +217,14 @@ no fixed relation to the launch.
 ``rst_n`` is asserted at any time and released through a reset synchronizer in
 each level. In ``func`` it reaches only the synchronizers' first two stages.
 In ``shift`` the synchronizers are bypassed and it reaches every reset pin
-directly. Its paths are bounded to 8.0 ns in every mode,
-without a removal check. At the top, the wire to each slice's ``rst_n`` pin has
-the same bound, so that it holds even where the slice's timing view has no
-check at that pin.
+directly. Its paths are bounded to one core period (8.0 ns) in every mode,
+without a removal check. The period is shared between the levels: the top
+bounds the wire from its ``rst_n`` port to each slice's ``rst_n`` pin to 2.0 ns,
+and the slice bounds its own paths from that pin to 6.0 ns. In ``shift`` the
+slice's reset fan-out to about 7,100 registers takes about 5.4 ns at the slow
+corner, and the top's wire across the die needs buffering to stay under 2.0 ns.
+With both at 8.0 ns, the flat check of the top with four slices read a
+``shift`` recovery slack of -0.192 ns on this path (run r09).
 
 ``hresetn`` is released on an ``hclk`` edge by the system, so it is timed as an
 ``hclk`` input with the AHB-Lite budget, including removal and recovery at the

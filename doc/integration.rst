@@ -44,8 +44,8 @@ ports               outside delay, in and out   clock
 Floorplan
 ---------
 
-The core is a rectangle of 3.39 x 2.40 mm in the first full pass, and
-3.41 x 2.42 mm on the slice outline fixed at RTL freeze (see the
+The core is a rectangle of 3414.96 x 2416.80 um (3.41 x 2.42 mm), built
+on the slice outline of 1692.48 x 1058.40 um fixed at RTL freeze (see the
 specification, Floorplan and clocking). The four slices sit in the corners,
 20 um in from the north and south edges, with their ring ports on the die
 edges of the core, each above or below its slice pin: pairs 0 and 1 on the north edge,
@@ -53,14 +53,14 @@ pairs 2 and 3 on the south edge, port A on the west half and port B on the
 east half of each slice. The uplink, AHB-Lite and scan ports sit on the west
 edge, between the slice rows.
 
-=========  ===========  ===========
-instance   orientation  position
-=========  ===========  ===========
-u_slice0   R0           north west
-u_slice1   R0           north east
-u_slice2   MX           south west
-u_slice3   MX           south east
-=========  ===========  ===========
+=========  ===========  ===========  =====================
+instance   orientation  position     origin (um)
+=========  ===========  ===========  =====================
+u_slice0   R0           north west   (0, 1338.40)
+u_slice1   R0           north east   (1722.48, 1338.40)
+u_slice2   MX           south west   (0, 20.00)
+u_slice3   MX           south east   (1722.48, 20.00)
+=========  ===========  ===========  =====================
 
 Power
 -----

@@ -742,7 +742,7 @@ only a read, and the table is cleared after every reset.
 Floorplan and clocking
 ----------------------
 
-The slice is a rectangle of 1.68 x 1.05 mm (1.6:1), drawn with its outer
+The slice is a rectangle of 1.69 x 1.06 mm (1.6:1), drawn with its outer
 edge to the north. Port A's ring pins sit on the west half of the north
 edge and port B's on the east half; the interlink, sequence, configuration,
 event, scan, clock and reset pins sit on the south (inner) edge above the
@@ -762,7 +762,10 @@ definition (standard cells over the core area that the macros leave free).
 The first routed slice placed 882,756 um2 of cells, 67.6% on 1.68 x 1.05 mm.
 At 66% that area needs a core of 1,767,000 um2, which at 1.6:1 and on the
 row and track grid is a slice of 1.69 x 1.06 mm (1692.48 x 1058.40 um,
-65.9%). That is the outline fixed at RTL freeze.
+65.9%). That is the outline fixed at RTL freeze, and the slice is laid out
+on it. Cells are 64.1% of the free core after placement and 66.6% after
+routing, since the setup repair after placement and the hold buffers add
+about 34,000 um2.
 
 The top places ``u_slice0`` and ``u_slice1`` (R0) along the north edge and
 ``u_slice2`` and ``u_slice3`` (MX) along the south edge, each slice's outer
@@ -772,9 +775,8 @@ top logic; 190 um overflowed Metal3 in global routing. The uplink, AHB-Lite
 and scan pins sit on the west edge of the spine. Each ring port lies on the
 die edge straight above or below its slice pin, and its buffer stands in the
 strip between, so the top's MAC ports are buffered without long wires. The
-top is 2 x 1680 + 30 = 3390 um wide and 2 x 1050 + 260 + 2 x 20 = 2400 um
-high on the current slice, and 3.41 x 2.42 mm (8.25 mm2) on the slice
-outline fixed at freeze.
+top is 2 x 1692.48 + 30 = 3414.96 um wide and 2 x 1058.40 + 260 + 2 x 20 =
+2416.80 um high, 8.25 mm2.
 
 Power. The slice's grid is Metal1 followpins, Metal5 stripes and TopMetal1
 straps 2.2 um wide (the TopVia2 cut needs at least 1.9 um), with its supply

@@ -78,6 +78,8 @@ set_output_delay {*}$outside -min 0.0 $inner_outputs
 
 # Asynchronous reset
 # rst_n is asserted at any time and released through the reset synchronizer, so
-# its paths are bounded to one functional period and have no removal check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# its paths have no removal check. The core period is shared with the top, which
+# takes 2.0 ns from its own rst_n port to this pin. In shift mode the bypass sends
+# rst_n to every register, so the slice's part is bounded to the other 6.0 ns.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -110,8 +110,9 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[3]}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # Each slice synchronizes rst_n itself and its timing view has no check at that
-# pin, so the top bounds the wire to the pin with the same limit.
-set_max_delay 8.0 -ignore_clock_latency -to [get_pins u_slice*/rst_n]
+# pin. The slice spends up to 6.0 ns of the core period from that pin to its
+# registers in shift mode, so the top bounds the wire to the pin to the rest.
+set_max_delay 2.0 -ignore_clock_latency -to [get_pins u_slice*/rst_n]
 
 # Clock domain crossings
 # clk and hclk are asynchronous. Every crossing passes a two-stage synchronizer or
