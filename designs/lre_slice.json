@@ -52,13 +52,13 @@
       "+test=workload",
       "+test=prp",
       "+test=errors",
-      "+test=table",
-      "+test=modes",
+      "+test=table +cases=reuse",
+      "+test=modes +cases=shares,s3",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reboot",
-      "+test=returning",
-      "+test=simultaneous",
-      "+test=abort",
+      "+test=reboot +cases=queues,skip",
+      "+test=returning +cases=interlink",
+      "+test=simultaneous +cases=records,fast",
+      "+test=abort +cases=ring,order",
       "+test=xcheck",
       "+test=models"
     ]

@@ -146,7 +146,7 @@ Second review
      - Page shares per input (C2); in PRP the interlink frame goes
        cut-through from 48 words and can never take the receive ports'
        space.
-     - ``lre_slice_check_tb:s3`` (two 1,528-byte copies starting together
+     - ``lre_slice:modes``, case ``s3`` (two 1,528-byte copies starting together
        with a 1,522-byte interlink frame at five offsets, no drop, one copy
        delivered byte for byte) and ``lre_top:directed`` (12 + 12 + 8 pages
        on every pair, twice)
@@ -195,7 +195,7 @@ Review of the changes
      - minor
      - Such a frame is handled as bad: no commit, so its other copy is
        accepted; a cut-through copy ends with ``tuser`` set.
-     - ``lre_slice:prp``, ``lre_slice:errors`` and ``lre_slice_check_tb:shares``
+     - ``lre_slice:prp``, ``lre_slice:errors`` and ``lre_slice:modes``, case ``shares``
    * - C3
      - A frame that ends on its tag word reports its lookup and its end in
        one cycle.

@@ -63,13 +63,3 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset directly"
-
-# Directed cases against the mutants that the main bench left: interlink frames
-# byte for byte on both ports, port order on the ring, way and commit order, page
-# reuse and shares, the second review's case 3, full class queues, frame records,
-# receive bursts and skipped interlink frames
-[[extra_bench]]
-top = "lre_slice_check_tb"
-files = ["tb/lre_tb_pkg.sv", "tb/lre_slice_check_tb.sv"]
-plusargs = ["+test=interlink", "+test=ring", "+test=order", "+test=reuse", "+test=shares", "+test=s3",
-            "+test=queues", "+test=records", "+test=fast", "+test=skip"]
