@@ -788,10 +788,10 @@ TopMetal2 line is wider than 5 um, so the kit's wide-line spacing rule
 (TM2.bR) does not bind; the project's own check measures it anyway.
 
 Clocks. Each level builds its tree from buffers and inverters of drive 4 and
-up, with a skew bound of 0.3 ns. The slice's tree measured 0.085 ns of
-skew and 1.32 ns of latency at the slow corner. The SRAM clock pins are
-clocked about 0.7 ns ahead of the registers that feed them (0.72 to 0.74 ns in the
-slice's tree, registers at 1.47 to 1.52 ns), which takes most of the SRAMs'
+up, with a skew bound of 0.3 ns. Sign-off measured 0.083 ns of skew and
+1.64 ns of latency in the slice's tree at the slow corner (run r09). The
+SRAM clock pins are clocked about 0.7 ns ahead of the registers that feed
+them (0.72 to 0.74 ns in the first routed slice, run r08), which takes most of the SRAMs'
 hold requirement of up to 1.05 ns at the slow corner without hold buffers
 and gives the read path the same time. The top's tree is balanced against
 the slices' insertion delay taken from their timing views.

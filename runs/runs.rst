@@ -30,4 +30,9 @@ r08    6e12dff     slice      sign-off           +0.837    0         +0.073     
 r08    a9bb2c6     top        sign-off           -0.054    -0.058    -0.006     --        0      470,378     first routed top: ring ports unbuffered, crossings unlisted
 r08    12a6fc1     top        sign-off           +0.347    0         +0.080     --        0      485,310     SIGNOFF PASS; 201 delay cells outside the approved list
 r08    47b4e72     top        sign-off           +0.345    0         +0.065     --        0      481,010     SIGNOFF PASS; delay cells gone; hold buffers 0.81%; IR 0.031%
+r09    04cdbe8     slice      detailed place     +1.041    0         +0.084     --        --     857,672     outline fixed at freeze, setup repair after placement (r08: -1.143)
+r09    04cdbe8     top        detailed place     -0.242    -0.768    +0.161     --        --     451,697     flat check fails in shift: rst_n -0.192 ns
+r09    662399e     slice      sign-off           +0.924    0         +0.065     --        0      887,459     SIGNOFF PASS; reset budget 6.0 ns; 66.3% routed, 64.1% placed (+1.105)
+r09    662399e     top        sign-off           -0.135    -0.197    --         --        --     --          slack fails: AHB decode at 1.12x capacitance; routed gate read +0.334
+r09    a457277     top        sign-off           +0.086    0         +0.078     --        0      474,569     SIGNOFF PASS; routed repair margin 0.6 ns; hold buffers 0.85%; IR 0.072%
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

@@ -11,41 +11,44 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Both levels are laid out to GDS and **signed off**: `SIGNOFF PASS lre_slice`
-(commit 6e12dff) and `SIGNOFF PASS lre_top` (commit 47b4e72), run r08. The
-RTL is frozen at commit 8ff80d7 (see the specification, RTL freeze). The table gives each
-target against the latest measured figure and the run that made it;
-`runs/runs.rst` lists the runs.
+Both levels are laid out to GDS on the outline fixed at RTL freeze and are
+**signed off**: `SIGNOFF PASS lre_slice` (layout and run at commit 662399e)
+and `SIGNOFF PASS lre_top` (commit a457277, with those slices), run r09.
+The RTL is frozen at commit 8ff80d7 (see the specification, RTL freeze).
+The table gives each target against the latest measured figure and the run
+that made it; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.837 ns (func), +1.916 ns (shift); top +0.345 ns (func), +1.386 ns (shift) | r08: slice at 6e12dff, top at 47b4e72 |
-| hold, all corners | >= 0 | slice +0.073 ns (fast); top +0.065 ns (fast) | r08, as above |
-| fabric clock | 10.0 ns | in the top's figures above | r08 |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r08 |
-| ring pass-through | at most 9 cycles | 8 cycles | r08 |
-| slice utilization | 66% | 67.6% routed on 1.68 x 1.05 mm; 1.69 x 1.06 mm gives 65.9% (outline at freeze) | r08 at 6e12dff |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r08 |
-| cells per slice / top | about 28,000 / 16,000 | 40,673 / 16,356 at synthesis (WAYS 2) | r08 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.924 ns (func), +1.293 ns (shift); top +0.086 ns (func), +0.536 ns (shift) | r09: slice at 662399e, top at a457277 |
+| hold, all corners | >= 0 | slice +0.065 ns (fast); top +0.078 ns (fast) | r09, as above |
+| fabric clock | 10.0 ns | in the top's figures above (the AHB decode is the top's worst path) | r09 |
+| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.105 ns, top -0.181 ns | r09 |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r09 |
+| ring pass-through | at most 9 cycles | 8 cycles | r09 |
+| slice utilization | 66% | 66.3% routed, 64.1% placed, on 1692.48 x 1058.40 um | r09 at 662399e |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r09 |
+| cells per slice / top | about 28,000 / 16,000 | 40,689 / 16,240 at synthesis (WAYS 2) | r09 |
 | SRAMs | 28 | 16 (WAYS 2, see r01) | r01 at 7efa6df |
-| core area | 6.6 mm2 | 8.14 mm2 (3.39 x 2.40 mm); 8.25 mm2 on the outline at freeze | r08 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain | r08 |
-| cells outside the approved list | none | none in the final netlists of the committed layouts | r08 |
-| hold buffers | under 2% of cell area | slice 0.51%, top 0.81% | r08 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.049%, top 0.031% (each level's own top-layer pins as ideal supplies) | r08 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r08 |
-| flat timing, top with four slices | slack >= 0 | setup +0.357 ns (slow), hold +0.040 ns (fast), func; shift +0.288 / +0.040 ns | CI dry run at 03c4627 (r08) |
-| coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.4% | r08 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% / 80%, top 100% / 100% | r08 |
-| power, workload at 8 ns | -- | slice 55.1 mW, top 241.6 mW with four slices | r08 |
+| core area | 6.6 mm2 | 8.25 mm2 (3414.96 x 2416.80 um) | r09 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain | r09 |
+| cells outside the approved list | none | none in the final netlists of both levels | r09 |
+| hold buffers | under 2% of cell area | slice 0.62%, top 0.85% | r09 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.045%, top 0.072% (each level's own top-layer pins as ideal supplies) | r09 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r09 |
+| flat timing, top with four slices | slack >= 0 | func setup +0.108 ns (slow), hold +0.048 ns (fast); shift +0.534 / +0.048 ns | r09 at a457277 |
+| coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.4% | r09 (slice bench of 7396eed) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90% / 80%, top 100% / 100%, each by its main bench alone | r09 (slice bench of 7396eed) |
+| power, workload at 8 ns | -- | slice 56.0 mW, top 245.5 mW with four slices | r09 |
 
 What is open is listed in `signoff/pending`: the targets that the measured
-figures miss (cells per slice, SRAM count, core area, slice utilization),
-the locked cell limits, and three weaknesses of the frozen RTL (interlink
-insert order, a transfer after `rst_n`, receive streams above line rate).
-The slice outline for 66% utilization is fixed at freeze but not yet laid
-out. The mutant figures count the slice's extra bench; its main bench alone
-catches 73%, which is the figure that binds at a release.
+figures miss (cells per slice, SRAM count, core area), the locked cell
+limits, three weaknesses of the frozen RTL (interlink insert order, a
+transfer after `rst_n`, receive streams above line rate, where a probe also
+lost uplink frames), and antennas that a stricter copy of the kit's deck
+finds on slice inputs in the top's GDS (ratios up to 250 against 200; the
+sign-off antenna and DRC checks pass). Metal fill and density are not
+checked, and IR drop was not run with real bump or pad positions.
 
 The `WAYS` parameter is 2: every value from 2 to 4 missed the 28,000-cell
 estimate by about 40%, and two ways came nearest (r01). Each slice therefore
