@@ -61,7 +61,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LRE_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scripts/top_post_place.tcl
 export LRE_SCAN_ENABLE_TCL = $(LRE_FLOW_DIR)/scripts/scan_enable_tree.tcl
 export LRE_RING_BUFFERS_TCL = $(LRE_FLOW_DIR)/scripts/ring_buffers.tcl
-export LRE_SLICE_DIODES_TCL = $(LRE_FLOW_DIR)/scripts/slice_diodes.tcl
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
