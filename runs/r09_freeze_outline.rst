@@ -70,6 +70,32 @@ hand. It now keeps 0.6 ns. That repair stops on the scan enable pins of
 functional period there), but it sized the AHB decode, and sign-off's slack
 check on the new layout passes with +0.086 ns.
 
+Antenna diodes at the slice inputs
+----------------------------------
+
+A stricter copy of the kit's antenna deck, which counts no diode that only a
+higher metal joins, was run outside the flow on the top's GDS (KLayout, one
+core, 43 to 45 minutes a run). Sign-off does not see these antennas: the
+slice's abstract carries its pins' gate areas, and the kit's deck credits
+the diodes behind them. On the a457277 layout it flagged 9 gates inside the
+slices, beside their inner-edge input pins, at cumulative ratios up to 250
+against the rule's 200 (2 gates at up to 206 on the layout before the
+routed repair change). Commit a3cc456 then put an antenna diode on the top's
+side of each inner-edge slice input after global placement (684 diodes, 171
+a slice, legalized with the rest). On that layout the same deck flags one
+gate, at a ratio of 200.0, and a whole sign-off run of that layout passed
+(``SIGNOFF PASS lre_top: 30 passed``; setup +0.309 ns, hold +0.100 ns,
+22,241 cells placed, 478,220 um2, IR drop 0.036%). Its CI dry run failed the
+floorplan check on the placed top, though::
+
+    FAIL 1368 supply pins are on no supply net, such as ['slice_diode_0/VDD', ...]
+
+The script inserts the diodes without a global_connect, so their supply pins
+stay on no net until a later stage connects them. There was no time left for
+another dry run, so the change was reverted (3a0ffc9), and the committed top
+is the a457277 layout with the 9 gates open (signoff/pending, antenna-strict).
+The next layout puts the diodes back with a global_connect after them.
+
 Results
 -------
 
@@ -182,6 +208,16 @@ on ``clk`` runs from ``scan_in[28]`` into ``u_slice3`` (+0.203 ns), a path
 that the functional mode still times at the scan register's data pin
 although scan enable is held low there.
 
+CI from a clean clone
+---------------------
+
+``.ci/run`` passed on a fresh clone of commit a457277 in 53 minutes, with a
+whole sign-off run of the top beside it. Its routed gate read the top at
+setup +0.351 ns and hold +0.085 ns, as the layout that was signed off, and
+all own checks, equivalence and flat timing passed. The commits after it
+change run records, documents and rows of signoff/pending, apart from the
+antenna diodes of a3cc456, which 3a0ffc9 takes out again.
+
 Not run or not checked
 ----------------------
 
@@ -189,13 +225,5 @@ Metal fill and density are not checked (sign-off notes that density was
 not checked), and IR drop takes each level's own top-layer pins as ideal
 supplies.
 
-A stricter copy of the kit's antenna deck, which counts no diode that only a
-higher metal joins, was run outside the flow on the top's GDS (KLayout, one core, 43
-minutes). Sign-off does not see these antennas, since the slice's abstract
-carries its pins' gate areas but the kit's deck credits the diodes behind
-them. On the final layout (a457277) it flags 9 gates inside the slices,
-beside their inner-edge input pins, at cumulative ratios up to 250 against
-the rule's 200. On the layout before the routed repair change it found 2
-gates, at up to 206. These stay open (signoff/pending, antenna-strict): an
-antenna diode beside each slice input at the top, placed before global
-routing, is the fix, and the flow does not have it yet.
+A stricter copy of the kit's antenna deck is run outside the flow (see
+Antenna diodes at the slice inputs); sign-off does not run it.
