@@ -816,6 +816,35 @@ sweep pass             at least 512 cycles, one per age tick
 queue per slice        32 pages x 16 words x 8 bytes = 4096 bytes
 =====================  ==============================================
 
+Planned sizes
+~~~~~~~~~~~~~
+
+The first estimate of 28,000 cells a slice was made for a table-heavy slice
+with four ways. The first synthesis (run r01) showed that the datapath
+dominates instead: the two transmit units take about 9,000 cells, the queue
+and its page tables about 11,700, the two receive parsers 5,200 and the
+interlink-out unit 3,900, against about 4,300 for four ways of the table.
+Every ``WAYS`` from 2 to 4 came out about 40% over the estimate, and two
+ways came nearest. The planned sizes are therefore the ones that synthesis
+gave with ``WAYS`` = 2, rounded up. Sign-off allows 1.5 times the planned
+size.
+
+==================  ========  =======  ==========================================
+item                estimate  planned  reason
+==================  ========  =======  ==========================================
+cells per slice     28,000    41,000   ``WAYS`` = 2, datapath as measured in r01
+cells at the top    16,000    16,000   as estimated
+SRAMs in the core   28        16       ``WAYS`` = 2: three 256x64 and one 512x64
+                                       a slice
+==================  ========  =======  ==========================================
+
+``WAYS`` = 2 lies in the accepted range of 2 to 4, so the SRAM count follows
+from it. The table then holds 512 sources a pair instead of 1,024.
+
+The core area is planned at 6.6 mm2 and is not met. The slice outline
+follows from the measured cell area at 66% utilization (see Floorplan and
+clocking), so the larger slices make a top of 8.25 mm2.
+
 
 RTL freeze
 ----------
