@@ -120,7 +120,7 @@ check-hold-cases:
 	@$(PYTHON) tests/check_hold_buffers.py --def tests/cases/hold_buffers_bad.def --lef $(TECH_LEF) $(STD_LEF); \
 	  test $$? -eq 1 || { echo "check_hold_buffers did not fail on its bad case"; exit 1; }
 
-check-cases: check-tm2-cases check-hold-cases check-flat-timing-cases check-floorplan-fill-cases ci-checks-fail
+check-cases: check-tm2-cases check-hold-cases check-flat-timing-cases check-floorplan-fill-cases ci-checks-fail check-views-cases
 
 # Mutants at the slice, whose bench passes whole; the top's joins when its bench does
 function-slice:

@@ -2,106 +2,299 @@ Integration notes
 =================
 
 Kilnor-LRE is delivered as one hard macro, ``lre_top``, which contains four
-hardened copies of the pair slice ``lre_slice``. This page is for the chip
-team that places the core. The ports are listed in the interface
-description (Kilnor-LRE interface); the behaviour is in the specification.
+placed copies of the hardened pair slice ``lre_slice``. These notes are for
+the chip team that places, powers, clocks, constrains and tests the core.
+The ports and registers are described in the interface description
+(Kilnor-LRE interface) and the behaviour in the specification.
 
-Clocks and resets
------------------
+Outline and placement
+---------------------
 
-=========  ==========  ====================================================
-port       frequency   notes
-=========  ==========  ====================================================
-clk        125 MHz     core clock; every ring, uplink and slice port
-hclk       100 MHz     AHB-Lite clock, asynchronous to ``clk``
-rst_n      --          asserted asynchronously, synchronized inside the core
-hresetn    --          must be released on an ``hclk`` edge (AMBA rule)
-=========  ==========  ====================================================
+The core is a rectangle of 3414.96 x 2416.80 um (8.25 mm2) with its origin
+at the lower left corner. It was laid out in orientation R0 and may be
+placed in R0, MX, MY or R180. The straps of its supply pins run east-west,
+so a rotation by 90 degrees is not supported.
 
-Both resets must stay low for at least four cycles of their own clock. After
-``rst_n`` rises the ring and uplink ports stay not ready for up to 300
-``clk`` cycles (table clear and configuration transfer), and the interlink
-sends nothing for the programmed reboot interval (500 ms by default).
+The four slices sit in the corners with their ring ports on the north and
+south edges of the core. Each ring port lies on the core edge straight
+above or below its slice pin, and its buffer stands in the 20 um strip
+between the slice and the core edge. The uplink, AHB-Lite, clock, reset and
+scan pins sit on the west edge, between the slice rows. The east edge has
+no pins.
 
-The two clocks need no phase relation. The core's crossings are bounded
-with ``set_max_delay -ignore_clock_latency``; the chip's SDC must not add a
-clock group between ``clk`` and ``hclk`` that would remove those bounds.
+=========  ===========  ===================
+instance   orientation  origin (um)
+=========  ===========  ===================
+u_slice0   R0           (0, 1338.40)
+u_slice1   R0           (1722.48, 1338.40)
+u_slice2   MX           (0, 20.00)
+u_slice3   MX           (1722.48, 20.00)
+=========  ===========  ===================
 
-Port timing
------------
+Pins
+----
 
-The core's port budgets count from the mean clock arrival at the core's
-registers. The chip must meet the outside of each budget.
+Positions are along the edge, from the west end of the north and south
+edges and from the south end of the west edge, for the core in R0. Pins on
+the north and south edges are 0.2 x 0.72 um on Metal2. Pins on the west edge
+are 0.72 x 0.2 um and alternate between Metal3 and Metal5.
 
-==================  ==========================  =========
-ports               outside delay, in and out   clock
-==================  ==========================  =========
-``p*_a_*, p*_b_*``  2.8 ns                      clk
-``up_*``            4.0 ns                      clk
-``ahb_*``           4.5 ns                      hclk
-==================  ==========================  =========
+=====  ==============================================  ====  =================
+edge   ports                                           pins  position (um)
+=====  ==============================================  ====  =================
+north  ``p0_a_*`` (pair 0, port A)                     80    15.26 to 830.78
+north  ``p0_b_*``                                      80    861.50 to 1677.02
+north  ``p1_a_*``                                      80    1737.98 to 2553.50
+north  ``p1_b_*``                                      80    2584.22 to 3399.74
+south  ``p2_a_*``, ``p2_b_*``                          160   as pair 0
+south  ``p3_a_*``, ``p3_b_*``                          160   as pair 1
+west   ``ahb_*``                                       86    1082.66 to 1168.34
+west   ``hclk``, ``hresetn``, ``clk``, ``rst_n``,      5     1169.60 to 1173.38
+       ``test_mode``
+west   ``scan_en``, ``scan_in``, ``scan_out``          73    1174.64 to 1247.30
+west   ``up_rx_*``, ``up_tx_*``                        86    1248.14 to 1333.82
+=====  ==============================================  ====  =================
 
-Floorplan
+The exact pin shapes are in ``lre_top.lef``, which the read-back check
+holds to the GDS.
+
+Keep-outs
 ---------
 
-The core is a rectangle of 3414.96 x 2416.80 um (3.41 x 2.42 mm), built
-on the slice outline of 1692.48 x 1058.40 um fixed at RTL freeze (see the
-specification, Floorplan and clocking). The four slices sit in the corners,
-20 um in from the north and south edges, with their ring ports on the die
-edges of the core, each above or below its slice pin: pairs 0 and 1 on the north edge,
-pairs 2 and 3 on the south edge, port A on the west half and port B on the
-east half of each slice. The uplink, AHB-Lite and scan ports sit on the west
-edge, between the slice rows.
-
-=========  ===========  ===========  =====================
-instance   orientation  position     origin (um)
-=========  ===========  ===========  =====================
-u_slice0   R0           north west   (0, 1338.40)
-u_slice1   R0           north east   (1722.48, 1338.40)
-u_slice2   MX           south west   (0, 20.00)
-u_slice3   MX           south east   (1722.48, 20.00)
-=========  ===========  ===========  =====================
+The core uses every layer from Metal1 to TopMetal1, and its abstract
+blocks them over the whole outline except a notch at each pin, one spacing
+wider than the pin. The chip must not place cells or route on these layers
+over the core. TopMetal2 over the core carries only the core's supply
+straps, which are the supply pins (below). The chip's grid joins them, and
+nothing else of the chip may use TopMetal2 over the core. The ring pins are
+on Metal2 at the north and south edges, so the chip must leave room to reach
+them from outside the outline on Metal2 and above.
 
 Power
 -----
 
-The core routes signals up to TopMetal1. TopMetal2 belongs to the chip's
-grid, which must cover the core with straps that join the core's TopMetal2
-straps. The static IR-drop budget inside the core is 1% of the supply at the
-top level and 2% inside each slice; the chip's grid adds its own share on
-top.
+The core has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Its supply
+pins are TopMetal2 straps 4.0 um wide that run east-west over the whole
+width of the core (x from 4.80 to 3409.92 um). ``VDD`` and ``VSS``
+alternate 20 um apart, so each net repeats every 40 um: 60 straps of each
+net, the first ``VDD`` strap at y = 31.78 um and the first ``VSS`` strap at
+y = 11.78 um. Three further straps 2 um wide run over the west half, one
+along the south edge (``VDD`` at y = 5.00 um) and two along the north edge
+(``VDD`` at 2401.00 um, ``VSS`` at 2405.00 um).
+
+The chip's grid must join every strap on TopMetal2, for example by
+continuing each strap past the east and west edges into a ring or into the
+chip's own straps. No TopMetal2 line in the core is wider than 5 um, so the
+kit's wide-line spacing rule (TM2.bR) does not bind between the core's
+straps. A chip line wider than 5 um that runs beside a core strap for more
+than 50 um must keep 5 um from it.
+
+The static IR drop was analysed with ideal supplies on each level's own
+top-layer pins, so the drop in the chip's grid up to the core's TopMetal2
+straps comes on top of these figures.
+
+=========  ================  ==============================
+level      IR-drop budget    measured static drop (run r09)
+=========  ================  ==============================
+lre_slice  2.0%              0.045%
+lre_top    1.0%              0.072%
+=========  ================  ==============================
+
+Clocks
+------
+
+=====  =========  ========  =================================================
+clock  func       shift     notes
+=====  =========  ========  =================================================
+clk    125 MHz    25 MHz    core clock, every ring, uplink and slice port
+hclk   100 MHz    25 MHz    AHB-Lite clock, asynchronous to ``clk``
+=====  =========  ========  =================================================
+
+The two clocks need no phase or frequency relation. Every crossing between
+them passes a two-stage synchronizer or a four-phase handshake, and the
+core's constraints bound each crossing path with ``set_max_delay
+-ignore_clock_latency`` to one core period. The chip's SDC must not add a
+clock group or a false path between ``clk`` and ``hclk``, because that
+would remove those bounds. Each clock must reach its pin with at most the
+slew of a ``sg13g2_buf_4`` driver, as the core's constraints assume.
+
+Resets
+------
+
+=========  ===============  =====================================================
+reset      minimum length   ready time after release
+=========  ===============  =====================================================
+rst_n      4 ``clk``        ring and uplink ports ready within 300 ``clk`` cycles
+                            (table clear and configuration transfer), interlink
+                            frames after the reboot interval (500 ms by default)
+hresetn    4 ``hclk``       AHB access accepted in the first ``hclk`` cycle
+=========  ===============  =====================================================
+
+``rst_n`` is asserted asynchronously and released through a reset
+synchronizer inside the core. ``hresetn`` must be released on a rising
+``hclk`` edge, as the AMBA specification requires, and it is timed as an
+AHB input. A reset of one domain alone is described in the specification
+(Resets).
+
+Port budgets
+------------
+
+Each budget is the time that the chip may spend outside the core, counted
+from the mean clock arrival at the core's registers rather than from the
+clock pin. An input may arrive that long after the core's mean clock edge,
+and an output leaves the chip that long before the next one. Minimum
+delays are 0 ns on every port.
+
+=========================================  ======  ===========  ===========
+ports                                      clock   func (ns)    shift (ns)
+=========================================  ======  ===========  ===========
+``pP_a_*``, ``pP_b_*`` (ring ports)        clk     2.8          2.8
+``up_rx_*``, ``up_tx_*`` (uplink)          clk     4.0          4.0
+``ahb_*``, ``hresetn``                     hclk    4.5          4.5
+``scan_in``, ``scan_out`` but bit 3        clk     4.0          4.0
+``scan_in[3]``, ``scan_out[3]``            hclk    4.0          4.0
+``scan_en``, ``test_mode``                 clk     held at 0    held at 1
+``rst_n``                                  none    8.0 at most  8.0 at most
+=========================================  ======  ===========  ===========
+
+In the functional mode ``scan_en`` keeps the scan inputs out of use, and
+the scan outputs still toggle with their flops. Outputs are timed with a
+load of 10 fF and inputs with a ``sg13g2_buf_4`` driver. ``rst_n`` reaches
+the reset synchronizers within one core period and has no removal check.
+
+The mean clock arrival turns a budget into a time at the core's clock pin.
+It is the insertion delay of the core's clock tree to the reference
+registers named in ``lre_top_func.sdc`` and ``lre_top_shift.sdc``, read on
+the routed netlist with each corner's parasitics and without derates. For
+example, a ring input at the slow corner may reach the core's pin up to
+2.35 + 2.8 = 5.15 ns after the ``clk`` edge at the core's clock pin.
+
+======  =========  =========
+corner  clk (ns)   hclk (ns)
+======  =========  =========
+slow    2.35       1.12
+typ     1.48       0.71
+fast    1.00       0.48
+======  =========  =========
+
+The timing views ``lre_top_CORNER.lib`` count that insertion delay into
+every arc, so a chip that times the core by its views meets the budgets by
+the views' own setup, hold and clock-to-output figures.
 
 Scan
 ----
 
-There are 36 scan chains: four in the top (three on ``clk``, one on
-``hclk``) and eight in each slice. ``scan_in[n]`` feeds chain ``n`` and
-``scan_out[n]`` ends it. ``test_mode`` must be 1 during the whole test,
-``scan_en`` selects shift. In shift, every clock runs at 25 MHz. The chain
-order and lengths are in the scan definition file written by the flow.
+There are 36 chains: four in the top and eight in each slice.
+``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it. Bit
+4 + 8p + c is chain ``c`` of slice ``p``. In shift, ``scan_en`` and
+``test_mode`` are held at 1 and every clock runs at 25 MHz. ``test_mode``
+bypasses the reset synchronizers and opens every clock gate, so the tester
+controls the resets and clocks. Every chain shifts on the rising edge of
+its clock. ``lre_top_scan.txt`` lists each chain whole, the slices' flops
+with their instance names, from the scan input to the scan output.
+
+==========  ======  =====  ====================
+chains      clock   count  flops per chain
+==========  ======  =====  ====================
+0 to 2      clk     3      1028
+3           hclk    1      1760
+4 to 35     clk     32     889 or 890
+==========  ======  =====  ====================
+
+Antenna protection
+------------------
+
+Wires that cross a slice edge are routed at the top, so their antenna
+ratios are judged there. The top's flow places an antenna diode
+(``sg13g2_antennanp``) beside every slice input and beside every gate that
+a slice output drives, before global routing. The slice's abstract carries
+each pin's gate and diffusion areas, so the top's antenna check and repair
+count the gates inside the slice. The core's own abstract carries the same
+areas for its pins, so the chip's router can count the gates and drivers
+behind each core pin.
+
+Metal fill and density
+----------------------
+
+The core's rows hold filler cells, but its layout has no metal or active
+fill shapes, and its density was not checked. Fill and the density rules
+are left to the chip, and the chip's fill run must reach inside the
+core's outline on the merged GDS. The kit's KLayout density deck checks
+these rules:
+
+==================================  =================================================
+layers                              rules
+==================================  =================================================
+Activ                               AFil.g, AFil.g1, AFil.g2, AFil.g3
+GatPoly                             GFil.g
+Metal1                              M1.j, M1.k, M1Fil.h, M1Fil.k
+Metal2 to Metal5                    Mn.j, Mn.k, MnFil.h, MnFil.k (n = 2 to 5)
+TopMetal1                           TM1.c, TM1.d
+TopMetal2                           TM2.c, TM2.d
+==================================  =================================================
+
+The core's parasitics and timing views hold no fill capacitance. Fill
+inside the outline adds to them, so the core must then be extracted and
+timed again with the fill in place.
 
 Hand-off views
 --------------
 
-``make handoff`` writes each level's set into ``build/handoff/LEVEL`` with a
-``manifest.sha256`` of its files. Every view is built from the committed
-files, so a fresh checkout gives the same set.
+``make handoff`` writes each level's set into ``build/handoff/LEVEL`` with
+a ``manifest.sha256`` of its files, and then runs the read-back check of
+the views. Every view is built from the committed files and the routed
+layout.
 
-==========================  ==============================================
+==========================  =====================================================
 file                        contents
-==========================  ==============================================
+==========================  =====================================================
 ``LEVEL.gds``               final layout, SRAMs and slices merged in
+``LEVEL.lef``               abstract: outline, pins, blocked layers, and the gate
+                            and diffusion antenna areas behind each pin
+``LEVEL_CORNER.lib``        timing view at slow, typical and fast, each written
+                            alone from that corner's parasitics
 ``LEVEL.v``                 final netlist, fill cells included
-``LEVEL_slow.spef``         parasitics at the slow RC corner (1.12 x C)
-``LEVEL_typ.spef``          parasitics at nominal RC
-``LEVEL_fast.spef``         parasitics at the fast RC corner (0.88 x C)
+``LEVEL_CORNER.spef``       parasitics at slow (1.12 x C), typical and fast
+                            (0.88 x C)
 ``LEVEL_func.sdc``          constraints of the functional mode
 ``LEVEL_shift.sdc``         constraints of the scan shift mode
-``LEVEL_scan.txt``          chains with their ports, order and lengths
-``lre_slice.lef``           slice abstract with antenna areas on its pins
-``lre_slice_CORNER.lib``    slice timing views at slow, typical and fast
-==========================  ==============================================
+``LEVEL_scan.txt``          chains, their ports, clocks and order, shift settings
+``LEVEL_cells.txt``         every cell of the final netlist with its count, and
+                            the verdict of the approved-list check
+==========================  =====================================================
 
-The slice's timing views are written one corner a session, each from the
-parasitics extracted for its corner. The SDC files hold the clock arrivals
-that the port budgets refer to as numbers, so they need no helper script.
+The timing views are written from the core's constraints without driving
+cells, because a driving cell on the clock port would be counted into every
+arc. The SDC files hold the clock arrivals that the port budgets refer to
+as numbers and reference pins, so no script of the project is needed to read them.
+
+The read-back check holds each level's LEF to its GDS (outline, pin names,
+layers and positions within 5 nm) and times the top at each corner twice
+with one SDC: once as its routed netlist with that corner's parasitics, and
+once as its timing view. Every port's setup, hold and clock-to-output
+figure must agree within 1% or 5 ps, whichever is larger.
+
+The check compares 1759 figures at each corner (setup and hold of every
+input, earliest and latest clock-to-output of every output, for each clock
+that reaches the port). On the layouts of run r09 every corner passes:
+
+======  =====================  ============================================
+corner  worst difference (ps)  figure
+======  =====================  ============================================
+slow    +8.0                   clock-to-output of ``up_tx_tdata[0]``, 5.77 ns
+typ     +5.5                   setup of ``ahb_haddr[5]``, 2.14 ns
+fast    +4.0                   setup of ``ahb_haddr[6]``, 1.28 ns
+======  =====================  ============================================
+
+Open items
+----------
+
+=================================================  ===========================================
+item                                               figure
+=================================================  ===========================================
+antenna diodes at the slice edges                  not in the top's layout of run r09
+antennas on slice inputs, stricter copy of the     ratios up to 250 against 200 in the top's
+kit's deck                                         GDS of run r09
+metal fill and density                             not checked
+IR drop with the chip's bumps or pads              not run
+=================================================  ===========================================

@@ -19,6 +19,7 @@ rc_scale_fast := 0.88
 
 # Shift mode as the scan definition states it
 HANDOFF_SHIFT_INPUTS := scan_en=1 test_mode=1
+HANDOFF_SHIFT_RATE := 25 MHz
 
 # The top's scan bits 4 + 8p + c run through chain c of slice p
 SLICE_SCAN_BASES := 0:4 1:12 2:20 3:28
@@ -26,11 +27,28 @@ lre_top_SCAN_BLOCKS = $(foreach base,$(SLICE_SCAN_BASES),\
 	$(call pnr_results,lre_slice)/lre_slice.scandef:u_slice$(word 1,$(subst :, ,$(base))):$(word 2,$(subst :, ,$(base))))
 lre_top_SCAN_AFTER = $(BUILD)/lre_slice/final.def
 
+# The top's abstract and timing views are written here, the slice's with its layout
+lre_top_VIEWS := lre_top.lef $(foreach corner,$(HANDOFF_CORNERS),lre_top_$(corner).lib)
+
 lre_slice_HANDOFF := lre_slice.gds lre_slice.v $(foreach corner,$(HANDOFF_CORNERS),lre_slice_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),lre_slice_$(mode).sdc) lre_slice_scan.txt \
+	$(foreach mode,$(HANDOFF_MODES),lre_slice_$(mode).sdc) lre_slice_scan.txt lre_slice_cells.txt \
 	lre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),lre_slice_$(corner).lib)
 lre_top_HANDOFF := lre_top.gds lre_top.v $(foreach corner,$(HANDOFF_CORNERS),lre_top_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),lre_top_$(mode).sdc) lre_top_scan.txt
+	$(foreach mode,$(HANDOFF_MODES),lre_top_$(mode).sdc) lre_top_scan.txt lre_top_cells.txt \
+	$(lre_top_VIEWS)
+
+# The top's views, one corner a session as for the slice. The typical corner reads
+# the slice's typical view, which the top's layout leaves out.
+top_views_dir = $(HANDOFF_DIR)/lre_top_views
+
+$(addprefix $(call handoff_dir,lre_top)/,$(lre_top_VIEWS)) &: $(BUILD)/lre_top/final.def $(SLICE_VIEWS) \
+		$(LRE_FLOW_DIR)/scripts/abstract.tcl $(lre_top_SDC) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,lre_top)/lre_top_$(corner).spef)
+	@rm -rf $(top_views_dir)
+	$(call pnr_make,lre_top) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-abstract \
+		LRE_STAGE=6_final LRE_ABSTRACT_DIR=$(abspath $(top_views_dir)) LRE_VIEW_CORNERS="$(HANDOFF_CORNERS)" \
+		LRE_SPEF_DIR=$(abspath $(call handoff_dir,lre_top)) ADDITIONAL_TYP_LIBS=$(abspath $(SLICE_VIEWS_DIR))/lre_slice_typ.lib
+	cd $(top_views_dir) && mv $(lre_top_VIEWS) $(abspath $(call handoff_dir,lre_top))/
 
 # One level's hand-off set. Every file is written beside its name and moved into
 # place once whole, so a broken run never leaves a file that make takes as done.
@@ -58,7 +76,12 @@ $(call handoff_dir,$(1))/$(1)_%.sdc: $(call handoff_dir,$(1))/$(1)_slow.spef $($
 $(call handoff_dir,$(1))/$(1)_scan.txt: $(BUILD)/$(1)/final.def $($(1)_SCAN_AFTER) $(LRE_FLOW_DIR)/scripts/scan_chains.py
 	@mkdir -p $$(@D)
 	$(PYTHON) $(LRE_FLOW_DIR)/scripts/scan_chains.py --level $(1) --scandef $(call pnr_results,$(1))/$(1).scandef \
-		$$(addprefix --block ,$$($(1)_SCAN_BLOCKS)) --shift $(HANDOFF_SHIFT_INPUTS) > $$@.new
+		$$(addprefix --block ,$$($(1)_SCAN_BLOCKS)) --shift $(HANDOFF_SHIFT_INPUTS) --rate "$(HANDOFF_SHIFT_RATE)" > $$@.new
+	mv $$@.new $$@
+
+# List compliance of the final netlist, fill cells included
+$(call handoff_dir,$(1))/$(1)_cells.txt: $(call handoff_dir,$(1))/$(1).v tests/check_cell_list.py
+	$(PYTHON) tests/check_cell_list.py --lib $(STD_SLOW_LIB) $$< > $$@.new || { cat $$@.new; exit 1; }
 	mv $$@.new $$@
 
 # The manifest covers exactly the set, so a file left from an older set fails here
@@ -83,8 +106,107 @@ $(addprefix $(call handoff_dir,lre_slice)/,$(notdir $(SLICE_VIEWS))): $(call han
 	@mkdir -p $(@D)
 	cp $< $@.new && mv $@.new $@
 
+# Read-back check of the views. Each level's LEF and GDS must agree on the outline and
+# the pins, and the top's timing view at each corner must give the port figures that
+# its routed netlist gives with that corner's parasitics, under one SDC.
+VIEW_CHECKS_DIR = $(BUILD)/handoff-checks
+VIEW_CHECK_SDC := tests/check_views.sdc
+STREAM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+cell_lib_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+cell_lib_typ := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+cell_lib_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+view_timing = taskset -c $(FINAL_CHECK_CPUS) sta -no_init -threads 1 -exit tests/check_views.tcl
+
+# A verdict is kept only when it passes, so make runs a failed check again
+define view_layout_check
+$(VIEW_CHECKS_DIR)/$(1)_layout.txt: $(call handoff_dir,$(1))/$(1).lef $(call handoff_dir,$(1))/$(1).gds tests/check_views.py
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) tests/check_views.py layout --lef $$(word 1,$$^) --gds $$(word 2,$$^) --map $(STREAM_MAP) > $$@.new; \
+		status=$$$$?; cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+endef
+$(foreach level,lre_slice lre_top,$(eval $(call view_layout_check,$(level))))
+
+$(VIEW_CHECKS_DIR)/lre_top_view.v: $(call handoff_dir,lre_top)/lre_top.v tests/check_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/check_views.py wrapper --netlist $< --module lre_top --out $@
+
+$(VIEW_CHECKS_DIR)/lre_top_%_netlist.txt: $(call handoff_dir,lre_top)/lre_top.v $(call handoff_dir,lre_top)/lre_top_%.spef \
+		$(SLICE_VIEWS_DIR)/lre_slice_%.lib tests/check_views.tcl $(VIEW_CHECK_SDC)
+	VIEW_SIDE=netlist VIEW_TOP=lre_top VIEW_NETLIST=$(word 1,$^) VIEW_SPEF=$(word 2,$^) \
+		VIEW_LIBERTY="$(cell_lib_$*) $(word 3,$^)" VIEW_SDC=$(VIEW_CHECK_SDC) VIEW_TABLE=$@ \
+		$(view_timing) > $(VIEW_CHECKS_DIR)/lre_top_$*_netlist.log 2>&1 || { tail -3 $(VIEW_CHECKS_DIR)/lre_top_$*_netlist.log; exit 1; }
+
+$(VIEW_CHECKS_DIR)/lre_top_%_view.txt: $(VIEW_CHECKS_DIR)/lre_top_view.v $(call handoff_dir,lre_top)/lre_top_%.lib \
+		tests/check_views.tcl $(VIEW_CHECK_SDC)
+	VIEW_SIDE=view VIEW_TOP=lre_top_view VIEW_NETLIST=$(word 1,$^) VIEW_LIBERTY=$(word 2,$^) \
+		VIEW_SDC=$(VIEW_CHECK_SDC) VIEW_TABLE=$@ \
+		$(view_timing) > $(VIEW_CHECKS_DIR)/lre_top_$*_view.log 2>&1 || { tail -3 $(VIEW_CHECKS_DIR)/lre_top_$*_view.log; exit 1; }
+
+$(VIEW_CHECKS_DIR)/lre_top_%_timing.txt: $(VIEW_CHECKS_DIR)/lre_top_%_netlist.txt $(VIEW_CHECKS_DIR)/lre_top_%_view.txt
+	@$(PYTHON) tests/check_views.py timing --name "lre_top $*" --netlist $(word 1,$^) --view $(word 2,$^) > $@.new; \
+		status=$$?; head -8 $@.new; tail -1 $@.new; test $$status -eq 0 && mv $@.new $@
+
+VIEW_CHECKS := $(foreach level,lre_slice lre_top,$(VIEW_CHECKS_DIR)/$(level)_layout.txt) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(VIEW_CHECKS_DIR)/lre_top_$(corner)_timing.txt)
+
+# The tables stay beside the verdicts, for a look at any port
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,netlist view,$(VIEW_CHECKS_DIR)/lre_top_$(corner)_$(side).txt))
+
+.PHONY: check-views
+check-views: $(VIEW_CHECKS)
+
 .PHONY: handoff
-handoff: handoff-lre_slice handoff-lre_top
+handoff: handoff-lre_slice handoff-lre_top check-views
+
+# The view check must pass on its good cases and fail on the bad ones: an abstract
+# with a wider outline, a moved pin, a pin on the wrong layer and one that the
+# layout lacks, and a fast timing view that carries the slow corner's
+# clock-to-output (0.5092 and 0.5046 ns in the case), as views written with
+# several corners loaded do
+VIEW_CASES := tests/cases/views
+VIEW_CASE_OUT = $(BUILD)/tests/views
+VIEW_LAYOUT_FAULTS := "outline: LEF 20.500" "pin d: no GDS pin shape on Metal2" "pin q: no GDS pin shape on Metal4" \
+	"pin spare: no GDS pin shape" "GDS pin shape on Metal3"
+
+.PHONY: check-views-cases
+check-views-cases:
+	@mkdir -p $(VIEW_CASE_OUT)
+	@$(PYTHON_EXE) tests/cases/make_view_cases.py $(VIEW_CASE_OUT)
+	@$(PYTHON_EXE) tests/check_views.py layout --lef $(VIEW_CASE_OUT)/view_case.lef --gds $(VIEW_CASE_OUT)/view_case.gds \
+		--map $(STREAM_MAP) > $(VIEW_CASE_OUT)/layout_good.log 2>&1 || \
+		{ cat $(VIEW_CASE_OUT)/layout_good.log; echo "view check: the good abstract failed"; exit 1; }
+	@$(PYTHON_EXE) tests/check_views.py layout --lef $(VIEW_CASE_OUT)/view_case_bad.lef --gds $(VIEW_CASE_OUT)/view_case.gds \
+		--map $(STREAM_MAP) > $(VIEW_CASE_OUT)/layout_bad.log 2>&1; status=$$?; \
+		test $$status -eq 1 || { cat $(VIEW_CASE_OUT)/layout_bad.log; echo "view check: the bad abstract gave exit $$status, not 1"; exit 1; }
+	@for fault in $(VIEW_LAYOUT_FAULTS); do \
+		grep -q "FAIL $$fault" $(VIEW_CASE_OUT)/layout_bad.log || { echo "view check: missed '$$fault'"; exit 1; }; \
+	done
+	@$(PYTHON) tests/check_views.py wrapper --netlist $(VIEW_CASES)/case.v --module view_case \
+		--out $(VIEW_CASE_OUT)/case_view.v > /dev/null
+	@sed -e 's/values ("0.2177")/values ("0.5092")/' -e 's/values ("0.2163")/values ("0.5046")/' \
+		$(VIEW_CASES)/case_fast.lib > $(VIEW_CASE_OUT)/case_fast_bad.lib
+	@test $$(grep -c '"0.5092"\|"0.5046"' $(VIEW_CASE_OUT)/case_fast_bad.lib) -eq 2 || \
+		{ echo "view check: the clock-to-output of $(VIEW_CASES)/case_fast.lib was not replaced"; exit 1; }
+	@VIEW_SIDE=netlist VIEW_TOP=view_case VIEW_NETLIST=$(VIEW_CASES)/case.v VIEW_SPEF=$(VIEW_CASES)/case.spef \
+		VIEW_LIBERTY=$(cell_lib_fast) VIEW_SDC=$(VIEW_CASES)/case.sdc VIEW_TABLE=$(VIEW_CASE_OUT)/case_netlist.txt \
+		sta -no_init -threads 1 -exit tests/check_views.tcl > $(VIEW_CASE_OUT)/case_netlist.log 2>&1 || \
+		{ tail -3 $(VIEW_CASE_OUT)/case_netlist.log; exit 1; }
+	@for view in case_fast case_fast_bad; do \
+		library=$(VIEW_CASES)/$$view.lib; test -f $$library || library=$(VIEW_CASE_OUT)/$$view.lib; \
+		VIEW_SIDE=view VIEW_TOP=view_case_view VIEW_NETLIST=$(VIEW_CASE_OUT)/case_view.v VIEW_LIBERTY=$$library \
+			VIEW_SDC=$(VIEW_CASES)/case.sdc VIEW_TABLE=$(VIEW_CASE_OUT)/$$view.txt \
+			sta -no_init -threads 1 -exit tests/check_views.tcl > $(VIEW_CASE_OUT)/$$view.log 2>&1 || \
+			{ tail -3 $(VIEW_CASE_OUT)/$$view.log; exit 1; }; \
+	done
+	@$(PYTHON) tests/check_views.py timing --name "view case fast" --netlist $(VIEW_CASE_OUT)/case_netlist.txt \
+		--view $(VIEW_CASE_OUT)/case_fast.txt > $(VIEW_CASE_OUT)/timing_good.log 2>&1 || \
+		{ cat $(VIEW_CASE_OUT)/timing_good.log; echo "view check: the good timing view failed"; exit 1; }
+	@$(PYTHON) tests/check_views.py timing --name "view case fast" --netlist $(VIEW_CASE_OUT)/case_netlist.txt \
+		--view $(VIEW_CASE_OUT)/case_fast_bad.txt > $(VIEW_CASE_OUT)/timing_bad.log 2>&1; status=$$?; \
+		test $$status -eq 1 || { cat $(VIEW_CASE_OUT)/timing_bad.log; echo "view check: the bad timing view gave exit $$status, not 1"; exit 1; }
+	@grep -q "FAIL clock_to_out_max q clk: view 0.5092 ns" $(VIEW_CASE_OUT)/timing_bad.log || \
+		{ cat $(VIEW_CASE_OUT)/timing_bad.log; echo "view check: the slow clock-to-output was not named"; exit 1; }
+	@echo "view check: the good cases pass, the bad abstract fails on every fault and the fast view with slow clock-to-output fails"
 
 # Own checks on the final layouts. Each check writes its log and exit status to
 # the level's folder, and final-checks-LEVEL runs them all and then fails if one

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="FILE:INSTANCE:BASE",
                         help="a block's scan section; its chain c runs from the level's scan bit BASE + c")
     parser.add_argument("--shift", nargs="*", default=[], metavar="PORT=VALUE", help="inputs held in shift mode")
+    parser.add_argument("--rate", help="shift clock rate, as text")
     arguments = parser.parse_args()
 
     try:
@@ -71,16 +72,17 @@ def main():
         print(f"scan chains: {error}", file=sys.stderr)
         return 2
 
-    # Every scan bit of the level once, from its own chains or a block's
+    # Every scan bit of the level once, from its own chains or a block's. A block's
+    # flops take the instance's name in front, so each chain is listed whole.
     rows = []
     for name, scan_in, scan_out, clock, flops in chains:
-        rows.append((port_bit(scan_in)[1], scan_in, scan_out, clock, len(flops), name))
+        rows.append((port_bit(scan_in)[1], scan_in, scan_out, clock, flops, name))
     for instance, base, block_chains in blocks:
         for name, scan_in, scan_out, clock, flops in block_chains:
             bus_in, bit_in = port_bit(scan_in)
             bus_out, bit_out = port_bit(scan_out)
             rows.append((base + bit_in, f"{bus_in}[{base + bit_in}]", f"{bus_out}[{base + bit_out}]",
-                         clock, len(flops), f"{instance} {name}"))
+                         clock, [f"{instance}/{flop}" for flop in flops], f"{instance} {name}"))
     bits = sorted(row[0] for row in rows)
     if bits != list(range(len(bits))):
         print(f"scan chains: the scan bits {bits} are not 0 to {len(bits) - 1} once each", file=sys.stderr)
@@ -90,16 +92,15 @@ def main():
     print()
     if arguments.shift:
         print(f"Shift mode holds {' and '.join(arguments.shift)}.")
+    if arguments.rate:
+        print(f"Every clock runs at {arguments.rate} in shift.")
     print("Each chain shifts on the rising edge of its clock. Position 1 is the flop next to the scan input,")
     print("so a bit reaches the scan output as many cycles after it is applied as the chain has flops.")
     print()
     print(f"{'scan in':14} {'scan out':14} {'clock':6} {'flops':>6}  chain")
-    for _, scan_in, scan_out, clock, count, name in sorted(rows):
-        print(f"{scan_in:14} {scan_out:14} {clock:6} {count:6}  {name}")
-    if blocks:
-        print()
-        print("The order of a block's chain is listed with the block.")
-    for name, scan_in, scan_out, clock, flops in chains:
+    for _, scan_in, scan_out, clock, flops, name in sorted(rows):
+        print(f"{scan_in:14} {scan_out:14} {clock:6} {len(flops):6}  {name}")
+    for _, scan_in, scan_out, clock, flops, name in sorted(rows):
         print()
         print(f"{name}: {scan_in} to {scan_out}, {clock}, {len(flops)} flops")
         for position, flop in enumerate(flops, 1):
