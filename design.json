@@ -66,7 +66,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=prp",
       "+test=uplink",
-      "+test=directed"
+      "+test=directed",
+      "+test=uncommitted"
     ]
   },
   "spec": "doc/specification.rst",

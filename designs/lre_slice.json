@@ -56,10 +56,10 @@
       "+test=modes +cases=shares,s3",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reboot +cases=queues,skip",
-      "+test=returning +cases=interlink",
+      "+test=returning +cases=interlink,insert",
       "+test=simultaneous +cases=records,fast",
       "+test=abort +cases=ring,order",
-      "+test=xcheck",
+      "+test=xcheck +cases=rate",
       "+test=models"
     ]
   },
