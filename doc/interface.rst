@@ -65,8 +65,11 @@ scan_out                   out  36      both   as scan_in
 Stream conventions, frame formats, the good and bad frame rule and the
 class mapping are in the specification (section Streams and frames). A
 receive port holds ``tready`` low while the core is not ready after a
-reset. A transmit port keeps ``tvalid`` high from the first word of a frame
-to ``tlast``.
+reset. Up to line rate it is never held off otherwise. Driven faster, up to
+one word a cycle, it holds ``tready`` low whenever the frame queue cannot
+take the words, and loses none of them (specification, sections Receive and
+Frame queue). A transmit port keeps ``tvalid`` high from the first word of
+a frame to ``tlast``.
 
 Slice ports
 -----------
@@ -121,9 +124,10 @@ Global registers:
 offset  name         access  fields
 ======  ===========  ======  ==================================================
 0x000   ID           R       0x4C524501
-0x004   COMMIT       R/W     W: bits 3:0, one bit a pair, start a configuration
-                             transfer of those pairs. R: bits 3:0, transfers
-                             requested and not yet done
+0x004   COMMIT       R/W     W: bits 3:0, one bit a pair, commit those pairs'
+                             registers and start a configuration transfer of
+                             each. R: bits 3:0, transfers requested and not
+                             yet done
 0x008   SNAPSHOT     R/W     W: bits 3:0, one bit a pair, take a counter
                              snapshot. R: bits 3:0, snapshots not yet done
 0x00C   STATUS       R       bit 0: the core has received its configuration
@@ -144,7 +148,8 @@ offset  name         access  reset    fields
 0x18    REBOOT_TIME  R/W     15259    bits 15:0, in units of 4096 cycles
 0x1C    SEQ          R/W     0        W: bits 15:0, value loaded into the
                                       counter at the next transfer of this
-                                      pair. R: counter at the last snapshot
+                                      pair that a COMMIT requests. R:
+                                      counter at the last snapshot
 0x20    RX_A         R       0        good frames on A, at the last snapshot
 0x24    RX_B         R       0        good frames on B
 0x28    ERR_A        R       0        bad frames on A
@@ -159,8 +164,14 @@ The default class map 0xFA50 gives priorities 0 and 1 class 0, 2 and 3
 class 1, 4 and 5 class 2, 6 and 7 class 3.
 
 Register writes take effect in the core only through a configuration
-transfer. A write of ``SEQ`` arms a sequence set, which goes with the
-pair's next transfer and is then disarmed; reading ``SEQ`` returns the
+transfer, and a transfer carries only what a ``COMMIT`` committed. The
+``COMMIT`` write copies the named pairs' registers (MODE to REBOOT_TIME)
+into their committed sets, which ``hresetn`` returns to the reset values.
+The transfers that the core requests after ``rst_n`` carry these sets, so
+a write that was never committed does not reach the core. A write of
+``SEQ`` arms a sequence set, which goes with the pair's next transfer that
+a ``COMMIT`` requested and is then disarmed. A transfer requested by the
+core after ``rst_n`` never carries one. Reading ``SEQ`` returns the
 snapshot, not the armed value.
 
 
@@ -190,11 +201,15 @@ two transmit units read one interlink frame      Both send it, in the order in w
 pass-through and interlink frame for one port    Higher class first; in one class, pass-through
                                                  first.
 two slices offer a frame to the uplink           Higher class first; in one class, round robin.
-register write against a transfer in flight      The transfer carries the values its pair had when
-                                                 it started; the write goes with the next.
-COMMIT for a pair whose transfer is in flight    Kept and served after it; a second COMMIT for a
-                                                 pair already waiting merges with the first.
-SNAPSHOT for a pair whose snapshot is in flight  As COMMIT.
+register write against a transfer in flight      The transfer carries the values its pair had at
+                                                 its COMMIT write; the write goes with the next
+                                                 COMMIT.
+COMMIT for a pair whose transfer is in flight    Kept and served after it, also in the cycle in
+                                                 which the transfer starts; a second COMMIT for a
+                                                 pair already waiting merges with the first, and
+                                                 the transfer carries the later copy.
+SNAPSHOT for a pair whose snapshot is in flight  Kept and served after it; a second SNAPSHOT for
+                                                 a pair already waiting merges with the first.
 SEQ load and seq_take in one cycle               The take gets the old value; the counter then
                                                  holds the loaded value.
 AHB access in the first hclk cycle after         Served as in any other cycle.
@@ -202,4 +217,9 @@ hresetn rises
 AHB access while rst_n is low                    Served; COMMIT waits for the core to leave reset.
 stream word offered in the first cycle after     Not taken until the ready time has passed.
 rst_n rises
+receive words above line rate and interlink-out  Interlink-out first: il_up_tvalid stays high to
+                                                 tlast, and the receive port is paced by its
+                                                 tready without losing a word.
+HSR interlink frame and its insert               The insert is written into the table before the
+                                                 frame's first word leaves on either ring port.
 ===============================================  ==================================================

@@ -125,6 +125,16 @@ that has started.
 and while the parser's register buffer is full. At line rate (one word every
 four cycles) the buffer never fills, so a 1 Gb/s MAC is never held off.
 
+A receive port may also be driven faster than line rate, up to one word a
+cycle. It then takes words at line rate for certain and the rest only as the
+frame queue has spare slots (see Frame queue, receive credit). When the
+queue cannot take them, the parser's buffer fills and ``rx_tready`` falls
+until it can, so the stream is paced and no word is lost. Pacing never
+drops a frame and raises no event. Frames that are paced are forwarded and
+delivered like any other, and they are dropped only by the rules that hold
+at line rate too (a full class queue or no free page, both counted in
+``evt_drop``).
+
 HSR mode. A tagged frame whose source address is the pair's node address is
 removed from the ring: it is neither forwarded nor delivered. Any other
 tagged frame raises one lookup request in the cycle after the parser accepts
@@ -376,9 +386,22 @@ SRAM port schedule. One 64-bit access per cycle, by priority:
    register buffer,
 3. interlink up (one read every two cycles during a burst),
 4. the other transmit reads, the scheduler's reads of an interlink frame's
-   source address, and interlink-down writes.
+   source address, and interlink-down writes,
+5. receive writes without credit.
 
 A transmit read is urgent (step 2) only while its unit's buffer is empty.
+
+Receive credit. A receive write is a ring stream (step 2) only while its port
+has credit. Each receive port earns one credit every 8 cycles, which is one
+queue word at line rate, holds at most 2 and spends one on each write of
+step 2. A port at or below line rate therefore always has credit, and its
+words are written as before. A port driven faster writes its further words
+at step 5, so the ring streams never take more than their line-rate share
+and interlink-out keeps its read every two cycles. For example, with one
+word a cycle on receive A and the uplink ready, receive A writes one queue
+word in 8 cycles at step 2 and one more only in a cycle that nothing else
+wants. Its buffer fills and ``rx_tready`` paces the port, while
+``il_up_tvalid`` stays high from the first word of each frame to ``tlast``.
 
 Pages. Each page has a hold bit (delivery decision pending), one reference
 bit per reader, an owner (its frame's first page) and a link to the next
@@ -440,6 +463,14 @@ takes its sequence number (``seq_take``) and, in HSR, issues its insert, and
 both ports send the picked frames in the order of the picks. Within an
 output, a pass-through frame and an interlink frame of the same class are
 served pass-through first.
+
+In HSR a picked frame is offered to the transmit units only after the engine
+has written its insert into the table (the write slot of the insert, see
+Operations). So the first word of an HSR interlink frame leaves on either
+ring port after its insert is in the table, and a copy that comes back round
+the ring always finds it. The wait overlaps the frame that the transmit
+units are still sending, so it costs no throughput. In PRP there is no
+insert and the frame is offered when it is picked.
 
 In PRP an interlink frame is picked once it is complete or once 48 words
 are stored, whichever is first. The 48 words cover the longest pause of
@@ -629,6 +660,21 @@ map, age period, forget age, reboot time and an optional sequence set) from
 pairs). Requests for the same pair merge. The pairs are served one at a
 time.
 
+A transfer carries the pair's committed configuration, never the registers
+as they stand. The ``COMMIT`` write copies the registers of each pair that
+it names into that pair's committed set, in its data phase, and every later
+transfer of the pair carries that copy. ``hresetn`` sets the committed sets
+to the reset values. So a transfer that the core requests after ``rst_n``
+brings the configuration that software last committed, or the reset values
+if nothing was committed since ``hresetn``, and register writes that were
+not followed by a ``COMMIT`` stay out of the core. A ``COMMIT`` in the cycle
+in which a transfer of its pair starts requests one more transfer.
+
+The sequence set is not part of the committed set. It goes only with a
+transfer that a ``COMMIT`` requested, so a transfer that the core requests
+after ``rst_n`` never carries or replays one. An armed set that such a
+transfer leaves alone stays armed for the next ``COMMIT`` of its pair.
+
 The crossing is a four-phase handshake. On ``hclk`` the data holding
 register is loaded, then ``req`` rises. On ``clk``, two cycles after the
 synchronized ``req`` is high the shadow is loaded and ``ack`` rises. On
@@ -643,8 +689,8 @@ Transfers, both from ``COMMIT`` and from the core's own request, start only
 after the ``hclk`` side has seen the core leave reset (through a
 synchronizer), so a ``COMMIT`` written while ``rst_n`` is low waits until
 then. A transfer whose ``req`` is still high when the core leaves reset is
-acknowledged without a load, and its pair is transferred again with the
-registers as they are then. A sequence set that travelled in such a
+acknowledged without a load, and its pair is transferred again with its
+committed set as it is then. A sequence set that travelled in such a
 transfer is lost, as it is in a transfer dropped by ``hresetn``; the counter
 restarts at 0 with ``rst_n`` anyway.
 
@@ -684,14 +730,17 @@ reset                 behaviour
 ====================  =========================================================
 ``rst_n`` alone       The slices clear their tables and the core keeps every
                       stream port not ready. The core then requests a
-                      transfer of all four pairs. The ports become ready when
-                      the clear and all four transfers have finished. The
-                      sequence counters and statistics restart at 0. The
-                      interlink-in units then wait for the reboot interval.
-``hresetn`` alone     The registers return to their reset values. The core
-                      keeps running its last transferred configuration until
-                      software commits a new one. A transfer or snapshot in
-                      progress either completes whole or is dropped.
+                      transfer of all four pairs, which carries the
+                      configuration last committed (no sequence set). The
+                      ports become ready when the clear and all four
+                      transfers have finished. The sequence counters and
+                      statistics restart at 0. The interlink-in units then
+                      wait for the reboot interval.
+``hresetn`` alone     The registers and the committed sets return to their
+                      reset values. The core keeps running its last
+                      transferred configuration until software commits a new
+                      one. A transfer or snapshot in progress either
+                      completes whole or is dropped.
 both                  As ``rst_n``; the transfers wait for ``hresetn`` to end
                       and then carry the reset values.
 ====================  =========================================================
@@ -856,10 +905,41 @@ the top's findings were mended in the layout and the sign-off configuration.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and it is recorded with that reason.
 
-Three weaknesses of the frozen RTL are known and listed as open items: an
-HSR interlink frame can start on the ring before its insert is written, a
-transfer after ``rst_n`` carries register writes that software has not
-committed, and with receive words in every cycle (four times line rate) the
-interlink-up stream can drop ``il_up_tvalid`` inside a frame. The receive
-streams are specified at line rate, so the last lies outside the
-specification until it states the fastest receive rate.
+After the freeze, four changes were made to the RTL, each for a weakness
+found by a bench case or a probe. Each is small and keeps the pipeline as it
+was.
+
+=================  =========================================================  ==========================================
+change             what and why                                               shown by
+=================  =========================================================  ==========================================
+insert order       ``lre_q_pick`` offers an HSR interlink frame to the        slice bench case ``insert`` (a copy sent
+                   transmit units only after ``lre_dd_engine`` reports its    back at once is discarded), and an
+                   insert written (``ins_written``, in the cycle after the    assertion in ``lre_q_pick`` in every run
+                   insert's write slot). Before, nothing ordered the two,
+                   and in a traced case the insert came 6 cycles after the
+                   frame had started (see Frame queue).
+committed set      ``lre_cdc_config`` keeps a committed copy of each pair's   top bench run ``uncommitted``: register
+                   registers, loaded by the ``COMMIT`` write, and every       writes without ``COMMIT``, then ``rst_n``
+                   transfer carries it. Before, a transfer after ``rst_n``    alone in traffic
+                   carried the registers as they stood, writes that software
+                   had not committed included, and could carry an armed
+                   sequence set (see Configuration transfer).
+receive credit     ``lre_queue`` gives each receive port a credit of one      slice bench case ``rate``: no gap in
+                   queue word in 8 cycles and writes words above it last.     ``il_up_tvalid`` inside a frame
+                   Before, receive words in every cycle took every slot of
+                   the queue port, interlink-out ran dry and
+                   ``il_up_tvalid`` fell inside a frame. The port is now
+                   paced by ``rx_tready`` (see Receive and Frame queue).
+page decision      ``lre_queue`` keeps the delivery decision of a receive     slice bench case ``rate``: both receive
+                   frame that found no page for its first word away from the  ports at one word a cycle, the uplink
+                   page table. Before, that decision carried the number of    held for bursts, every frame delivered
+                   the page that was free when the frame ended. Once the      whole or counted in ``evt_drop``
+                   page had gone to a newer frame, the decision freed it
+                   under that frame, which was then written over and lost
+                   without a count. This was the cause of the uplink frames
+                   that a probe lost with the uplink held.
+=================  =========================================================  ==========================================
+
+With these changes the receive streams are specified up to one word a cycle.
+A port above line rate is paced, and every frame that is not delivered is
+dropped by a stated rule and counted.

@@ -1,8 +1,9 @@
 // Configuration transfer from the register file (hclk) to the pair shadows
-// (clk). Pairs go one at a time through a single holding register and a
-// four-phase req/ack handshake, and each shadow loads whole in one gated edge.
-// The core side reports the pairs it still lacks, which is how a core reset
-// asks the register file for a full transfer once the core is out of reset.
+// (clk). A COMMIT write copies its pairs' registers into a committed set, and
+// every transfer carries that copy. Pairs go one at a time through a single
+// holding register and a four-phase req/ack handshake, and each shadow loads
+// whole in one gated edge. The core side reports the pairs it still lacks,
+// which is how a core reset asks for a full transfer once it is out of reset.
 module lre_cdc_config (
   input  logic             hclk,
   input  logic             hresetn,
@@ -36,6 +37,8 @@ module lre_cdc_config (
   output logic [15:0]      seq_load_value
 );
 
+  import lre_pkg::*;
+
   typedef enum logic [1:0] {
     IDLE,
     LOADED,
@@ -55,6 +58,7 @@ module lre_cdc_config (
   logic [1:0] load_pair;
   logic [1:0] current_pair;
   logic [3:0] pending;
+  logic [3:0] commit_pending;
   logic [3:0] in_flight;
   logic [3:0] missing;
   logic [3:0] missing_sync;
@@ -73,6 +77,13 @@ module lre_cdc_config (
   logic [15:0] hold_reboot_time;
   logic        hold_seq_armed;
   logic [15:0] hold_seq_value;
+
+  logic [3:0]            committed_hsr;
+  logic [3:0][47:0]      committed_node_addr;
+  logic [3:0][15:0]      committed_class_map;
+  logic [3:0][15:0]      committed_age_period;
+  logic [3:0][4:0]       committed_forget_age;
+  logic [3:0][15:0]      committed_reboot_time;
 
   // Crossings. The missing flags are synchronized without a reset, so that
   // right after hresetn they already show the core's state. A reset value
@@ -115,8 +126,7 @@ module lre_cdc_config (
   );
 
   // Requests: COMMIT writes and pairs the core lacks. They wait while the
-  // core is in reset, so that a transfer carries the registers as they stand
-  // after the writes made during the reset.
+  // core is in reset.
   always_comb begin
     next_pair = 2'd0;
     for (int pair = 3; pair >= 0; pair--) begin
@@ -130,15 +140,20 @@ module lre_cdc_config (
   assign start_mask = start ? (4'd1 << next_pair) : 4'd0;
   assign in_flight  = (phase != IDLE) ? (4'd1 << current_pair) : 4'd0;
 
+  // A COMMIT in the cycle that its pair starts stays pending, because the
+  // holding register takes the committed set as it was before that write.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       pending <= '0;
+      commit_pending <= '0;
     end else begin
-      pending <= (pending | commit | (missing_sync & ~in_flight)) & ~start_mask;
+      pending <= ((pending | (missing_sync & ~in_flight)) & ~start_mask) | commit;
+      commit_pending <= (commit_pending & ~start_mask) | commit;
     end
   end
 
-  assign seq_disarm      = start_mask;
+  // Only a transfer that a COMMIT asked for carries and disarms a sequence set
+  assign seq_disarm      = start_mask & commit_pending;
   assign commit_busy     = pending | in_flight;
   assign core_configured = (missing_sync == 4'd0);
 
@@ -175,6 +190,51 @@ module lre_cdc_config (
     end
   end
 
+  // Committed set, loaded by the COMMIT write itself. A transfer after rst_n
+  // then carries what software committed, not later writes, and the reset
+  // values when nothing was committed since hresetn.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_committed
+    logic        committed_clk;
+    logic        saved_hsr;
+    logic [47:0] saved_node_addr;
+    logic [15:0] saved_class_map;
+    logic [15:0] saved_age_period;
+    logic [4:0]  saved_forget_age;
+    logic [15:0] saved_reboot_time;
+
+    lre_clock_gate u_committed_gate (
+      .clk         (hclk),
+      .enable      (commit[pair]),
+      .test_enable (test_mode),
+      .gclk        (committed_clk)
+    );
+
+    always_ff @(posedge committed_clk or negedge hresetn) begin
+      if (!hresetn) begin
+        saved_hsr         <= MODE_RESET;
+        saved_node_addr   <= '0;
+        saved_class_map   <= CLASS_MAP_RESET;
+        saved_age_period  <= AGE_PERIOD_RESET;
+        saved_forget_age  <= FORGET_AGE_RESET;
+        saved_reboot_time <= REBOOT_TIME_RESET;
+      end else begin
+        saved_hsr         <= reg_hsr[pair];
+        saved_node_addr   <= reg_node_addr[pair];
+        saved_class_map   <= reg_class_map[pair];
+        saved_age_period  <= reg_age_period[pair];
+        saved_forget_age  <= reg_forget_age[pair];
+        saved_reboot_time <= reg_reboot_time[pair];
+      end
+    end
+
+    assign committed_hsr[pair]         = saved_hsr;
+    assign committed_node_addr[pair]   = saved_node_addr;
+    assign committed_class_map[pair]   = saved_class_map;
+    assign committed_age_period[pair]  = saved_age_period;
+    assign committed_forget_age[pair]  = saved_forget_age;
+    assign committed_reboot_time[pair] = saved_reboot_time;
+  end
+
   // Holding register. It loads only in IDLE with ack low, so the core side
   // never samples it while it changes.
   lre_clock_gate u_hold_gate (
@@ -186,13 +246,13 @@ module lre_cdc_config (
 
   always_ff @(posedge hold_clk) begin
     hold_pair        <= next_pair;
-    hold_hsr         <= reg_hsr[next_pair];
-    hold_node_addr   <= reg_node_addr[next_pair];
-    hold_class_map   <= reg_class_map[next_pair];
-    hold_age_period  <= reg_age_period[next_pair];
-    hold_forget_age  <= reg_forget_age[next_pair];
-    hold_reboot_time <= reg_reboot_time[next_pair];
-    hold_seq_armed   <= reg_seq_armed[next_pair];
+    hold_hsr         <= committed_hsr[next_pair];
+    hold_node_addr   <= committed_node_addr[next_pair];
+    hold_class_map   <= committed_class_map[next_pair];
+    hold_age_period  <= committed_age_period[next_pair];
+    hold_forget_age  <= committed_forget_age[next_pair];
+    hold_reboot_time <= committed_reboot_time[next_pair];
+    hold_seq_armed   <= reg_seq_armed[next_pair] && commit_pending[next_pair];
     hold_seq_value   <= reg_seq_value[next_pair];
   end
 
@@ -201,7 +261,7 @@ module lre_cdc_config (
   // The pair number is taken into a clk register first, so that the shadow
   // clock gates are enabled from this domain alone.
   // A req that is still high when the core leaves reset was started before
-  // the reset and may predate writes made during it. It is acknowledged
+  // the reset and may predate a COMMIT made during it. It is acknowledged
   // without a load, and its pair stays missing, so it is sent again.
   assign load = req_sync && req_seen && armed && !ack;
   assign drop = req_sync && !armed && !ack;

@@ -37,6 +37,7 @@ module lre_dd_engine #(
   input  logic [7:0]  ins_bucket,
   input  logic [39:0] ins_rem,
   input  logic [15:0] ins_seq,
+  output logic        ins_written,
 
   output logic        vd_valid,
   output logic        vd_port,
@@ -108,6 +109,7 @@ module lre_dd_engine #(
   logic        op_record;
   logic        op_close;
   logic        op_sweep;
+  logic        op_insert;
   logic        op_port;
   logic [7:0]  request_bucket;
   logic [39:0] request_rem;
@@ -142,6 +144,7 @@ module lre_dd_engine #(
 
   // Write slot
   logic        write_pending;
+  logic        write_insert;
   logic [7:0]  write_bucket;
 
   // SRAM port
@@ -438,6 +441,7 @@ module lre_dd_engine #(
       op_record <= (pick_lookup_a && !a_lookup_commit) || (pick_lookup_b && !b_lookup_commit);
       op_close <= pick_commit_a || pick_commit_b;
       op_sweep <= pick_sweep;
+      op_insert <= pick_insert;
       op_port <= pick_lookup_b || pick_commit_b;
       request_bucket <= issue_bucket;
       request_rem <= issue_rem;
@@ -560,6 +564,17 @@ module lre_dd_engine #(
     write_pending <= write_load;
     if (write_load) begin
       write_bucket <= request_bucket;
+      write_insert <= op_insert;
+    end
+  end
+
+  // The insert is in the table from the edge that ends its write slot on.
+  // The interlink scheduler holds its frame back from the ring until then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ins_written <= 1'b0;
+    end else begin
+      ins_written <= write_pending && write_insert;
     end
   end
 

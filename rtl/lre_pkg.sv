@@ -1,4 +1,4 @@
-// Frame constants and the CRC-32 of IEEE 802.3, shared by the slice units
+// Frame constants, register reset values and the CRC-32 of IEEE 802.3, shared by the units
 package lre_pkg;
 
   // Frame fields
@@ -7,6 +7,14 @@ package lre_pkg;
   localparam logic [15:0] PRP_SUFFIX = 16'h88FB;
   localparam int MIN_FRAME = 64;
   localparam int MAX_FRAME = 1528;
+
+  // Reset values of the pair registers, also the configuration that a
+  // transfer carries until software commits one
+  localparam logic        MODE_RESET        = 1'b1;
+  localparam logic [15:0] CLASS_MAP_RESET   = 16'hFA50;
+  localparam logic [15:0] AGE_PERIOD_RESET  = 16'd2441;
+  localparam logic [4:0]  FORGET_AGE_RESET  = 5'd20;
+  localparam logic [15:0] REBOOT_TIME_RESET = 16'd15259;
 
   // Queue geometry
   localparam int FRAME_PAGES = 12;

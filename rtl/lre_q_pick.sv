@@ -1,7 +1,8 @@
 // Interlink scheduler. It picks the next interlink-in frame by class once
 // both transmit units have started the previous pick, takes its sequence
 // number and, in HSR, reads its source address from the queue and enters
-// it into the table as an insert.
+// it into the table as an insert. An HSR frame is offered to the transmit
+// units only once the engine has written its insert.
 module lre_q_pick (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,7 +40,8 @@ module lre_q_pick (
   input  logic        ins_ready,
   output logic [7:0]  ins_bucket,
   output logic [39:0] ins_rem,
-  output logic [15:0] ins_seq
+  output logic [15:0] ins_seq,
+  input  logic        ins_written
 );
 
   import lre_pkg::*;
@@ -51,7 +53,8 @@ module lre_q_pick (
     READ_LOW,
     READ_HIGH,
     ADDRESS,
-    INSERT
+    INSERT,
+    WRITE
   } state_t;
 
   state_t      state;
@@ -112,7 +115,7 @@ module lre_q_pick (
           state <= CAPTURE;
         end
         CAPTURE: begin
-          ready <= 1'b1;
+          ready <= !pick_hsr;
           state <= pick_hsr ? READ_LOW : IDLE;
         end
         READ_LOW: begin
@@ -130,8 +133,14 @@ module lre_q_pick (
             state <= INSERT;
           end
         end
-        default: begin
+        INSERT: begin
           if (ins_ready) begin
+            state <= WRITE;
+          end
+        end
+        default: begin
+          if (ins_written) begin
+            ready <= 1'b1;
             state <= IDLE;
           end
         end
@@ -140,6 +149,13 @@ module lre_q_pick (
       if (read_done) begin
         second <= !second;
       end
+    end
+  end
+
+  // No transmit unit starts an HSR pick while its insert is on its way to the table
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((start_a || start_b) && pick_hsr && state != IDLE && state != SEQUENCE && state != CAPTURE));
     end
   end
 

@@ -3,9 +3,10 @@
 // B, interlink-out). The SRAM port is granted one access a cycle by
 // priority: head reads of pass-through frames, the ring streams in turn,
 // interlink-out, then transmit reads that are not urgent, the scheduler's
-// address reads and interlink-in writes. Verdicts send pass-through frames
-// to the other transmit unit, cut-through, and delivery decisions send
-// receive frames to interlink-out once they are complete.
+// address reads, interlink-in writes and receive writes above line rate.
+// Verdicts send pass-through frames to the other transmit unit,
+// cut-through, and delivery decisions send receive frames to interlink-out
+// once they are complete.
 module lre_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -64,6 +65,7 @@ module lre_queue (
   output logic [7:0]  ins_bucket,
   output logic [39:0] ins_rem,
   output logic [15:0] ins_seq,
+  input  logic        ins_written,
   output logic        seq_take,
   input  logic [15:0] seq_value,
 
@@ -174,6 +176,7 @@ module lre_queue (
   logic [4:0]  finish_owner;
   logic [1:0]  finish_reader;
   logic        decide;
+  logic        decide_pages;
   logic [4:0]  decide_owner;
   logic        decide_deliver;
   logic        forward;
@@ -339,6 +342,11 @@ module lre_queue (
   logic [3:0]  ring_grant;
   logic [1:0]  spare_request;
   logic [1:0]  spare_grant;
+  logic [2:0]  credit_tick;
+  logic [1:0]  rx_credit [2];
+  logic [1:0]  rx_credit_left [2];
+  logic [1:0]  extra_request;
+  logic [1:0]  extra_grant;
   logic        up_grant;
   logic        any_head;
   logic        any_ring;
@@ -557,7 +565,7 @@ module lre_queue (
     .finish         (finish),
     .finish_owner   (finish_owner),
     .finish_reader  (finish_reader),
-    .decide         (decide),
+    .decide         (decide_pages),
     .decide_owner   (decide_owner),
     .decide_deliver (decide_deliver),
     .forward        (forward),
@@ -823,6 +831,11 @@ module lre_queue (
   assign decide_owner = dq_page[decide_port][head_index];
   assign decide_deliver = up_push;
 
+  // A frame that never got its first page has no owner number of its own. Its
+  // decision stays away from the page table, where it would free the pages of
+  // the frame that holds that number now.
+  assign decide_pages = decide && !dq_no_page[decide_port][head_index];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_turn <= 1'b0;
@@ -920,7 +933,8 @@ module lre_queue (
     .ins_ready    (ins_ready),
     .ins_bucket   (ins_bucket),
     .ins_rem      (ins_rem),
-    .ins_seq      (ins_seq)
+    .ins_seq      (ins_seq),
+    .ins_written  (ins_written)
   );
 
   // ---------------------------------------------------------------- readers
@@ -1065,13 +1079,40 @@ module lre_queue (
 
   // ------------------------------------------------------------ SRAM port
 
-  // A transmit read is urgent only while its unit has nothing buffered;
-  // otherwise it waits behind interlink-out, which must keep one word a
-  // cycle during a burst
-  assign ring_request = {r_request[1] && r_urgent[1], r_request[0] && r_urgent[0], w_request[1], w_request[0]};
+  // A transmit read is urgent only while its unit has nothing buffered,
+  // and a receive write only while its port has credit; otherwise they wait
+  // behind interlink-out, which must keep one word a cycle during a burst
+  assign ring_request = {r_request[1] && r_urgent[1], r_request[0] && r_urgent[0],
+                         w_request[1] && rx_credit[1] != 2'd0, w_request[0] && rx_credit[0] != 2'd0};
   assign any_head = head_request[0] || head_request[1];
   assign any_ring = ring_request != 4'd0;
   assign spare_request = {r_request[1] && !r_urgent[1], r_request[0] && !r_urgent[0]};
+  assign extra_request = {w_request[1] && rx_credit[1] == 2'd0, w_request[0] && rx_credit[0] == 2'd0};
+
+  // Receive credit: one queue word every 8 cycles, which is line rate, and
+  // two in hand. A port that delivers faster writes the rest in slots that
+  // nothing else wants, so its parser buffer fills and rx_tready paces it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_tick <= 3'd0;
+    end else begin
+      credit_tick <= credit_tick + 3'd1;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_credit
+    assign rx_credit_left[p] = rx_credit[p] - 2'(ring_grant[p]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rx_credit[p] <= 2'd2;
+      end else if (credit_tick == 3'd7 && rx_credit_left[p] != 2'd2) begin
+        rx_credit[p] <= rx_credit_left[p] + 2'd1;
+      end else begin
+        rx_credit[p] <= rx_credit_left[p];
+      end
+    end
+  end
 
   // Ring streams in turn, from the one after the last served
   always_comb begin
@@ -1089,8 +1130,8 @@ module lre_queue (
 
   assign head_grant[0] = head_request[0];
   assign head_grant[1] = head_request[1] && !head_request[0];
-  assign w_grant[0] = ring_grant[0];
-  assign w_grant[1] = ring_grant[1];
+  assign w_grant[0] = ring_grant[0] || extra_grant[0];
+  assign w_grant[1] = ring_grant[1] || extra_grant[1];
   assign up_grant = r_request[UP] && !any_head && !any_ring;
   assign spare_grant[0] = spare_request[0] && !any_head && !any_ring && !r_request[UP];
   assign spare_grant[1] = spare_request[1] && !spare_request[0] && !any_head && !any_ring && !r_request[UP];
@@ -1101,6 +1142,10 @@ module lre_queue (
                         && spare_request == 2'b00;
   assign w_grant[DOWN] = w_request[DOWN] && !any_head && !any_ring && !r_request[UP]
                       && spare_request == 2'b00 && !pick_read_request;
+  assign extra_grant[0] = extra_request[0] && !any_head && !any_ring && !r_request[UP]
+                       && spare_request == 2'b00 && !pick_read_request && !w_request[DOWN];
+  assign extra_grant[1] = extra_request[1] && !extra_request[0] && !any_head && !any_ring && !r_request[UP]
+                       && spare_request == 2'b00 && !pick_read_request && !w_request[DOWN];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -39,11 +39,9 @@ module lre_regfile (
   input  logic [3:0][15:0]      snap_seq
 );
 
-  localparam logic [31:0] ID_VALUE           = 32'h4C52_4501;
-  localparam logic [15:0] CLASS_MAP_RESET    = 16'hFA50;
-  localparam logic [15:0] AGE_PERIOD_RESET   = 16'd2441;
-  localparam logic [4:0]  FORGET_AGE_RESET   = 5'd20;
-  localparam logic [15:0] REBOOT_TIME_RESET  = 16'd15259;
+  import lre_pkg::*;
+
+  localparam logic [31:0] ID_VALUE = 32'h4C52_4501;
 
   logic        data_write;
   logic [9:0]  data_addr;
@@ -103,7 +101,7 @@ module lre_regfile (
 
     always_ff @(posedge hclk or negedge hresetn) begin
       if (!hresetn) begin
-        reg_hsr[pair]         <= 1'b1;
+        reg_hsr[pair]         <= MODE_RESET;
         reg_node_addr[pair]   <= '0;
         reg_class_map[pair]   <= CLASS_MAP_RESET;
         reg_age_period[pair]  <= AGE_PERIOD_RESET;

@@ -170,6 +170,7 @@ module lre_slice #(
   logic [7:0]  ins_bucket;
   logic [39:0] ins_rem;
   logic [15:0] ins_seq;
+  logic        ins_written;
   logic        vd_valid;
   logic        vd_port;
   logic [1:0]  vd_code;
@@ -390,6 +391,7 @@ module lre_slice #(
     .ins_bucket     (ins_bucket),
     .ins_rem        (ins_rem),
     .ins_seq        (ins_seq),
+    .ins_written    (ins_written),
     .vd_valid       (vd_valid),
     .vd_port        (vd_port),
     .vd_code        (vd_code),
@@ -477,6 +479,7 @@ module lre_slice #(
     .ins_bucket      (ins_bucket),
     .ins_rem         (ins_rem),
     .ins_seq         (ins_seq),
+    .ins_written     (ins_written),
     .seq_take        (take),
     .seq_value       (seq_value_q),
     .rd_data         (rd_data),
