@@ -53,6 +53,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 include model/model.mk
+include flow/signoff.mk
 
 # Synthesis
 SLICE_SYNTH_INPUTS = $(SLICE_DESIGN) $(SLICE_RTL) flow/sdc/lre_slice.sdc tools/synth.tcl flow/scripts/approved_cells.py \
@@ -133,8 +134,92 @@ function-top:
 check-reset-x:
 	bash tests/check_reset_x.sh
 
-# The README's test command
-ci: test-model test-engine check-cases check-reset-x function-slice function-top ci-flow
+# Parts of a long run, each a make of its own with its output in a log. Every
+# part sets its own -j, because a part that joined the caller's job slots would
+# run the layout flow's steps side by side, which they don't allow.
+PART_MAKE = $(MAKE) --no-print-directory
+
+# run_part: folder, part, CPU list, parts that it needs, command. The line in
+# PART.status holds the exit code, start and end (epoch seconds) and CPU seconds.
+# A part whose needed part failed writes no status, and the summary fails it.
+define run_part
+	@mkdir -p $(1)
+	@rm -f $(1)/$(2).status $(1)/$(2).cpu
+	@for part in $(4); do \
+	  test "$$(cut -d' ' -f1 $(1)/$$part.status 2>/dev/null)" = 0 || { echo "$(2): not run, $$part failed"; exit 0; }; \
+	done; \
+	echo "$(2): started $$(date -u +%T), CPUs $(3), log in $(1)/$(2).log"; \
+	started=$$(date +%s); \
+	/usr/bin/time -f '%U %S' -o $(1)/$(2).cpu taskset -c $(3) $(5) > $(1)/$(2).log 2>&1; status=$$?; \
+	ended=$$(date +%s); \
+	cpu=$$(tail -n 1 $(1)/$(2).cpu | awk '{ printf "%.0f", $$1 + $$2 }'); \
+	echo "$$status $$started $$ended $${cpu:--}" > $(1)/$(2).status; \
+	if [ $$status -eq 0 ]; then echo "$(2): PASS in $$((ended - started)) s"; \
+	else tail -n 15 $(1)/$(2).log; echo "$(2): FAIL (exit $$status) in $$((ended - started)) s"; fi
+endef
+
+# part_summary: folder, parts. One row a part with its start and end (UTC), wall
+# and CPU seconds; exit 1 when any part failed or did not run.
+define part_summary
+	failed=0; \
+	printf '%-16s %8s %8s %7s %8s  %s\n' part start end wall CPU result; \
+	for part in $(2); do \
+	  if [ -f $(1)/$$part.status ]; then \
+	    read status started ended cpu < $(1)/$$part.status; \
+	    if [ $$status -eq 0 ]; then result=PASS; else result="FAIL (exit $$status)"; failed=1; fi; \
+	    printf '%-16s %8s %8s %6ss %7ss  %s\n' $$part $$(date -u -d @$$started +%T) $$(date -u -d @$$ended +%T) \
+	      $$((ended - started)) $$cpu "$$result"; \
+	  else \
+	    printf '%-16s %8s %8s %7s %8s  %s\n' $$part - - - - "FAIL (did not run)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+endef
+
+# Continuous integration, the README's test command. The layout track runs the
+# slice, then the top and its checks, on PNR_CPUS. The function checks, the
+# short tests and the slice's checks share CI_SIDE_CPUS.
+CI_DIR = $(BUILD)/ci
+CI_SIDE_CPUS ?= 8-14
+CI_SIDE_JOBS ?= 7
+CI_PARTS := tests function-slice layout-slice checks-slice layout-top function-top checks-top
+
+# Parts that run beside the top's layout must not rebuild the slice's stamps,
+# since two makes that rewrite one stamp can leave it half written
+SLICE_LAYOUT_FILES = $(BUILD)/lre_slice/synth.key $(BUILD)/lre_slice/synth.v \
+	$(foreach stage,$(PNR_STAGES),$(call pnr_stamp,lre_slice,$(stage).inputs) $(call pnr_stamp,lre_slice,$(stage).done))
+keep_slice = $(addprefix -o ,$(SLICE_LAYOUT_FILES))
+
+.PHONY: $(addprefix ci-,$(CI_PARTS))
+
+ci:
+	@rm -rf $(CI_DIR)
+	-@$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) $(addprefix ci-,$(CI_PARTS))
+	@$(call part_summary,$(CI_DIR),$(CI_PARTS))
+
+ci-tests:
+	$(call run_part,$(CI_DIR),tests,$(CI_SIDE_CPUS),,$(PART_MAKE) -j 1 -k test-model test-engine check-cases check-reset-x)
+
+ci-function-slice:
+	$(call run_part,$(CI_DIR),function-slice,$(CI_SIDE_CPUS),,$(PART_MAKE) -j 1 SIGNOFF_JOBS=$(CI_SIDE_JOBS) function-slice)
+
+# The slice's views and final netlist are made here, before the parts that read them start side by side
+ci-layout-slice:
+	$(call run_part,$(CI_DIR),layout-slice,$(PNR_CPUS),,$(PART_MAKE) -j 1 layout-lre_slice $(SLICE_VIEWS) $(call handoff_dir,lre_slice)/lre_slice.v)
+
+ci-checks-slice: ci-layout-slice
+	$(call run_part,$(CI_DIR),checks-slice,$(CI_SIDE_CPUS),layout-slice,$(PART_MAKE) -k -j 4 $(keep_slice) PNR_CPUS=$(CI_SIDE_CPUS) \
+	  check-lre_slice early-lre_slice routed-check-lre_slice final-checks-lre_slice equivalence-lre_slice check-scan-cases)
+
+# A new make, which finds the slice's slow view for the top's synthesis
+ci-layout-top: ci-layout-slice
+	$(call run_part,$(CI_DIR),layout-top,$(PNR_CPUS),layout-slice,$(PART_MAKE) -j 1 $(keep_slice) layout-lre_top)
+
+ci-function-top: ci-function-slice
+	$(call run_part,$(CI_DIR),function-top,$(CI_SIDE_CPUS),,$(PART_MAKE) -j 1 SIGNOFF_JOBS=$(CI_SIDE_JOBS) function-top)
+
+ci-checks-top: ci-layout-top
+	$(call run_part,$(CI_DIR),checks-top,$(PNR_CPUS),layout-top,$(PART_MAKE) -k -j 8 $(keep_slice) \
+	  check-lre_top early-lre_top routed-check-lre_top final-checks-lre_top equivalence-lre_top check-equivalence-cases)
 
 FLAT_CASE = tests/cases/flat_timing
 check-flat-timing-cases:

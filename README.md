@@ -85,7 +85,37 @@ macros, supplies, unrouted nets, router DRC and slack not listed in
 utilization and channels, approved cell list, scan shift through every
 chain, TopMetal2 spacing and flat timing across the hierarchy in both modes
 at the slow and fast corners) and the equivalence of each final netlist with
-the RTL. `make layout-lre_slice layout-lre_top` runs the flow alone,
+the RTL.
+
+These run as seven parts side by side, each pinned to a CPU set:
+
+| part | CPUs | runs | after |
+|---|---|---|---|
+| `layout-slice` | `PNR_CPUS` (0-7) | slice synthesis, layout, views and final netlist | |
+| `layout-top` | `PNR_CPUS` | top synthesis and layout | `layout-slice` |
+| `checks-top` | `PNR_CPUS` | the top's checks on its routed layout, and the equivalence bad case | `layout-top` |
+| `function-slice` | `CI_SIDE_CPUS` (8-14) | sign-off function checks of the slice, `-j 7` | |
+| `function-top` | `CI_SIDE_CPUS` | the same at the top | `function-slice` |
+| `tests` | `CI_SIDE_CPUS` | model tests, engine bench, bad cases, reset check | |
+| `checks-slice` | `CI_SIDE_CPUS` | the slice's checks on its routed layout, and the scan bad case | `layout-slice` |
+
+Each part writes its output to `build/ci/PART.log`. The run ends with a table
+of each part's start, end, wall and CPU time, and fails when a part failed or
+did not run. On a machine with fewer cores, set both CPU lists, for example
+`make ci PNR_CPUS=8-10 CI_SIDE_CPUS=8-10`. The thread counts stay the same.
+
+`make signoff` is the sign-off of the design. From a clean checkout it lays
+out the slice and then the top with the slice's views, runs the sign-off
+command whole on the slice and then on the top (`-j 8`, on `PNR_CPUS`), and
+then the own checks on those layouts and the four-state reset check. It fails
+unless both verdicts are `SIGNOFF PASS` and every own check passes. It takes
+about two hours. `build/signoff/` holds each level's `report.json`, a log of
+each part and `summary.txt` with each part's start and end. The sign-off runs
+write their figures to `runs/signoff.csv`, which is committed after a run that
+passes. The build folder must lie inside the checkout, because the top's run
+finds the slice's report only for a GDS inside it.
+
+`make layout-lre_slice layout-lre_top` runs the flow alone,
 `make handoff` writes the hand-off views (see `doc/integration.rst`),
 `make model` the Murphi models (needs the Debian package `rumur`).
 
