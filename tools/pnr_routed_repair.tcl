@@ -1,13 +1,16 @@
 # Timing repair on the routed design (laypnr), run after detailed routing and its
-# antenna repair. It extracts with the kit's rules, repairs, routes the changed nets
-# again and takes back a round that made things worse. Sign-off's slow corner takes
-# 1.12 times the extracted capacitance, which cost the top's wire-heavy AHB decode
-# 0.33 ns in one layout and 0.47 ns in the next (ahb_haddr[9] to ahb_hrdata[22],
-# read at +0.334 here and -0.135 by sign-off), so setup keeps 0.6 ns in hand. Hold
-# already meets with 0.07 ns after routing; a margin just under zero keeps laypnr
+# antenna repair. It extracts, repairs, routes the changed nets again and takes back a
+# round that made things worse. laypnr times one extraction at every corner, so it
+# reads the kit's rules with the slow corner's capacitance scale and sign-off's cut
+# resistances: setup at the slow corner then reads as sign-off reads it, and hold at
+# the fast corner reads a little worse. A hold margin just under zero keeps laypnr
 # from padding every narrow hold path, which took the top's hold buffers to 2.0% of
 # cell area. The route step's session has no dont-use list of its own, so the
 # approved cell list is set first.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_routed_timing -setup_margin 0.6 -hold_margin -0.001 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(LRE_SIGNOFF_PARASITICS_TCL)
+set_cut_resistances
+set rules $::env(RESULTS_DIR)/routed_repair_slow.rules
+write_scaled_rules $::env(RCX_RULES) [rc_scale slow] $rules
+repair_routed_timing -setup_margin $::env(LRE_ROUTED_SETUP_MARGIN) -hold_margin $::env(LRE_ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules]
