@@ -231,3 +231,97 @@ With both at 8.0 ns, the flat check of the top with four slices read a
 register file.
 
 Every exception in the files has its reason in a comment right above it.
+
+Margins for routed timing
+-------------------------
+
+Sign-off extracts the routed layout once, with the kit's OpenRCX rules and
+the technology LEF's resistance of one cut on each via layer (22 ohm on
+``Cont``, 20 ohm on ``Via1`` to ``Via4``, 4.0 ohm on ``TopVia1`` and 2.2 ohm on
+``TopVia2``). The slow corner then reads that extraction with 1.12 times its
+capacitance and the fast corner with 0.88 times, and resistance stays as
+extracted. The flow's final report reads the wires the same way, in one session
+for each mode, and so does the routed check in its own view. The platform's ``setRC.tcl`` leaves a
+tenth of those cut resistances or less in the database, so the flow sets them
+again before it extracts.
+
+The top's routed repair extracts by itself and times one reading at both
+corners. It reads the rules with the slow corner's capacitance, so setup at
+the slow corner is read as sign-off reads it, while hold at the fast corner is
+read with more capacitance than sign-off gives it. On the r09 layouts of both
+levels that hold reading came out 1 ps (slice) and 31 ps (top) under
+sign-off's.
+
+What is left between the flow and sign-off is the router's own extractor and
+timer. Its extraction holds about 3.5% more capacitance than sign-off's with
+the same rules (367.4 against 354.8 in the slice's SPEF), and its slack is
+lower by the amounts in the table. Before this change the flow read nominal
+capacitance with the platform's via resistances, and the top's AHB decode
+then read 0.34 ns better than sign-off.
+
+.. list-table:: Setup at the slow corner and hold at the fast corner, flow against sign-off (ns)
+   :header-rows: 1
+
+   * - Layout
+     - Mode
+     - Setup, flow
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, sign-off
+   * - slice (r09, r10)
+     - ``func``
+     - +0.886
+     - +0.924
+     - +0.060
+     - +0.065
+   * - slice (r09, r10)
+     - ``shift``
+     - +1.242
+     - +1.293
+     - +0.060
+     - +0.065
+   * - top, a457277 (r09)
+     - ``func``
+     - +0.075
+     - +0.086
+     - +0.056
+     - +0.078
+   * - top, a457277 (r09)
+     - ``shift``
+     - +0.489
+     - +0.536
+     - +0.056
+     - +0.078
+   * - top with diodes, old repair (r10)
+     - ``func``
+     - +0.040
+     - +0.071
+     - +0.077
+     - +0.090
+   * - top with diodes, old repair (r10)
+     - ``shift``
+     - +0.592
+     - +0.646
+     - +0.077
+     - +0.090
+   * - top with diodes, this repair (r10)
+     - ``func``
+     - +0.042
+     - +0.073
+     - +0.076
+     - +0.089
+   * - top with diodes, this repair (r10)
+     - ``shift``
+     - +0.588
+     - +0.640
+     - +0.076
+     - +0.089
+
+The flow reads setup 11 to 54 ps lower than sign-off, and never higher, and
+hold at the fast corner 5 to 22 ps lower. The routed repair keeps 0.05 ns of
+setup in hand, about the largest of these gaps, so that a path on which the
+two extractors disagree as much the other way still meets. Hold keeps nothing
+in hand (a margin of -0.001 ns, which stops the padding of paths that meet
+narrowly), because the flow's hold reading was below sign-off's on every
+layout. Both margins are set in the top's layout configuration. The slice has
+no routed repair, since it meets setup by 0.9 ns.

@@ -10,6 +10,12 @@ PYTHON ?= python3
 PNR_CPUS ?= 0-7
 PNR_THREADS ?= 8
 
+# Routed timing reads the wires as sign-off does, each corner taking the capacitance
+# scale of the hand-off parasitics (flow/handoff.mk)
+export LRE_RC_SCALES = slow $(rc_scale_slow) fast $(rc_scale_fast)
+export LRE_SIGNOFF_PARASITICS_TCL = $(LRE_FLOW_DIR)/scripts/signoff_parasitics.tcl
+ROUTED_TIMING_MODES := func shift
+
 lre_slice_NETLIST ?= $(BUILD)/lre_slice/synth.v
 lre_slice_SDC ?= flow/sdc/lre_slice.sdc
 lre_top_NETLIST ?= $(BUILD)/lre_top/synth.v
@@ -141,22 +147,6 @@ $(call pnr_stamp,$(1),$(2).done): $(call pnr_stamp,$(1),$(2).inputs)
 $(2)-$(1): $(call pnr_stamp,$(1),$(2).done)
 endef
 
-# The slice as a block for the top: abstract and timing views, one corner a session
-SLICE_VIEWS_DIR := $(BUILD)/lre_slice/views
-SLICE_VIEW_CORNERS := slow typ fast
-SLICE_VIEWS := $(SLICE_VIEWS_DIR)/lre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS_DIR)/lre_slice_$(corner).lib)
-slice_views_stage := $(firstword $(foreach stage,$(PNR_STAGES),$(if $(filter $(SLICE_ABSTRACT_FROM),$($(stage)_result)),$(stage))))
-
-# From the final layout each corner's view reads the parasitics extracted for it
-slice_views_spef_dir := $(if $(filter 6_final,$(SLICE_ABSTRACT_FROM)),$(BUILD)/handoff/lre_slice)
-slice_views_spefs := $(if $(slice_views_spef_dir),$(foreach corner,$(SLICE_VIEW_CORNERS),$(slice_views_spef_dir)/lre_slice_$(corner).spef))
-
-$(SLICE_VIEWS) &: $(call pnr_stamp,lre_slice,$(slice_views_stage).done) $(LRE_FLOW_DIR)/scripts/abstract.tcl $(lre_slice_SDC) \
-		$(slice_views_spefs)
-	$(call pnr_make,lre_slice) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-abstract \
-		LRE_STAGE=$(SLICE_ABSTRACT_FROM) LRE_ABSTRACT_DIR=$(abspath $(SLICE_VIEWS_DIR)) \
-		LRE_VIEW_CORNERS="$(SLICE_VIEW_CORNERS)" LRE_SPEF_DIR=$(if $(slice_views_spef_dir),$(abspath $(slice_views_spef_dir)))
-
 # Run-time copies of the SRAM views for the slice's layout. The kit gives A_DOUT a
 # max_capacitance of 6.4e-14 pF, which no load meets and which repair would buffer in
 # vain, so the copies take the 0.064 pF that its delay tables reach, as the SDC does.
@@ -169,6 +159,22 @@ $(SRAM_VIEWS_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.new
 	@grep -q 'max_capacitance : 0.064' $@.new || { echo "$<: no A_DOUT limit of 6.4e-14 to replace"; exit 1; }
 	@mv $@.new $@
+
+# The slice as a block for the top: abstract and timing views, one corner a session
+SLICE_VIEWS_DIR := $(BUILD)/lre_slice/views
+SLICE_VIEW_CORNERS := slow typ fast
+SLICE_VIEWS := $(SLICE_VIEWS_DIR)/lre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS_DIR)/lre_slice_$(corner).lib)
+slice_views_stage := $(firstword $(foreach stage,$(PNR_STAGES),$(if $(filter $(SLICE_ABSTRACT_FROM),$($(stage)_result)),$(stage))))
+
+# From the final layout each corner's view reads the parasitics extracted for it
+slice_views_spef_dir := $(if $(filter 6_final,$(SLICE_ABSTRACT_FROM)),$(BUILD)/handoff/lre_slice)
+slice_views_spefs := $(if $(slice_views_spef_dir),$(foreach corner,$(SLICE_VIEW_CORNERS),$(slice_views_spef_dir)/lre_slice_$(corner).spef))
+
+$(SLICE_VIEWS) &: $(call pnr_stamp,lre_slice,$(slice_views_stage).done) $(LRE_FLOW_DIR)/scripts/abstract.tcl $(lre_slice_SDC) \
+		$(slice_views_spefs) $(SRAM_VIEWS)
+	$(call pnr_make,lre_slice) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-abstract \
+		LRE_STAGE=$(SLICE_ABSTRACT_FROM) LRE_ABSTRACT_DIR=$(abspath $(SLICE_VIEWS_DIR)) \
+		LRE_VIEW_CORNERS="$(SLICE_VIEW_CORNERS)" LRE_SPEF_DIR=$(if $(slice_views_spef_dir),$(abspath $(slice_views_spef_dir)))
 
 # Extra inputs of the first stage: the netlist, the constraints and, at the top, the slice's views
 lre_slice_inputs = $(lre_slice_NETLIST) $(lre_slice_SDC) $(SRAM_VIEWS)
@@ -248,6 +254,17 @@ report-grt-$(1): $(call pnr_stamp,$(1),grt.done)
 .PHONY: report-final-$(1) picture-final-$(1)
 report-final-$(1): $(call pnr_stamp,$(1),final.done)
 	$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-report LRE_STAGE=6_final
+	@for mode in $(ROUTED_TIMING_MODES); do \
+		LRE_MODE=$$$$mode LRE_ODB=$(abspath $(call pnr_results,$(1))/6_final.odb) \
+		LRE_SPEF=$(abspath $(call pnr_dir,$(1)))/routed_timing_$$$$mode.spef \
+		$$(call pnr_make,$(1)) -f $(LRE_FLOW_DIR)/scripts/orfs_steps.mk lre-script \
+			LRE_SCRIPT=$(LRE_FLOW_DIR)/scripts/routed_timing.tcl \
+			> $(call pnr_dir,$(1))/routed_timing_$$$$mode.log 2>&1 || \
+			{ tail -5 $(call pnr_dir,$(1))/routed_timing_$$$$mode.log; exit 1; }; \
+		grep -E '^(setup|hold) ' $(call pnr_dir,$(1))/routed_timing_$$$$mode.log | grep -q . || \
+			{ echo "routed timing: the $$$$mode session of $(1) gave no slack"; exit 1; }; \
+		grep -E '^(setup|hold) ' $(call pnr_dir,$(1))/routed_timing_$$$$mode.log; \
+	done
 	$(PYTHON) tests/check_hold_buffers.py --def $(call pnr_results,$(1))/6_final.def --lef $$($(1)_LEFS)
 
 picture-final-$(1): $(call pnr_stamp,$(1),final.done)

@@ -83,8 +83,16 @@ export POST_CTS_TCL = $(LRE_FLOW_DIR)/scripts/post_cts.tcl
 # corner's tree put the ring outputs 0.3 ns short on hold, and the 2,400 buffers
 # that it strung there stood 0.3 ns over once the routed top was extracted.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(LRE_FLOW_DIR)/scripts/global_route.tcl
-# The last setup and hold misses are repaired on the routed design, with extracted
-# parasitics, by the router's own hook
+# Antenna diodes at the slice edges go in before global routing, since the slice's
+# abstract gives the antenna check nothing to see behind its pins
+export PRE_GLOBAL_ROUTE_TCL = $(LRE_FLOW_DIR)/scripts/top_global_route.tcl
+export LRE_SLICE_DIODES_TCL = $(LRE_FLOW_DIR)/scripts/slice_diodes.tcl
+export LRE_GLOBAL_ROUTE_TCL = $(LRE_FLOW_DIR)/scripts/global_route.tcl
+# The last setup and hold misses are repaired on the routed design, with parasitics
+# read as sign-off's slow corner reads them, by the router's own hook. The setup
+# margin is derived in the constraints document (Margins for routed timing). Hold
+# keeps none, since that reading is already pessimistic at the fast corner.
 export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR_TCL)
+export LRE_ROUTED_SETUP_MARGIN = 0.05
+export LRE_ROUTED_HOLD_MARGIN = -0.001
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,6 +1,10 @@
 # Parasitics of a final layout at one corner, one session a corner
 read_db $::env(LRE_ODB)
 
+# Cut resistances as sign-off sets them
+source $::env(LRE_SIGNOFF_PARASITICS_TCL)
+set_cut_resistances
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(LRE_RC_RULES)
 write_spef $::env(LRE_SPEF)

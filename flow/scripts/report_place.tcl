@@ -9,7 +9,10 @@ if {[scan $::env(LRE_STAGE) %d stage] == 1 && $stage < 4} {
   read_sdc $::env(LRE_SDC)
   source [file join [file dirname [info script]] pre_cts.tcl]
 }
-if {[file exists $::env(RESULTS_DIR)/route.guide] && [string match 5_* $::env(LRE_STAGE)]} {
+if {$::env(LRE_STAGE) in {5_route 6_final}} {
+  source $::env(LRE_SIGNOFF_PARASITICS_TCL)
+  read_signoff_parasitics $::env(RCX_RULES) $::env(REPORTS_DIR)/$::env(LRE_STAGE)_summary.spef $::env(CORNERS)
+} elseif {[file exists $::env(RESULTS_DIR)/route.guide] && [string match 5_* $::env(LRE_STAGE)]} {
   read_guides $::env(RESULTS_DIR)/route.guide
   estimate_parasitics -global_routing
 } else {

@@ -221,19 +221,16 @@ set violations [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 emit "drc-check $violations $drc_file"
 
-# Parasitics as the final report takes them: extracted from the wires once the
-# design is routed, else estimated from the global routes
-# Extraction refuses a layout with shorts. The slack is then still told from
-# estimates, so that the report shows it, but the checker does not judge it.
+# Parasitics as sign-off reads them once the design is routed, else estimated from
+# the global routes. Extraction refuses a layout with shorts. The slack is then still
+# told from estimates, so that the report shows it, but the checker does not judge it.
 set extracted 0
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
+  source $::env(LRE_SIGNOFF_PARASITICS_TCL)
   set spef [file rootname $::env(LRE_ROUTED_REPORT)].spef
   if {[catch {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    read_signoff_parasitics $::env(RCX_RULES) $spef $::env(CORNERS)
+    file delete $spef {*}[glob -nocomplain [file rootname $spef]_*.spef]
   } message]} {
     emit "parasitics-fault [lindex [split $message "\n"] 0]"
   } else {
