@@ -46,6 +46,7 @@ module lre_dd_engine_tb #(
   logic [7:0]  ins_bucket = '0;
   logic [39:0] ins_rem = '0;
   logic [15:0] ins_seq = '0;
+  logic        ins_written;
   logic        vd_valid;
   logic        vd_port;
   logic [1:0]  vd_code;
