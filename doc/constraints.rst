@@ -10,6 +10,14 @@ functional clocks, with ``scan_en`` and ``test_mode`` left free. In that view th
 shift paths are timed at the functional period, which is stricter than shift
 itself, and they get hold repair with the rest.
 
+At the top that view leaves out the setup paths from ``scan_en``. Sign-off
+holds ``scan_en`` low in func mode and times it at the 25 MHz shift clocks in
+shift mode, so no mode checks it at 8 ns. After the committed sets added 408
+flops to the top, those paths read -0.548 ns at the slow corner in the flow's
+view (2,176 of 2,178 failing endpoints), and the routed repair spent its
+rounds on them while the AHB decode path stayed at -0.293 ns. Their hold
+checks stay in the view, so shift paths still get hold repair.
+
 Clocks
 ------
 

@@ -39,6 +39,11 @@ if {$mode eq "func"} {
     # The flow times both modes in one view. test_mode is held in each of them, so
     # a path that starts at it (into the reset bypass and the clock gates) never switches.
     set_false_path -from [get_ports test_mode]
+    # scan_en switches only in shift mode, whose 25 MHz clocks sign-off times in a
+    # mode of its own, and func mode holds it low. At the functional period its
+    # setup paths would only draw the repair away from the mission paths, so this
+    # view leaves them out and keeps their hold checks.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Derates
