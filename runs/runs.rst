@@ -35,4 +35,6 @@ r09    04cdbe8     top        detailed place     -0.242    -0.768    +0.161     
 r09    662399e     slice      sign-off           +0.924    0         +0.065     --        0      887,459     SIGNOFF PASS; reset budget 6.0 ns; 66.3% routed, 64.1% placed (+1.105)
 r09    662399e     top        sign-off           -0.135    -0.197    --         --        --     --          slack fails: AHB decode at 1.12x capacitance; routed gate read +0.334
 r09    a457277     top        sign-off           +0.086    0         +0.078     --        0      474,569     SIGNOFF PASS; routed repair margin 0.6 ns; hold buffers 0.85%; IR 0.072%
+r10    (trial)     top        slack, electr.     +0.073    0         +0.089     --        0      482,572     diodes at the slice edges (1,560), repair read as sign-off reads slow; strict antenna deck: no gate at 200
+r11    abb4b06     both       bench              --        --        --         --        --     --          insert order, committed set, receive credit, page decision: cases fail on frozen RTL, pass after
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
