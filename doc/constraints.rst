@@ -18,6 +18,13 @@ view (2,176 of 2,178 failing endpoints), and the routed repair spent its
 rounds on them while the AHB decode path stayed at -0.293 ns. Their hold
 checks stay in the view, so shift paths still get hold repair.
 
+The flow's view also asks the top's scan inputs for 0.1 ns more hold than the
+modes do. Flat timing of the top with its four slices read the hold from
+``scan_in[0]`` into the top's first scan flop at least 0.085 ns shorter than
+the top's own view, and it missed by 0.021 ns at the fast corner. With the
+extra 0.1 ns in the flow, flat timing holds +0.024 ns at the fast corner in
+both modes.
+
 Clocks
 ------
 

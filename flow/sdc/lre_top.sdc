@@ -108,6 +108,14 @@ set_input_delay {*}$fabric -max 4.0 [get_ports {scan_in[3]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$fabric -max 4.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[3]}]
+# Flat timing with the four slices read the hold from scan_in[0] into the top's
+# first scan flop at least 0.085 ns shorter than this view did, and missed by
+# 0.021 ns at the fast corner. The flow's view asks the scan inputs for 0.1 ns
+# more hold, so that the repair leaves room for that difference.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -min -0.1 [get_ports $clk_scan_in]
+    set_input_delay {*}$fabric -min -0.1 [get_ports {scan_in[3]}]
+}
 
 # Asynchronous reset
 # rst_n is asserted at any time and released through the reset synchronizers, so
