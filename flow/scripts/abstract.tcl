@@ -6,6 +6,7 @@ read_db $::env(RESULTS_DIR)/$::env(LRE_STAGE).odb
 
 # The project's constraints without the driving cells, which name the slow library
 set ::env(SDC_NO_DRIVING_CELL) 1
+set ::env(LRE_TIMING_VIEW) 1
 read_sdc $::env(LRE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(LRE_SPEF_DIR)] && $::env(LRE_SPEF_DIR) ne ""} {

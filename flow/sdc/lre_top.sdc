@@ -11,6 +11,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift flow}} {
     error "lre_top.sdc: unknown mode $mode"
 }
+# The timing views are written from the flow's view, without the two exceptions
+# that only steer the layout's repair
+set timing_view [info exists ::env(LRE_TIMING_VIEW)]
 
 # Core clock
 set clk_period [expr {$mode eq "shift" ? 40.0 : 8.0}]
@@ -43,7 +46,9 @@ if {$mode eq "func"} {
     # mode of its own, and func mode holds it low. At the functional period its
     # setup paths would only draw the repair away from the mission paths, so this
     # view leaves them out and keeps their hold checks.
-    set_false_path -setup -from [get_ports scan_en]
+    if {!$timing_view} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
 }
 
 # Derates
@@ -112,7 +117,7 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[3]}]
 # first scan flop at least 0.085 ns shorter than this view did, and missed by
 # 0.021 ns at the fast corner. The flow's view asks the scan inputs for 0.1 ns
 # more hold, so that the repair leaves room for that difference.
-if {$mode eq "flow"} {
+if {$mode eq "flow" && !$timing_view} {
     set_input_delay {*}$outside -min -0.1 [get_ports $clk_scan_in]
     set_input_delay {*}$fabric -min -0.1 [get_ports {scan_in[3]}]
 }
