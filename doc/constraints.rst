@@ -339,4 +339,11 @@ two extractors disagree as much the other way still meets. Hold keeps nothing
 in hand (a margin of -0.001 ns, which stops the padding of paths that meet
 narrowly), because the flow's hold reading was below sign-off's on every
 layout. Both margins are set in the top's layout configuration. The slice has
-no routed repair, since it meets setup by 0.9 ns.
+no routed repair, since it meets setup by 0.8 ns.
+
+On the layouts of run r12, setup again read 34 to 92 ps lower in the flow,
+and hold at the fast corner read 1 to 2 ps higher than sign-off's (slice
++0.053 against +0.051 ns, top +0.066 against +0.065 ns). That is within the
+hold that both levels keep at sign-off, but it means the flow's hold figure
+is not a bound from below, and a hold miss of a few picoseconds can only be
+seen at sign-off.

@@ -213,6 +213,11 @@ count the gates inside the slice. The core's own abstract carries the same
 areas for its pins, so the chip's router can count the gates and drivers
 behind each core pin.
 
+In the layout of run r12 the top holds 1,559 such diodes (1,004 at slice
+inputs and 555 at gates that slice outputs drive). A copy of the kit's
+antenna deck that counts no diode joined only through a higher metal found
+no gate at or over the ratio of 200 in the top's GDS.
+
 Metal fill and density
 ----------------------
 
@@ -276,15 +281,17 @@ figure must agree within 1% or 5 ps, whichever is larger.
 
 The check compares 1759 figures at each corner (setup and hold of every
 input, earliest and latest clock-to-output of every output, for each clock
-that reaches the port). On the layouts of run r09 every corner passes:
+that reaches the port). On the layouts of run r12 every corner passes:
 
-======  =====================  ============================================
+======  =====================  ================================================
 corner  worst difference (ps)  figure
-======  =====================  ============================================
-slow    +8.0                   clock-to-output of ``up_tx_tdata[0]``, 5.77 ns
-typ     +5.5                   setup of ``ahb_haddr[5]``, 2.14 ns
-fast    +4.0                   setup of ``ahb_haddr[6]``, 1.28 ns
-======  =====================  ============================================
+======  =====================  ================================================
+slow    +10.9                  clock-to-output of ``scan_out[14]``, 5.27 ns
+slow    -4.2                   setup of ``p3_a_rx_tdata[28]``, -1.32 ns
+typ     +4.0                   setup of ``ahb_hready``, 0.82 ns
+fast    +3.7                   setup of ``ahb_hsel``, 0.50 ns
+fast    -3.3                   earliest clock-to-output of ``scan_out[18]``
+======  =====================  ================================================
 
 Open items
 ----------
@@ -292,9 +299,9 @@ Open items
 =================================================  ===========================================
 item                                               figure
 =================================================  ===========================================
-antenna diodes at the slice edges                  not in the top's layout of run r09
-antennas on slice inputs, stricter copy of the     ratios up to 250 against 200 in the top's
-kit's deck                                         GDS of run r09
-metal fill and density                             not checked
+core area                                          8.25 mm2 against 6.6 mm2 planned, since the
+                                                   slices follow their measured cell area
+metal fill and density                             not checked, left to the chip
 IR drop with the chip's bumps or pads              not run
+release run of the sign-off command                not run yet
 =================================================  ===========================================
