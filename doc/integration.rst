@@ -94,10 +94,10 @@ top-layer pins, so the drop in the chip's grid up to the core's TopMetal2
 straps comes on top of these figures.
 
 =========  ================  ==============================
-level      IR-drop budget    measured static drop (run r09)
+level      IR-drop budget    measured static drop (run r12)
 =========  ================  ==============================
-lre_slice  2.0%              0.045%
-lre_top    1.0%              0.072%
+lre_slice  2.0%              0.061%
+lre_top    1.0%              0.038%
 =========  ================  ==============================
 
 Clocks

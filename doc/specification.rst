@@ -943,3 +943,7 @@ page decision      ``lre_queue`` keeps the delivery decision of a receive     sl
 With these changes the receive streams are specified up to one word a cycle.
 A port above line rate is paced, and every frame that is not delivered is
 dropped by a stated rule and counted.
+
+This RTL was signed off at both levels by one ``make signoff`` from a clean
+clone of commit 175ca1e (run r12): ``SIGNOFF PASS lre_slice`` and
+``SIGNOFF PASS lre_top``, with every own check passing.

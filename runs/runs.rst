@@ -37,4 +37,8 @@ r09    662399e     top        sign-off           -0.135    -0.197    --         
 r09    a457277     top        sign-off           +0.086    0         +0.078     --        0      474,569     SIGNOFF PASS; routed repair margin 0.6 ns; hold buffers 0.85%; IR 0.072%
 r10    (trial)     top        slack, electr.     +0.073    0         +0.089     --        0      482,572     diodes at the slice edges (1,560), repair read as sign-off reads slow; strict antenna deck: no gate at 200
 r11    abb4b06     both       bench              --        --        --         --        --     --          insert order, committed set, receive credit, page decision: cases fail on frozen RTL, pass after
+r12    34ae214     top        detailed route     -0.529    -963      +0.030     --        0      --          stopped: scan_en setup in the flow view drew the repair; AHB decode -0.293
+r12    446a1b8     top        flat timing        --        --        -0.021     --        0      --          stopped: flat hold from scan_in[0] at fast
+r12    175ca1e     slice      sign-off           +0.827    0         +0.051     --        0      883,791     make signoff: SIGNOFF PASS; 40,123 cells; 66.0% routed; hold buffers 0.67%; IR 0.061%
+r12    175ca1e     top        sign-off           +0.633    0         +0.065     --        0      509,513     make signoff: SIGNOFF PASS; 16,633 cells; hold buffers 0.99%; IR 0.038%; flat hold +0.024
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

@@ -11,48 +11,49 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Both levels are laid out to GDS on the outline fixed at RTL freeze and are
-**signed off**: `SIGNOFF PASS lre_slice` (layout and run at commit 662399e)
-and `SIGNOFF PASS lre_top` (commit a457277, with those slices), run r09.
-The RTL is frozen at commit 8ff80d7 (see the specification, RTL freeze).
-The table gives each target against the latest measured figure and the run
-that made it; `runs/runs.rst` lists the runs.
+Both levels are laid out to GDS on the outline fixed at RTL freeze, and one
+`make signoff` from a clean clone of commit 175ca1e (run r12) gave
+**SIGNOFF PASS lre_slice** and **SIGNOFF PASS lre_top**, with every own check passing (flat timing across the hierarchy, scan shift through every chain, the four-state reset check, hold-buffer share, utilization and channels, the approved cell list and TopMetal2 spacing).
+The RTL was frozen at commit 8ff80d7 and changed once since, for three
+weaknesses that bench cases showed (r11, and the specification's RTL freeze
+section). The table gives each target against the figure of run r12 unless
+it names another run; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.924 ns (func), +1.293 ns (shift); top +0.086 ns (func), +0.536 ns (shift) | r09: slice at 662399e, top at a457277 |
-| hold, all corners | >= 0 | slice +0.065 ns (fast); top +0.078 ns (fast) | r09, as above |
-| fabric clock | 10.0 ns | in the top's figures above (the AHB decode is the top's worst path) | r09 |
-| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.105 ns, top -0.181 ns | r09 |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r09 |
-| ring pass-through | at most 9 cycles | 8 cycles | r09 |
-| slice utilization | 66% | 66.3% routed, 64.1% placed, on 1692.48 x 1058.40 um | r09 at 662399e |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r09 |
-| cells per slice / top | about 28,000 / 16,000 | 40,689 / 16,240 at synthesis (WAYS 2) | r09 |
-| SRAMs | 28 | 16 (WAYS 2, see r01) | r01 at 7efa6df |
-| core area | 6.6 mm2 | 8.25 mm2 (3414.96 x 2416.80 um) | r09 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain | r09 |
-| cells outside the approved list | none | none in the final netlists of both levels | r09 |
-| hold buffers | under 2% of cell area | slice 0.62%, top 0.85% | r09 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.045%, top 0.072% (each level's own top-layer pins as ideal supplies) | r09 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r09 |
-| flat timing, top with four slices | slack >= 0 | func setup +0.108 ns (slow), hold +0.048 ns (fast); shift +0.534 / +0.048 ns | r09 at a457277 |
-| coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.4% | r09 (slice bench of 7396eed) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% / 80%, top 100% / 100%, each by its main bench alone | r09 (slice bench of 7396eed) |
-| power, workload at 8 ns | -- | slice 56.0 mW, top 245.5 mW with four slices | r09 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.827 ns (func), +1.809 ns (shift); top +0.633 ns (func), +1.462 ns (shift); TNS 0 | r12 |
+| hold, all corners | >= 0 | slice +0.051 ns, top +0.065 ns (worst, at the fast corner) | r12 |
+| fabric clock | 10.0 ns | in the top's figures above | r12 |
+| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +0.963 ns, top +0.595 ns (the top's view without `scan_en` setup, see the constraints document) | r12 layouts, `make report-LEVEL` |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r12 |
+| ring pass-through | at most 9 cycles | 8 cycles | r12 |
+| receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate) | r11, r12 |
+| slice utilization | 66% | 66.0% routed on 1692.48 x 1058.40 um | r12 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r12 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 40,123 / 16,633 at synthesis (WAYS 2) | r12 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r12 |
+| core area | 6.6 mm2 | 8.25 mm2 (3414.96 x 2416.80 um), a miss | r12 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,791,321 / 8,253,275 um2 | r12 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain | r12 |
+| cells outside the approved list | none | none in the final netlists of both levels | r12 |
+| hold buffers | under 2% of cell area | slice 0.67%, top 0.99% | r12 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.061%, top 0.038% (each level's own top-layer pins as ideal supplies) | r12 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r12 |
+| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives (1,559); the kit's deck and a stricter copy that counts no diode joined only through a higher metal find no gate at or over 200 | r12 (strict deck on the top GDS, r10 for the command) |
+| flat timing, top with four slices | slack >= 0 | func setup +0.542 ns (slow), hold +0.024 ns (fast); shift +1.031 / +0.024 ns | r12 |
+| coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.5% | r12 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 75% (15 of 20), top 100% (30 of 30) / 95% (19 of 20) | r12 |
+| power, workload at 8 ns | -- | slice 55.6 mW, top 244.4 mW with four slices | r12 |
 
-What is open is listed in `signoff/pending`: the targets that the measured
-figures miss (cells per slice, SRAM count, core area), the locked cell
-limits, three weaknesses of the frozen RTL (interlink insert order, a
-transfer after `rst_n`, receive streams above line rate, where a probe also
-lost uplink frames), and antennas that a stricter copy of the kit's deck
-finds on slice inputs in the top's GDS (ratios up to 250 against 200; the
-sign-off antenna and DRC checks pass). Metal fill and density are not
-checked, and IR drop was not run with real bump or pad positions.
+What is open is listed in `signoff/pending`: only the core area (8.25 mm2 against 6.6 mm2), which follows from the slices' measured cell area at 66%. Metal fill and density
+are left to the chip (see `doc/integration.rst`), and IR drop was not run
+with real bump or pad positions. The release run (`signoff run --release`)
+has not been made yet.
 
-The `WAYS` parameter is 2: every value from 2 to 4 missed the 28,000-cell
-estimate by about 40%, and two ways came nearest (r01). Each slice therefore
-holds three 256x64 table macros and the 512x64 queue, 16 SRAMs in the core.
+The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
+the first estimate of 28,000 cells, and two ways came nearest (r01). The
+specification (Sizes) states the planned sizes that follow: 41,000 cells a
+slice, 16,000 at the top and 16 SRAMs in the core.
 
 ## Layout of the repository
 
