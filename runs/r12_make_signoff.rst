@@ -152,8 +152,10 @@ What was not run
 
 The release run (``signoff run --release``) was not made. Metal fill,
 density and IR drop with the chip's bumps or pads were not checked. The
-whole machine's CI time was not measured: the dry run of commit 175ca1e
-shared the machine with this run and took 38 minutes on six cores.
+whole machine's CI time was not measured alone: the dry run of commit
+175ca1e shared the machine with this run and passed in 38 minutes on six
+cores, and the dry run of commit 67a54ec passed in 31 minutes on seven
+cores (8 to 14), all seven parts passing.
 
 Hand-off views
 --------------
