@@ -155,8 +155,15 @@ VIEW_CHECKS := $(foreach level,lre_slice lre_top,$(VIEW_CHECKS_DIR)/$(level)_lay
 .PHONY: check-views
 check-views: $(VIEW_CHECKS)
 
-.PHONY: handoff
-handoff: handoff-lre_slice handoff-lre_top check-views
+.PHONY: handoff handoff-views
+handoff-views: handoff-lre_slice handoff-lre_top check-views
+
+# From a clean checkout in one command: each make below reads what the one
+# before built, since the top's synthesis needs the slice's views
+handoff:
+	$(MAKE) --no-print-directory layout-lre_slice
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)
+	$(MAKE) --no-print-directory handoff-views
 
 # The view check must pass on its good cases and fail on the bad ones: an abstract
 # with a wider outline, a moved pin, a pin on the wrong layer and one that the

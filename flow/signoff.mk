@@ -26,6 +26,8 @@ signoff-part-layout-top: signoff-part-layout-slice
 # report.json beside its own
 SIGNOFF_RUN_CPUS ?= $(PNR_CPUS)
 SIGNOFF_RUN_JOBS ?= 8
+# make signoff RELEASE=1 judges both levels against the release bars
+SIGNOFF_RUN_FLAGS = $(if $(RELEASE),--release)
 
 signoff-part-signoff-slice: signoff-part-layout-top
 	$(call run_part,$(SIGNOFF_OUT),signoff-slice,$(SIGNOFF_RUN_CPUS),layout-slice,$(PART_MAKE) -j 1 signoff-run-lre_slice)
@@ -37,7 +39,7 @@ signoff-part-signoff-top: signoff-part-signoff-slice
 # its level's rows of runs/signoff.csv.
 .PHONY: signoff-run-lre_slice signoff-run-lre_top
 signoff-run-lre_slice signoff-run-lre_top: signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/$* --record
+	$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$* --record
 	@grep -q '^ "verdict": "PASS",$$' $(SIGNOFF_OUT)/$*/report.json || \
 	  { echo "sign-off of $*: the verdict is not SIGNOFF PASS"; exit 1; }
 
