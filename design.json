@@ -67,7 +67,8 @@
       "+test=prp",
       "+test=uplink",
       "+test=directed",
-      "+test=uncommitted"
+      "+test=uncommitted",
+      "+test=fast_receive"
     ]
   },
   "spec": "doc/specification.rst",
