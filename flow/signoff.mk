@@ -26,8 +26,9 @@ signoff-part-layout-top: signoff-part-layout-slice
 # report.json beside its own
 SIGNOFF_RUN_CPUS ?= $(PNR_CPUS)
 SIGNOFF_RUN_JOBS ?= 8
-# make signoff RELEASE=1 judges both levels against the release bars
-SIGNOFF_RUN_FLAGS = $(if $(RELEASE),--release)
+# make signoff RELEASE=1 judges both levels against the release bars. A release
+# run compares its figures with the committed record and can't rewrite it.
+SIGNOFF_RUN_FLAGS = $(if $(RELEASE),--release,--record)
 
 signoff-part-signoff-slice: signoff-part-layout-top
 	$(call run_part,$(SIGNOFF_OUT),signoff-slice,$(SIGNOFF_RUN_CPUS),layout-slice,$(PART_MAKE) -j 1 signoff-run-lre_slice)
@@ -35,11 +36,11 @@ signoff-part-signoff-slice: signoff-part-layout-top
 signoff-part-signoff-top: signoff-part-signoff-slice
 	$(call run_part,$(SIGNOFF_OUT),signoff-top,$(SIGNOFF_RUN_CPUS),layout-slice layout-top,$(PART_MAKE) -j 1 signoff-run-lre_top)
 
-# Only SIGNOFF PASS passes, since OPEN and PARTIAL exit 0 too. Each run writes
-# its level's rows of runs/signoff.csv.
+# Only SIGNOFF PASS passes, since OPEN and PARTIAL exit 0 too. Each run but a
+# release writes its level's rows of runs/signoff.csv.
 .PHONY: signoff-run-lre_slice signoff-run-lre_top
 signoff-run-lre_slice signoff-run-lre_top: signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$* --record
+	$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$*
 	@grep -q '^ "verdict": "PASS",$$' $(SIGNOFF_OUT)/$*/report.json || \
 	  { echo "sign-off of $*: the verdict is not SIGNOFF PASS"; exit 1; }
 

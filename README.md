@@ -114,10 +114,12 @@ about two hours. `build/signoff/` holds each level's `report.json`, a log of
 each part and `summary.txt` with each part's start and end. The sign-off runs
 write their figures to `runs/signoff.csv`, which is committed after a run that
 passes. The build folder must lie inside the checkout, because the top's run
-finds the slice's report only for a GDS inside it.
+finds the slice's report only for a GDS inside it. `make signoff RELEASE=1`
+judges both levels against the release bars (`signoff run --release`).
 
 `make layout-lre_slice layout-lre_top` runs the flow alone,
-`make handoff` writes the hand-off views (see `doc/integration.rst`),
+`make handoff` lays out both levels from a clean checkout if needed, writes
+the hand-off views and reads them back (see `doc/integration.rst`),
 `make model` the Murphi models (needs the Debian package `rumur`).
 
 The project needs the machine's EDA tools: OpenROAD with
