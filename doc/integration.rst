@@ -5,7 +5,8 @@ Kilnor-LRE is delivered as one hard macro, ``lre_top``, which contains four
 placed copies of the hardened pair slice ``lre_slice``. These notes are for
 the chip team that places, powers, clocks, constrains and tests the core.
 The ports and registers are described in the interface description
-(Kilnor-LRE interface) and the behaviour in the specification.
+(Kilnor-LRE interface) and the behaviour in the specification. The notes
+and their figures describe release 1.0 (commit f59d895, run r13).
 
 Outline and placement
 ---------------------
@@ -94,7 +95,7 @@ top-layer pins, so the drop in the chip's grid up to the core's TopMetal2
 straps comes on top of these figures.
 
 =========  ================  ==============================
-level      IR-drop budget    measured static drop (run r12)
+level      IR-drop budget    measured static drop (run r13)
 =========  ================  ==============================
 lre_slice  2.0%              0.061%
 lre_top    1.0%              0.038%
@@ -213,8 +214,9 @@ count the gates inside the slice. The core's own abstract carries the same
 areas for its pins, so the chip's router can count the gates and drivers
 behind each core pin.
 
-In the layout of run r12 the top holds 1,559 such diodes (1,004 at slice
-inputs and 555 at gates that slice outputs drive). A copy of the kit's
+In the layout of release 1.0, which is the layout of run r12, the top
+holds 1,559 such diodes (1,004 at slice inputs and 555 at gates that slice
+outputs drive). A copy of the kit's
 antenna deck that counts no diode joined only through a higher metal found
 no gate at or over the ratio of 200 in the top's GDS.
 
@@ -281,7 +283,8 @@ figure must agree within 1% or 5 ps, whichever is larger.
 
 The check compares 1759 figures at each corner (setup and hold of every
 input, earliest and latest clock-to-output of every output, for each clock
-that reaches the port). On the layouts of run r12 every corner passes:
+that reaches the port). On the layouts of release 1.0 (run r13, the same
+as run r12's) every corner passes:
 
 ======  =====================  ================================================
 corner  worst difference (ps)  figure
@@ -303,5 +306,4 @@ core area                                          8.25 mm2 against 6.6 mm2 plan
                                                    slices follow their measured cell area
 metal fill and density                             not checked, left to the chip
 IR drop with the chip's bumps or pads              not run
-release run of the sign-off command                not run yet
 =================================================  ===========================================

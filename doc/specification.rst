@@ -946,4 +946,6 @@ dropped by a stated rule and counted.
 
 This RTL was signed off at both levels by one ``make signoff`` from a clean
 clone of commit 175ca1e (run r12): ``SIGNOFF PASS lre_slice`` and
-``SIGNOFF PASS lre_top``, with every own check passing.
+``SIGNOFF PASS lre_top``, with every own check passing. Release 1.0
+(commit f59d895, the same RTL) passed the release bars at both levels in
+run r13.

@@ -11,49 +11,78 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Both levels are laid out to GDS on the outline fixed at RTL freeze, and one
-`make signoff` from a clean clone of commit 175ca1e (run r12) gave
-**SIGNOFF PASS lre_slice** and **SIGNOFF PASS lre_top**, with every own check passing (flat timing across the hierarchy, scan shift through every chain, the four-state reset check, hold-buffer share, utilization and channels, the approved cell list and TopMetal2 spacing).
+Both levels are laid out to GDS on the outline fixed at RTL freeze. Release
+1.0 (below) is signed off by one `make signoff RELEASE=1` from a clean clone
+of commit f59d895 (run r13): **SIGNOFF PASS lre_slice** and **SIGNOFF PASS
+lre_top** against the release bars, with every own check passing (flat
+timing across the hierarchy, scan shift through every chain, the four-state
+reset check, hold-buffer share, utilization and channels, the approved cell
+list and TopMetal2 spacing). The core area misses the requirements (see
+Release 1.0).
 The RTL was frozen at commit 8ff80d7 and changed once since, for three
 weaknesses that bench cases showed (r11, and the specification's RTL freeze
-section). The table gives each target against the figure of run r12 unless
+section). The table gives each target against the figure of run r13 unless
 it names another run; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.827 ns (func), +1.809 ns (shift); top +0.633 ns (func), +1.462 ns (shift); TNS 0 | r12 |
-| hold, all corners | >= 0 | slice +0.051 ns, top +0.065 ns (worst, at the fast corner) | r12 |
-| fabric clock | 10.0 ns | in the top's figures above | r12 |
-| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +0.963 ns, top +0.595 ns (the top's view without `scan_en` setup, see the constraints document) | r12 layouts, `make report-LEVEL` |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r12 |
-| ring pass-through | at most 9 cycles | 8 cycles | r12 |
-| receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate) | r11, r12 |
-| slice utilization | 66% | 66.0% routed on 1692.48 x 1058.40 um | r12 |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r12 |
-| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 40,123 / 16,633 at synthesis (WAYS 2) | r12 |
-| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r12 |
-| core area | 6.6 mm2 | 8.25 mm2 (3414.96 x 2416.80 um), a miss | r12 |
-| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,791,321 / 8,253,275 um2 | r12 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain | r12 |
-| cells outside the approved list | none | none in the final netlists of both levels | r12 |
-| hold buffers | under 2% of cell area | slice 0.67%, top 0.99% | r12 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.061%, top 0.038% (each level's own top-layer pins as ideal supplies) | r12 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r12 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.827 ns (func), +1.809 ns (shift); top +0.633 ns (func), +1.462 ns (shift); TNS 0 | r13 |
+| hold, all corners | >= 0 | slice +0.051 ns, top +0.065 ns (worst, at the fast corner) | r13 |
+| fabric clock | 10.0 ns | in the top's figures above | r13 |
+| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +0.963 ns, top +0.595 ns (the top's view without `scan_en` setup, see the constraints document) | r12 (same layouts as r13), `make report-LEVEL` |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r13 |
+| ring pass-through | at most 9 cycles | 8 cycles | r13 |
+| receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate); an idle queue takes 386% of line rate (top bench, run fast_receive) | r11, r13 |
+| slice utilization | 66% | 66.0% routed on 1692.48 x 1058.40 um | r13 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r13 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 40,123 / 16,633 at synthesis (WAYS 2) | r13 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r13 |
+| core area | 6.6 mm2 | 8.25 mm2 (3414.96 x 2416.80 um), a miss | r13 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,791,321 / 8,253,275 um2 | r13 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain | r13 |
+| cells outside the approved list | none | none in the final netlists of both levels | r13 |
+| hold buffers | under 2% of cell area | slice 0.67%, top 0.99% | r13 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.061%, top 0.038% (each level's own top-layer pins as ideal supplies) | r13 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r13 |
 | antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives (1,559); the kit's deck and a stricter copy that counts no diode joined only through a higher metal find no gate at or over 200 | r12 (strict deck on the top GDS, r10 for the command) |
-| flat timing, top with four slices | slack >= 0 | func setup +0.542 ns (slow), hold +0.024 ns (fast); shift +1.031 / +0.024 ns | r12 |
-| coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.5% | r12 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 75% (15 of 20), top 100% (30 of 30) / 95% (19 of 20) | r12 |
-| power, workload at 8 ns | -- | slice 55.6 mW, top 244.4 mW with four slices | r12 |
-
-What is open is listed in `signoff/pending`: only the core area (8.25 mm2 against 6.6 mm2), which follows from the slices' measured cell area at 66%. Metal fill and density
-are left to the chip (see `doc/integration.rst`), and IR drop was not run
-with real bump or pad positions. The release run (`signoff run --release`)
-has not been made yet.
+| flat timing, top with four slices | slack >= 0 | func setup +0.542 ns (slow), hold +0.024 ns (fast); shift +1.031 / +0.024 ns | r13 |
+| coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.5% | r13 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 75% (15 of 20), top 100% (30 of 30) / 100% (20 of 20); main benches alone, as a release counts | r13 |
+| power, workload at 8 ns | -- | slice 55.6 mW, top 244.4 mW with four slices | r13 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
 the first estimate of 28,000 cells, and two ways came nearest (r01). The
 specification (Sizes) states the planned sizes that follow: 41,000 cells a
 slice, 16,000 at the top and 16 SRAMs in the core.
+
+## Release 1.0
+
+Release 1.0 is commit f59d895. One `make signoff RELEASE=1` from a clean
+clone of it (run r13, 1 h 16 min on eight cores) gave **SIGNOFF PASS
+lre_slice** and **SIGNOFF PASS lre_top** against the release bars (`signoff run
+--release`: function checks from the main benches alone, figures held to
+the committed record), and every own check passed. `make handoff` from
+another clean clone of the same commit built both levels' views and read
+them back (r13, with the manifests), and CI's dry run of it passed in
+31 minutes.
+
+Closed at this release: timing in both modes at every corner, hold, DRC
+(the release leaves the kit's extra rules out at this size; run r12 passed
+them on the same layouts), LVS, antennas, IR drop from each level's own pins, the approved cell list,
+scan through every chain, flat timing across the hierarchy, coverage and
+mutants at both levels, and the hand-off views.
+
+Open at this release:
+
+- core area, 8.25 mm2 against the 6.6 mm2 of the requirements, the only row
+  of `signoff/pending`. The slices follow their measured cell area
+  (40,123 cells against the first estimate of 28,000) at 66% utilization.
+  The locked die-area goals are met, and the sign-off command passes, but
+  the requirement is missed;
+- metal fill and density, left to the chip and not checked here;
+- IR drop with the chip's bumps or pads, not run;
+- seven surviving mutants in the slice, with no proof either way (r13 gives
+  the reading of each).
 
 ## Layout of the repository
 
@@ -109,13 +138,16 @@ did not run. On a machine with fewer cores, set both CPU lists, for example
 out the slice and then the top with the slice's views, runs the sign-off
 command whole on the slice and then on the top (`-j 8`, on `PNR_CPUS`), and
 then the own checks on those layouts and the four-state reset check. It fails
-unless both verdicts are `SIGNOFF PASS` and every own check passes. It takes
-about two hours. `build/signoff/` holds each level's `report.json`, a log of
-each part and `summary.txt` with each part's start and end. The sign-off runs
-write their figures to `runs/signoff.csv`, which is committed after a run that
-passes. The build folder must lie inside the checkout, because the top's run
-finds the slice's report only for a GDS inside it. `make signoff RELEASE=1`
-judges both levels against the release bars (`signoff run --release`).
+unless both verdicts are `SIGNOFF PASS` and every own check passes. It took
+2 h 32 min in run r12. `build/signoff/` holds each level's `report.json`, a
+log of each part and `summary.txt` with each part's start and end. The
+sign-off runs write their figures to `runs/signoff.csv`, which is committed
+after a run that passes. The build folder must lie inside the checkout,
+because the top's run finds the slice's report only for a GDS inside it.
+`make signoff RELEASE=1` judges both levels against the release bars
+(`signoff run --release`) and compares their figures with the committed
+`runs/signoff.csv` without writing it; it took 1 h 16 min in run r13, since
+a release of this size leaves the kit's extra DRC rules out.
 
 `make layout-lre_slice layout-lre_top` runs the flow alone,
 `make handoff` lays out both levels from a clean checkout if needed, writes
