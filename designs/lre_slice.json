@@ -55,7 +55,7 @@
       "+test=table +cases=reuse",
       "+test=modes +cases=shares,s3",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reboot +cases=queues,skip",
+      "+test=reboot +cases=queues,skip,skip_step",
       "+test=returning +cases=interlink,insert",
       "+test=simultaneous +cases=records,fast",
       "+test=abort +cases=ring,order",
