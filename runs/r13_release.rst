@@ -182,7 +182,9 @@ no.    mutant                                     reading
 
 A line-rate check taken from the specification (a receive port at line rate
 is never held off once the ports are ready) passed on the design and did
-not catch 91, 97 or 103, so it was not kept.
+not catch 91, 97 or 103, so it was not kept. After this run, the finer
+sweep around the skip was written (run r14) and catches 97: the mutant
+loses frames on transmit B.
 
 Hand-off views
 --------------

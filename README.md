@@ -47,7 +47,7 @@ it names another run; `runs/runs.rst` lists the runs.
 | antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives (1,559); the kit's deck and a stricter copy that counts no diode joined only through a higher metal find no gate at or over 200 | r12 (strict deck on the top GDS, r10 for the command) |
 | flat timing, top with four slices | slack >= 0 | func setup +0.542 ns (slow), hold +0.024 ns (fast); shift +1.031 / +0.024 ns | r13 |
 | coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.5% | r13 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 75% (15 of 20), top 100% (30 of 30) / 100% (20 of 20); main benches alone, as a release counts | r13 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 80% (16 of 20) with case skip_step (r14; 75% at the release, r13), top 100% (30 of 30) / 100% (20 of 20); main benches alone, as a release counts | r13, r14 |
 | power, workload at 8 ns | -- | slice 55.6 mW, top 244.4 mW with four slices | r13 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
@@ -82,7 +82,9 @@ Open at this release:
 - metal fill and density, left to the chip and not checked here;
 - IR drop with the chip's bumps or pads, not run;
 - seven surviving mutants in the slice, with no proof either way (r13 gives
-  the reading of each).
+  the reading of each). After the release, the slice bench's case
+  `skip_step` (commit 884ab5f, run r14) catches survivor 97, which loses
+  frames; six remain. No whole sign-off run has been made on that commit.
 
 ## Layout of the repository
 
