@@ -44,4 +44,5 @@ r12    175ca1e     top        sign-off           +0.633    0         +0.065     
 r13    f59d895     slice      sign-off           +0.827    0         +0.051     --        0      883,791     release 1.0, make signoff RELEASE=1: SIGNOFF PASS at the release bars; r12 layout
 r13    f59d895     top        sign-off           +0.633    0         +0.065     --        0      509,513     release 1.0: SIGNOFF PASS at the release bars; mutants 30/30, 20/20; make handoff 1,233 s
 r14    884ab5f     slice      bench, mutants     --        --        --         --        --     --          case skip_step catches survivor 97; mutants 28/30, control 16/20; function checks only
+r15    21aefc8     both       area breakdown     --        --        --         --        --     883,791     release 1.0 by class, unit and growth cause at four stages; top 509,513; scan flops +103,464 a slice
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
