@@ -6,13 +6,17 @@ EQ_THREADS ?= $(or $(THREADS),4)
 EQ_CPUS ?=
 EQ_WALL_S ?= 1800
 
-# Netlist, RTL, synthesis stages (search hints), libraries and clocks of each level
+# Netlist, RTL, synthesis hints (stages and clock gates), libraries and clocks of each level
 EQ_lre_slice_NETLIST ?= $(BUILD)/lre_slice/pnr/results/ihp-sg13g2/lre_slice/base/6_final.v
 EQ_lre_slice_RTL ?= $(SLICE_RTL)
-EQ_lre_slice_STAGES ?= $(BUILD)/lre_slice/stages
+EQ_lre_slice_STAGES ?= $(BUILD)/lre_slice/hints
 EQ_lre_slice_LIBS ?= $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
 EQ_lre_slice_BOXES :=
 EQ_lre_slice_CLOCKS := clk
+# With inferred clock gates the slice's registers pair only from a reset, held for
+# the specification's minimum of four clk cycles
+EQ_lre_slice_RESET := rst_n:0
+EQ_lre_slice_RESET_CYCLES := 4
 
 EQ_lre_top_NETLIST ?= $(BUILD)/lre_top/pnr/results/ihp-sg13g2/lre_top/base/6_final.v
 EQ_lre_top_RTL ?= $(TOP_RTL)
@@ -23,6 +27,7 @@ EQ_lre_top_LIBS ?= $(STD_SLOW_LIB)
 EQ_lre_top_BOXES := lre_slice
 EQ_lre_top_CLOCKS := clk hclk
 
+# Synthesis infers clock gates at both levels, which the check reads as enables.
 # Scan is held off in both designs. The chains exist only in the layout's
 # netlist, so scan_out is taken off the reference and off a copy of the netlist.
 EQ_CONSTANTS := scan_en:0 test_mode:0
@@ -70,6 +75,8 @@ define eq_run
 	  echo "clock: $(call eq_list,$(EQ_$(1)_CLOCKS))"; \
 	  $(if $(word 2,$(EQ_$(1)_CLOCKS)),echo "control_rule: off";) \
 	  echo "constants: $(call eq_map,$(EQ_CONSTANTS))"; \
+	  echo "clock_gates: as_enables"; \
+	  $(if $(EQ_$(1)_RESET),echo "reset: $(call eq_map,$(EQ_$(1)_RESET))"; echo "reset_cycles: $(EQ_$(1)_RESET_CYCLES)";) \
 	  $(if $(EQ_$(1)_STAGES),echo "hints: ['in/stages']";) \
 	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \

@@ -34,7 +34,13 @@ set_reset_inputs $::env(SYNTH_RESETS)
 # Constraints in the flow's view: functional clocks, scan controls free
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Clock gates in place of the hold multiplexers of register banks that load on one
+# enable. Their test enable is tied low here; the layout flow moves it to test_mode.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS) \
+    -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # Netlist and reports
 write_netlist $out/synth.v
