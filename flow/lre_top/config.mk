@@ -22,14 +22,16 @@ export DONT_USE_CELLS := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_
 # row, and the spine for the top logic between the rows. The slice's size comes
 # from its abstract. The spine is sized by its east-west wiring rather than by its
 # cells (0.47 mm2 with scan and repair, about 51 % of its rows): at 190 um global
-# routing needed 111 % of Metal3, at 260 um it needs 68 %. A strip of rows along
-# the north and south edges holds the ring ports' buffers.
+# routing needed 111 % of Metal3, at 260 um it needs 68 %, and at 220 um it
+# overflowed 37,834 tracks (r16). A strip along the north and south edges holds
+# the ring ports' buffers. At 16 um it keeps one or two rows clear of the slices'
+# halo (the row grid starts at the south edge); at 12 um the north strip had none.
 SLICE_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(SLICE_VIEWS)/lre_slice.lef 2>/dev/null)
 export LRE_SLICE_WIDTH = $(or $(word 1,$(SLICE_SIZE)),1830)
 export LRE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1140)
 export LRE_SLICE_CHANNEL = 30
 export LRE_SPINE = 260
-export LRE_RING_MARGIN = 20
+export LRE_RING_MARGIN = 16
 export LRE_WIDTH = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_WIDTH) + $(LRE_SLICE_CHANNEL)}")
 export LRE_HEIGHT = $(shell awk "BEGIN {print 2 * $(LRE_SLICE_HEIGHT) + $(LRE_SPINE) + 2 * $(LRE_RING_MARGIN)}")
 export DIE_AREA = 0 0 $(LRE_WIDTH) $(LRE_HEIGHT)

@@ -1,4 +1,5 @@
-# Scan swap: every flop becomes its scan twin, with SCE on scan_en and SCD open until stitching
+# Scan swap: every flop becomes its scan twin, with SCE on scan_en and SCD open until stitching,
+# and every clock gate takes test_mode as its test enable
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,7 +64,49 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "scan_swap: $swapped flops swapped, $already scan flops from synthesis joined"
+# A tie cell whose net has no load left goes with its net
+proc drop_unloaded_tie {net} {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Clock gates that synthesis inferred come with their test enable tied low. It goes
+# to test_mode, which opens every gate in shift mode so that each flop behind one shifts.
+set test_mode [[$block findBTerm test_mode] getNet]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set opened 0
+foreach inst $gates {
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  if {$net eq "NULL" || [tied $net]} {
+    if {$net ne "NULL"} {
+      $enable disconnect
+      drop_unloaded_tie $net
+    }
+    $enable connect $test_mode
+    incr opened
+  }
+}
+
+puts "scan_swap: $swapped flops swapped, $already scan flops from synthesis joined, $opened clock gates opened by test_mode"
 if {$other ne ""} {
   error "scan_swap: [llength $other] sequential cells can't join a chain, such as [lrange $other 0 4]"
 }

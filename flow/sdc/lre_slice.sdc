@@ -2,13 +2,16 @@
 
 # Mode: func or shift from SIGNOFF_MODE. Without it the flow gets the functional
 # clock with scan_en and test_mode left free, so that shift paths get hold repair too.
+# Synthesis (LRE_SYNTHESIS) gets the functional mode with the reset timed as an input.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(LRE_SYNTHESIS)]} {
+    set mode synthesis
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow synthesis}} {
     error "lre_slice.sdc: unknown mode $mode"
 }
 
@@ -19,7 +22,7 @@ set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Test controls
-if {$mode eq "func"} {
+if {$mode in {func synthesis}} {
     # Functional mode holds scan enable low, so only the mission paths are timed
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode keeps the reset synchronizers and clock gate enables in use
@@ -81,5 +84,13 @@ set_output_delay {*}$outside -min 0.0 $inner_outputs
 # its paths have no removal check. The core period is shared with the top, which
 # takes 2.0 ns from its own rst_n port to this pin. In shift mode the bypass sends
 # rst_n to every register, so the slice's part is bounded to the other 6.0 ns.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {$mode eq "synthesis"} {
+    # Synthesis times the reset as an input. Under the delay limit below, every path
+    # through a reset register's clear pin is an exception path, and synthesis keeps
+    # the hold multiplexer of every enable behind one instead of gating its clock.
+    set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+} else {
+    set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}

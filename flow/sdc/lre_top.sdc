@@ -2,13 +2,16 @@
 
 # Mode: func or shift from SIGNOFF_MODE. Without it the flow gets the functional
 # clocks with scan_en and test_mode left free, so that shift paths get hold repair too.
+# Synthesis (LRE_SYNTHESIS) gets the functional mode with the reset timed as an input.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(LRE_SYNTHESIS)]} {
+    set mode synthesis
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow synthesis}} {
     error "lre_top.sdc: unknown mode $mode"
 }
 # The timing views are written from the flow's view, without the two exceptions
@@ -28,7 +31,7 @@ set_clock_uncertainty -setup 0.30 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # Test controls
-if {$mode eq "func"} {
+if {$mode in {func synthesis}} {
     # Functional mode holds scan enable low, so only the mission paths are timed
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode keeps the reset synchronizers and clock gate enables in use
@@ -125,12 +128,22 @@ if {$mode eq "flow" && !$timing_view} {
 # Asynchronous reset
 # rst_n is asserted at any time and released through the reset synchronizers, so
 # its paths are bounded to one core period and have no removal check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-# Each slice synchronizes rst_n itself and its timing view has no check at that
-# pin. The slice spends up to 6.0 ns of the core period from that pin to its
-# registers in shift mode, so the top bounds the wire to the pin to the rest.
-set_max_delay 2.0 -ignore_clock_latency -to [get_pins u_slice*/rst_n]
+if {$mode eq "synthesis"} {
+    # Synthesis times the reset as an input. Under the delay limit below, every path
+    # through a reset register's clear pin is an exception path, and synthesis keeps
+    # the hold multiplexer of every enable behind one instead of gating its clock.
+    # It arrives at the clock edge, so that the slice pins' own setup check, which
+    # the slice's timing view holds, leaves the wire time.
+    set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+} else {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+    # Each slice synchronizes rst_n itself. The slice spends up to 6.0 ns of the
+    # core period from that pin to its registers in shift mode, so the top bounds
+    # the wire to the pin to the rest.
+    set_max_delay 2.0 -ignore_clock_latency -to [get_pins u_slice*/rst_n]
+}
 
 # Clock domain crossings
 # clk and hclk are asynchronous. Every crossing passes a two-stage synchronizer or
