@@ -38,9 +38,6 @@ module lre_dd_way (
   logic [63:0] stored_word;
   logic [31:0] stored_window;
   logic        forward;
-  logic [39:0] rem;
-  logic [15:0] seq;
-  logic        sweep;
 
   logic [63:0] word;
   logic [31:0] window;
@@ -75,14 +72,12 @@ module lre_dd_way (
     .gclk        (write_clk)
   );
 
-  // Read data at the pins, local copy of the request
+  // Read data at the pins. The request registers hold from the issue to the
+  // end of the update, since the next issue comes two cycles after this one.
   always_ff @(posedge read_clk) begin
     stored_word <= read_word;
     stored_window <= read_window;
     forward <= forward_set;
-    rem <= request_rem;
-    seq <= request_seq;
-    sweep <= request_sweep;
   end
 
   // Forwarding from the previous operation on this bucket
@@ -95,12 +90,12 @@ module lre_dd_way (
   assign age = word[4:0];
 
   // Compare and sequence difference
-  assign hit = valid && word[62:23] == rem;
-  assign distance = seq - newest;
-  assign position = newest[4:0] - seq[4:0];
+  assign hit = valid && word[62:23] == request_rem;
+  assign distance = request_seq - newest;
+  assign position = newest[4:0] - request_seq[4:0];
   assign near = distance[15:5] == 11'd0;
   assign behind = (&distance[15:5]) && position != 5'd0;
-  assign seen = seq == newest || (behind && window[position]);
+  assign seen = request_seq == newest || (behind && window[position]);
 
   // Word and window of a committed way
   always_comb begin
@@ -113,16 +108,16 @@ module lre_dd_way (
     end
   end
 
-  assign target_newest = hit && behind ? newest : seq;
+  assign target_newest = hit && behind ? newest : request_seq;
 
   // Aging by the sweep
   assign aged = age == 5'd31 ? age : age + 5'd1;
   assign forgotten = forget_age != 5'd0 && aged >= forget_age;
-  assign keep_valid = sweep ? valid && !forgotten : valid;
-  assign keep_age = sweep && valid ? aged : age;
+  assign keep_valid = request_sweep ? valid && !forgotten : valid;
+  assign keep_age = request_sweep && valid ? aged : age;
   assign keep_rank = bump ? rank + 2'd1 : rank;
 
-  assign next_word = target ? {1'b1, rem, target_newest, 7'd0} : {keep_valid, word[62:7], keep_rank, keep_age};
+  assign next_word = target ? {1'b1, request_rem, target_newest, 7'd0} : {keep_valid, word[62:7], keep_rank, keep_age};
   assign next_window = target ? target_window : window;
 
   always_ff @(posedge write_clk) begin

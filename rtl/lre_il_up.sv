@@ -33,14 +33,17 @@ module lre_il_up (
 
   import lre_pkg::*;
 
+  // The reader has at most DEPTH words out, and whenever the buffer holds
+  // any, the head register holds one more, so the buffer needs one entry less
   localparam int DEPTH = UP_BUFFER_WORDS;
+  localparam int ENTRIES = DEPTH - 1;
   localparam int INDEX_BITS = $clog2(DEPTH);
 
 
   // Word buffer and its head register
-  logic [63:0]           buffer_data [DEPTH];
-  logic [DEPTH-1:0]      buffer_first;
-  logic [DEPTH-1:0]      buffer_last;
+  logic [63:0]           buffer_data [ENTRIES];
+  logic [ENTRIES-1:0]    buffer_first;
+  logic [ENTRIES-1:0]    buffer_last;
   logic [INDEX_BITS-1:0] buffer_read;
   logic [INDEX_BITS-1:0] buffer_write;
   logic [INDEX_BITS:0]   buffer_count;
@@ -75,7 +78,7 @@ module lre_il_up (
   logic [1:0]  tag_words;
   logic [11:0] data_left;
   logic [11:0] data_left_next;
-  logic [10:0] total_left;
+  logic        frame_cut;
   logic [10:0] total_left_next;
 
   // Step
@@ -87,7 +90,6 @@ module lre_il_up (
   logic [3:0]  lane_data;
   logic [3:0]  lane_fcs;
   logic [3:0]  lane_keep;
-  logic [1:0]  fcs_index [4];
   logic [7:0]  window [16];
   logic [31:0] data_word;
   logic [31:0] crc_base;
@@ -104,7 +106,7 @@ module lre_il_up (
   logic [31:0] staged_data;
   logic [31:0] staged_crc;
   logic [3:0]  staged_fcs;
-  logic [1:0]  staged_fcs_index [4];
+  logic [1:0]  staged_fcs_base;
   logic [3:0]  staged_keep;
   logic        staged_last;
   logic [1:0]  staged_class;
@@ -139,10 +141,10 @@ module lre_il_up (
     end else begin
       buffer_count <= buffer_count + (INDEX_BITS+1)'(rd_valid) - (INDEX_BITS+1)'(buffer_pop);
       if (buffer_pop) begin
-        buffer_read <= buffer_read + 1'b1;
+        buffer_read <= buffer_read == INDEX_BITS'(ENTRIES - 1) ? '0 : buffer_read + 1'b1;
       end
       if (rd_valid) begin
-        buffer_write <= buffer_write + 1'b1;
+        buffer_write <= buffer_write == INDEX_BITS'(ENTRIES - 1) ? '0 : buffer_write + 1'b1;
       end
       if (head_load) begin
         next_valid <= buffer_count != '0;
@@ -158,10 +160,12 @@ module lre_il_up (
       buffer_first[buffer_write] <= rd_first;
       buffer_last[buffer_write] <= rd_last;
     end
-    if (buffer_pop) begin
-      next_data <= buffer_data[buffer_read];
-      next_first <= buffer_first[buffer_read];
-      next_last <= buffer_last[buffer_read];
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (buffer_pop && buffer_read == INDEX_BITS'(i)) begin
+        next_data <= buffer_data[i];
+        next_first <= buffer_first[i];
+        next_last <= buffer_last[i];
+      end
     end
     if (rd_valid && rd_first) begin
       waiting_length <= rd_length;
@@ -169,6 +173,12 @@ module lre_il_up (
       waiting_cut <= rd_tag || rd_trailer;
       waiting_tag <= rd_tag;
       waiting_vlan <= rd_vlan;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rd_valid && buffer_count == (INDEX_BITS+1)'(ENTRIES) && !buffer_pop));
     end
   end
 
@@ -187,16 +197,17 @@ module lre_il_up (
 
   // Bytes left in the frame, counted from the next word: data_left goes negative
   // on the words that hold only FCS bytes. The lane masks of the next word are
-  // registers, which keeps the compares off the step.
+  // registers, which keeps the compares off the step. Bytes in all, FCS
+  // included, are 4 more than data_left when a tag or trailer is cut, and the
+  // same otherwise.
   assign data_left_next = start ? 12'(waiting_cut ? waiting_length - 11'd10 : waiting_length)
                                 : data_left - 12'd4;
   assign total_left_next = start ? (waiting_cut ? waiting_length - 11'd6 : waiting_length)
-                                 : total_left - 11'd4;
+                                 : (frame_cut ? 11'(data_left) : 11'(data_left_next));
 
   always_ff @(posedge clk) begin
     if (start || step) begin
       data_left <= data_left_next;
-      total_left <= total_left_next;
       for (int i = 0; i < 4; i++) begin
         lane_data[i] <= $signed(data_left_next) > $signed(12'(i));
         lane_keep[i] <= total_left_next > 11'(i);
@@ -209,7 +220,6 @@ module lre_il_up (
     for (int i = 0; i < 4; i++) begin
       lane_byte[i] = {1'b0, offset, 1'b0} + 4'(i);
       lane_fcs[i] = !lane_data[i] && lane_keep[i];
-      fcs_index[i] = 2'(i) - data_left[1:0];
       data_word[8*i +: 8] = window[lane_byte[i]];
     end
   end
@@ -296,6 +306,7 @@ module lre_il_up (
       offset <= 2'd0;
       frame_first <= 1'b1;
       skip_tag <= waiting_tag;
+      frame_cut <= waiting_cut;
       tag_words <= waiting_vlan ? 2'd3 : 2'd2;
       frame_class <= waiting_class;
     end
@@ -311,7 +322,7 @@ module lre_il_up (
       staged_data <= data_word;
       staged_crc <= crc_next;
       staged_fcs <= lane_fcs;
-      staged_fcs_index <= fcs_index;
+      staged_fcs_base <= data_left[1:0];
       staged_keep <= lane_keep;
       staged_last <= final_word;
       staged_class <= frame_class;
@@ -324,7 +335,7 @@ module lre_il_up (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      out_word[8*i +: 8] = staged_fcs[i] ? fcs[8 * staged_fcs_index[i] +: 8] : staged_data[8*i +: 8];
+      out_word[8*i +: 8] = staged_fcs[i] ? fcs[8 * 2'(2'(i) - staged_fcs_base) +: 8] : staged_data[8*i +: 8];
     end
   end
 

@@ -1,20 +1,23 @@
-// Class queues of one output: four FIFOs of frame pages, served class 3 first
-module lre_q_class (
-  input  logic       clk,
-  input  logic       rst_n,
+// Class queues of one output: four FIFOs of frame pages, served class 3 first.
+// Bits above the page carry more of the frame where BITS asks for them.
+module lre_q_class #(
+  parameter int BITS = 5
+) (
+  input  logic            clk,
+  input  logic            rst_n,
 
-  input  logic       push,
-  input  logic [1:0] push_class,
-  input  logic [4:0] push_page,
-  output logic [3:0] full,
+  input  logic            push,
+  input  logic [1:0]      push_class,
+  input  logic [BITS-1:0] push_page,
+  output logic [3:0]      full,
 
-  input  logic       pop,
-  output logic       top_valid,
-  output logic [1:0] top_class,
-  output logic [4:0] top_page
+  input  logic            pop,
+  output logic            top_valid,
+  output logic [1:0]      top_class,
+  output logic [BITS-1:0] top_page
 );
 
-  logic [4:0] entry [4][4];
+  logic [BITS-1:0] entry [4][4];
   logic [1:0] read_pointer [4];
   logic [2:0] count [4];
   logic [3:0] filled;

@@ -18,6 +18,7 @@ module lre_q_pick (
   output logic [4:0]  pick_page,
   output logic [1:0]  pick_class,
   output logic [15:0] pick_seq,
+  output logic        pick_hsr,
   input  logic        start_a,
   input  logic        start_b,
   output logic        waiting_a,
@@ -64,7 +65,6 @@ module lre_q_pick (
   logic        second;
   logic [47:0] source;
   logic        ready;
-  logic        pick_hsr;
 
   // Next pick once both units have the previous one and the top has seen
   // three cycles go by since the last take
@@ -152,10 +152,12 @@ module lre_q_pick (
     end
   end
 
-  // No transmit unit starts an HSR pick while its insert is on its way to the table
+  // No transmit unit starts an HSR pick while its insert is on its way to the
+  // table, and the insert's fields hold until it is written
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!((start_a || start_b) && pick_hsr && state != IDLE && state != SEQUENCE && state != CAPTURE));
+      assert (!((state == INSERT || state == WRITE) && read_done));
     end
   end
 

@@ -45,6 +45,7 @@ module lre_q_writer #(
   import lre_pkg::*;
 
   logic [3:0] word;
+  logic [3:0] pages_full;
   logic [4:0] page;
   logic [3:0] pages;
   logic       page_needed;
@@ -80,6 +81,9 @@ module lre_q_writer #(
   assign start = word_take && !active;
   assign finish = word_take && word_last;
 
+  // Words written so far, the word in the page below
+  assign words = {pages_full, word};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -87,14 +91,14 @@ module lre_q_writer #(
       lost <= 1'b0;
       word <= 4'd0;
       pages <= 4'd0;
-      words <= 8'd0;
+      pages_full <= 4'd0;
     end else if (finish) begin
       active <= 1'b0;
       first_valid <= 1'b0;
       lost <= 1'b0;
       word <= 4'd0;
       pages <= 4'd0;
-      words <= 8'd0;
+      pages_full <= 4'd0;
     end else if (word_take) begin
       active <= 1'b1;
       if (start) begin
@@ -105,8 +109,8 @@ module lre_q_writer #(
       end
       if (write) begin
         word <= word + 4'd1;
-        words <= words + 8'd1;
         pages <= pages + 4'(page_needed);
+        pages_full <= pages_full + 4'(word == 4'd15);
       end
     end
   end

@@ -117,8 +117,11 @@ module lre_queue (
   localparam logic [1:0] DECIDE_PRP = 2'd3;
   localparam int PRP_START_WORDS = 48;
 
+  // A lost frame's record holds a length that no stored frame reaches,
+  // since a frame longer than 12 pages (1536 bytes) is lost
+  localparam logic [10:0] LOST_LENGTH = 11'h7ff;
+
   // Receive inputs as arrays
-  logic        rx_last [2];
   logic [10:0] rx_length [2];
   logic        rx_good [2];
   logic [1:0]  rx_decision [2];
@@ -186,14 +189,22 @@ module lre_queue (
   logic [4:0]  next_page;
   logic [5:0]  held [3];
 
-  // Frame records, indexed by the first page
+  // Frame records, indexed by the first page. Writers reach the SRAM one at a
+  // time, so one write port serves them all.
+  logic        record_end;
+  logic [4:0]  record_page;
+  logic [10:0] record_end_length;
+  logic        record_end_good;
+  logic        record_lose;
+  logic [4:0]  record_lose_page;
+  logic        record_write;
+  logic [4:0]  record_index;
+  logic [10:0] record_write_length;
   logic [10:0] record_length [32];
   logic [31:0] record_good;
-  logic [31:0] record_lost;
   logic [31:0] record_vlan;
   logic [31:0] record_tag;
   logic [31:0] record_trailer;
-  logic [31:0] record_hsr;
 
   // Readers
   logic        r_start [3];
@@ -230,6 +241,10 @@ module lre_queue (
   logic        r_interlink [3];
   logic [15:0] r_seq [3];
   logic [1:0]  r_class [3];
+  logic [15:0] tx_seq [2];
+  logic        tx_hsr [2];
+  logic        r_hsr [3];
+  logic [1:0]  up_frame_class;
 
   // Lookups waiting for their verdict, one per receive port
   logic        lk_pending [2];
@@ -316,19 +331,20 @@ module lre_queue (
   logic        dn_done;
   logic        dn_hsr;
   logic [1:0]  dn_class;
-  logic [4:0]  dn_page;
   logic        dn_push;
   logic        dn_eligible;
   logic [3:0]  dn_full;
   logic        dn_top_valid;
   logic [1:0]  dn_top_class;
   logic [4:0]  dn_top_page;
+  logic        dn_top_hsr;
   logic        dn_pop;
 
   // Interlink scheduler
   logic [4:0]  pick_page;
   logic [1:0]  pick_class;
   logic [15:0] pick_seq;
+  logic        pick_hsr;
   logic        pick_waiting [2];
   logic        pick_read_request;
   logic [8:0]  pick_read_address;
@@ -370,13 +386,9 @@ module lre_queue (
   logic        p1_first;
   logic        p1_last;
   logic        p1_abort;
-  logic [10:0] p1_length;
   logic        p1_known;
-  logic        p1_good;
-  logic        p1_interlink;
   logic [4:0]  p1_page;
-  logic [15:0] p1_seq;
-  logic [1:0]  p1_class;
+  logic [1:0]  p1_frame;
   logic        p2_valid;
   logic        p2_head;
   logic        p2_pick;
@@ -404,7 +416,6 @@ module lre_queue (
   logic [2:0]  drop_new;
   logic [5:0]  drop_seen;
 
-  assign rx_last = '{a_qw_last, b_qw_last};
   assign rx_length = '{a_qw_length, b_qw_length};
   assign rx_good = '{a_qw_good, b_qw_good};
   assign rx_decision = '{a_qw_decision, b_qw_decision};
@@ -520,28 +531,61 @@ module lre_queue (
 
   // --------------------------------------------------------- frame records
 
-  always_ff @(posedge clk) begin
+  // End record of the writer that writes its last word, and a writer that
+  // loses its frame
+  always_comb begin
+    record_end = 1'b0;
+    record_page = w_page_now[DOWN];
+    record_end_length = dn_qw_length;
+    record_end_good = dn_qw_good;
+    record_lose = 1'b0;
+    record_lose_page = w_first[DOWN];
     for (int w = 0; w < 3; w++) begin
-      if (w_alloc[w] && w_alloc_first[w]) begin
-        record_lost[free_page] <= 1'b0;
-        record_hsr[free_page] <= cfg_hsr;
+      if (w_write[w] && w_last[w]) begin
+        record_end = 1'b1;
       end
       if (w_lose[w] && w_first_valid[w]) begin
-        record_lost[w_first[w]] <= 1'b1;
+        record_lose = 1'b1;
+      end
+      if (w_lose[w]) begin
+        record_lose_page = w_first[w];
       end
     end
     for (int p = 0; p < 2; p++) begin
-      if (w_write[p] && rx_last[p]) begin
-        record_length[w_page_now[p]] <= rx_length[p];
-        record_good[w_page_now[p]] <= rx_good[p];
-        record_vlan[w_page_now[p]] <= rx_vlan[p];
-        record_tag[w_page_now[p]] <= rx_tag[p];
-        record_trailer[w_page_now[p]] <= rx_trailer[p];
+      if (w_write[p]) begin
+        record_page = w_page_now[p];
+        record_end_length = rx_length[p];
+        record_end_good = rx_good[p];
       end
     end
-    if (w_write[DOWN] && dn_qw_last) begin
-      record_length[w_page_now[DOWN]] <= dn_qw_length;
-      record_good[w_page_now[DOWN]] <= dn_qw_good;
+  end
+
+  // The first page's allocation clears the length, a loss marks it, and the
+  // last word writes it. They come from the one granted writer, and at a
+  // one-word frame's allocation the last word wins.
+  assign record_write = (alloc && alloc_first) || record_lose || record_end;
+  assign record_index = record_lose ? record_lose_page : record_page;
+  assign record_write_length = record_end ? record_end_length : (record_lose ? LOST_LENGTH : 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (record_write) begin
+      record_length[record_index] <= record_write_length;
+    end
+    if (record_end) begin
+      record_good[record_index] <= record_end_good;
+    end
+    if (record_end && !w_write[DOWN]) begin
+      record_vlan[record_index] <= w_write[1] ? rx_vlan[1] : rx_vlan[0];
+      record_tag[record_index] <= w_write[1] ? rx_tag[1] : rx_tag[0];
+      record_trailer[record_index] <= w_write[1] ? rx_trailer[1] : rx_trailer[0];
+    end
+  end
+
+  // One writer a cycle, the SRAM port's grant
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0({w_write[2], w_write[1], w_write[0]}));
+      assert ($onehot0({w_lose[2], w_lose[1], w_lose[0]}));
     end
   end
 
@@ -886,25 +930,29 @@ module lre_queue (
     end
   end
 
+  // The frame's first page stays in the writer until the push, since the
+  // writer starts no frame while dn_track is set
   always_ff @(posedge clk) begin
     if (w_alloc[DOWN] && w_alloc_first[DOWN]) begin
-      dn_page <= free_page;
       dn_class <= dn_qw_class;
       dn_hsr <= cfg_hsr;
     end
   end
 
-  lre_q_class u_down_queue (
+  // The frame's mode travels with its page, for the pick and the transmit units
+  lre_q_class #(
+    .BITS (6)
+  ) u_down_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (dn_push),
     .push_class (dn_class),
-    .push_page  (dn_page),
+    .push_page  ({dn_hsr, w_first[DOWN]}),
     .full       (dn_full),
     .pop        (dn_pop),
     .top_valid  (dn_top_valid),
     .top_class  (dn_top_class),
-    .top_page   (dn_top_page)
+    .top_page   ({dn_top_hsr, dn_top_page})
   );
 
   lre_q_pick u_pick (
@@ -913,11 +961,12 @@ module lre_queue (
     .top_valid    (dn_top_valid),
     .top_class    (dn_top_class),
     .top_page     (dn_top_page),
-    .top_hsr      (record_hsr[dn_top_page]),
+    .top_hsr      (dn_top_hsr),
     .pop          (dn_pop),
     .pick_page    (pick_page),
     .pick_class   (pick_class),
     .pick_seq     (pick_seq),
+    .pick_hsr     (pick_hsr),
     .start_a      (il_start[0]),
     .start_b      (il_start[1]),
     .waiting_a    (pick_waiting[0]),
@@ -953,11 +1002,16 @@ module lre_queue (
     assign pt_pop[t] = !fast[1 - t] && !r_active[t] && take_pass;
     assign il_start[t] = !fast[1 - t] && !r_active[t] && take_pick;
 
+    // Interlink frames are the ones read from interlink-in
+    assign r_interlink[t] = r_source[t] == 2'(DOWN);
+    assign r_seq[t] = tx_seq[t];
+    assign r_hsr[t] = tx_hsr[t];
+    assign r_class[t] = 2'd0;
+
     always_ff @(posedge clk) begin
       if (r_start[t]) begin
-        r_interlink[t] <= !fast[1 - t] && !take_pass;
-        r_seq[t] <= pick_seq;
-        r_class[t] <= 2'd0;
+        tx_seq[t] <= pick_seq;
+        tx_hsr[t] <= pick_hsr;
       end
     end
   end
@@ -968,11 +1022,14 @@ module lre_queue (
   assign r_start_source[UP] = NO_SOURCE;
   assign up_pop = r_start[UP];
 
+  assign r_interlink[UP] = 1'b0;
+  assign r_seq[UP] = 16'd0;
+  assign r_hsr[UP] = 1'b0;
+  assign r_class[UP] = up_frame_class;
+
   always_ff @(posedge clk) begin
     if (r_start[UP]) begin
-      r_interlink[UP] <= 1'b0;
-      r_seq[UP] <= 16'd0;
-      r_class[UP] <= up_class;
+      up_frame_class <= up_class;
     end
   end
 
@@ -1015,15 +1072,15 @@ module lre_queue (
       end else begin
         r_fresh[r] <= r_start[r];
         r_complete[r] <= !r_source_active[r] && !r_start[r] && !r_fresh[r];
-        r_lost[r] <= record_lost[r_first[r]] && !r_start[r];
+        r_lost[r] <= r_length[r] == LOST_LENGTH && !r_start[r];
       end
     end
 
-    assign r_last_word_next[r] = 8'((record_length[r_first[r]] - 11'd1) >> 3);
+    assign r_length[r] = record_length[r_first[r]];
+    assign r_good[r] = record_good[r_first[r]];
+    assign r_last_word_next[r] = 8'((r_length[r] - 11'd1) >> 3);
 
     always_ff @(posedge clk) begin
-      r_good[r] <= record_good[r_first[r]];
-      r_length[r] <= record_length[r_first[r]];
       r_last_word[r] <= r_last_word_next[r];
     end
 
@@ -1271,12 +1328,7 @@ module lre_queue (
                          : r_count[read_reader] == 8'd0;
     p1_last <= r_last[read_reader];
     p1_abort <= r_cancel[read_reader];
-    p1_length <= r_length[read_reader];
     p1_known <= r_complete[read_reader];
-    p1_good <= r_good[read_reader];
-    p1_interlink <= r_interlink[read_reader];
-    p1_seq <= r_seq[read_reader];
-    p1_class <= r_class[read_reader];
     p1_page <= r_first[read_reader];
 
     p2_head <= p1_head;
@@ -1285,13 +1337,17 @@ module lre_queue (
     p2_first <= p1_first;
     p2_last <= p1_last;
     p2_abort <= p1_abort;
-    p2_length <= p1_length;
     p2_known <= p1_known;
-    p2_good <= p1_good;
-    p2_interlink <= p1_interlink;
-    p2_hsr <= record_hsr[p1_page];
-    p2_seq <= p1_seq;
-    p2_class <= p1_class;
+
+    // Fields of the whole frame are taken a cycle after the grant. A reader
+    // that ended its frame at the grant starts the next one one edge later
+    // at the earliest, and with a known length the record no longer moves.
+    p2_length <= r_length[p1_frame];
+    p2_good <= r_good[p1_frame];
+    p2_interlink <= r_interlink[p1_frame];
+    p2_seq <= r_seq[p1_frame];
+    p2_class <= r_class[p1_frame];
+    p2_hsr <= r_hsr[p1_frame];
     p2_vlan <= record_vlan[p1_page];
     p2_tag <= record_tag[p1_page];
     p2_trailer <= record_trailer[p1_page];
@@ -1318,6 +1374,7 @@ module lre_queue (
   end
 
   assign pick_read_done = rd_valid && rd_pick;
+  assign p1_frame = p1_reader[1] ? 2'(UP) : {1'b0, p1_reader[0]};
 
   // Words on their way to a transmit unit, which is not idle yet
   for (genvar t = 0; t < 2; t++) begin : g_flight

@@ -70,7 +70,6 @@ module lre_rx_parser #(
   logic [31:0] crc_next;
 
   // Header fields
-  logic [15:0] source_high;
   logic [47:0] source;
   logic [7:0]  source_bucket;
   logic [39:0] source_rem;
@@ -85,7 +84,7 @@ module lre_rx_parser #(
   logic [1:0]  frame_class;
 
   // Trailer candidate at the last word
-  logic [31:0] history [2];
+  logic [31:0] history;
   logic [7:0]  history_byte;
   logic [71:0] tail;
   logic [47:0] trailer;
@@ -96,20 +95,20 @@ module lre_rx_parser #(
   logic        closing_written;
   logic        closing_slot;
   logic        closing_user;
-  logic        closing_marker;
-  logic [11:0] closing_size;
+  logic        closing_trailer;
+  logic [10:0] closing_length;
+  logic [11:0] trailer_size;
   logic [15:0] closing_seq;
   logic        length_ok;
   logic        good;
   logic        trailer_ok;
   logic [1:0]  decision;
 
-  // PRP request, kept from the end of the frame to the take of its last word
+  // PRP request, kept from the end of the frame to the take of its last word.
+  // Bucket, remainder and sequence number stay in the source and closing
+  // registers until then.
   logic        prp_request;
-  logic [7:0]  prp_bucket;
-  logic [39:0] prp_rem;
-  logic [15:0] prp_seq;
-  logic [1:0]  prp_class;
+  logic        last_waiting;
 
   // Buffer of two queue words behind a half register
   logic        half_valid;
@@ -125,13 +124,17 @@ module lre_rx_parser #(
   logic        buffer_slot;
   logic [63:0] buffer_data [2];
   logic        buffer_last [2];
-  logic [10:0] buffer_length [2];
-  logic        buffer_good [2];
   logic [1:0]  buffer_decision [2];
-  logic [1:0]  buffer_class [2];
-  logic        buffer_vlan [2];
-  logic        buffer_tag [2];
-  logic        buffer_trailer [2];
+
+  // End record of the frame whose last word waits. A second last word in the
+  // buffer belongs to a runt, which is dropped and keeps only its decision.
+  logic        record_other;
+  logic [10:0] record_length;
+  logic        record_good;
+  logic [1:0]  record_class;
+  logic        record_vlan;
+  logic        record_tag;
+  logic        record_trailer;
 
   // Word position, mode of the frame, length and FCS
   assign index = in_frame ? words_seen : 3'd0;
@@ -163,21 +166,21 @@ module lre_rx_parser #(
     end
   end
 
+  assign closing_length = (in_frame && length_next < length) ? 11'h7ff : length_next;
+
   always_ff @(posedge clk) begin
     if (rx_valid) begin
-      length <= (in_frame && length_next < length) ? 11'h7ff : length_next;
+      length <= closing_length;
       crc <= crc_next;
     end
   end
 
-  // Source address: bytes 6 and 7 in word 1, bytes 8 to 11 in word 2
-  assign source = {source_high, rx_data[7:0], rx_data[15:8], rx_data[23:16], rx_data[31:24]};
+  // Source address: bytes 6 and 7 in word 1, still in the half register,
+  // and bytes 8 to 11 in word 2
+  assign source = {half_data[23:16], half_data[31:24], rx_data[7:0], rx_data[15:8], rx_data[23:16], rx_data[31:24]};
   assign type_here = {rx_data[7:0], rx_data[15:8]};
 
   always_ff @(posedge clk) begin
-    if (rx_valid && index == 3'd1) begin
-      source_high <= {rx_data[23:16], rx_data[31:24]};
-    end
     if (rx_valid && index == 3'd2) begin
       source_bucket <= mac_bucket(source);
       source_rem <= source[47:8];
@@ -220,16 +223,16 @@ module lre_rx_parser #(
   assign hsr_fire = rx_valid && hsr_now && !own && rx_keep[1]
                   && ((index == 3'd4 && tag_at_12) || (index == 3'd5 && tag_at_16));
 
-  // Nine bytes before the last word hold the trailer, whatever the last word holds
+  // Nine bytes before the last word hold the trailer, whatever the last word
+  // holds. The word right before it is still in the half register then.
   always_ff @(posedge clk) begin
     if (rx_valid && !rx_last) begin
-      history_byte <= history[1][31:24];
-      history[1] <= history[0];
-      history[0] <= rx_data;
+      history_byte <= history[31:24];
+      history <= half_data;
     end
   end
 
-  assign tail = {history[0], history[1], history_byte};
+  assign tail = {half_data, history, history_byte};
 
   always_comb begin
     case (rx_keep)
@@ -251,14 +254,25 @@ module lre_rx_parser #(
     end
   end
 
-  // Trailer bytes in wire order: sequence, LAN and size, suffix. The size is
-  // kept with the header length added, to compare with the frame length.
+  // Trailer bytes in wire order: sequence, LAN and size, suffix. The size,
+  // with the header length added, must match the frame length.
+  assign trailer_size = {trailer[19:16], trailer[31:24]} + (vlan ? 12'd22 : 12'd18);
+
   always_ff @(posedge clk) begin
     if (rx_valid && rx_last) begin
       closing_slot <= buffer_slot;
       closing_user <= rx_user;
-      closing_marker <= {trailer[39:32], trailer[47:40]} == PRP_SUFFIX && trailer[23:20] == LAN_ID;
-      closing_size <= {trailer[19:16], trailer[31:24]} + (vlan ? 12'd22 : 12'd18);
+    end
+  end
+
+  // A frame that ends while a last word waits in the buffer has at most two
+  // words, so it is a runt and its trailer does not count. It leaves the
+  // trailer registers to the waiting frame, whose PRP request reads the
+  // sequence number there.
+  always_ff @(posedge clk) begin
+    if (rx_valid && rx_last && !last_waiting) begin
+      closing_trailer <= {trailer[39:32], trailer[47:40]} == PRP_SUFFIX && trailer[23:20] == LAN_ID
+                      && trailer_size == 12'(closing_length);
       closing_seq <= {trailer[7:0], trailer[15:8]};
     end
   end
@@ -266,7 +280,7 @@ module lre_rx_parser #(
   // Frame verdict
   assign length_ok = length >= 11'(MIN_FRAME) && length <= 11'(MAX_FRAME);
   assign good = length_ok && crc == CRC_RESIDUE && !closing_user;
-  assign trailer_ok = closing_marker && closing_size == 12'(length);
+  assign trailer_ok = closing_trailer;
 
   always_comb begin
     if (frame_hsr && looked_up) begin
@@ -287,15 +301,6 @@ module lre_rx_parser #(
     end else begin
       evt_good <= closing && good;
       evt_bad <= closing && !good;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (closing && decision == TO_PRP_ENGINE) begin
-      prp_bucket <= source_bucket;
-      prp_rem <= source_rem;
-      prp_seq <= closing_seq;
-      prp_class <= frame_class;
     end
   end
 
@@ -336,13 +341,23 @@ module lre_rx_parser #(
       buffer_last[buffer_slot] <= rx_last;
     end
     if (closing_written) begin
-      buffer_length[closing_slot] <= length;
-      buffer_good[closing_slot] <= good;
       buffer_decision[closing_slot] <= decision;
-      buffer_class[closing_slot] <= frame_class;
-      buffer_vlan[closing_slot] <= vlan;
-      buffer_tag[closing_slot] <= frame_hsr && (tag_at_12 || tag_at_16);
-      buffer_trailer[closing_slot] <= !frame_hsr && trailer_ok;
+    end
+    if (closing_written && !record_other) begin
+      record_length <= length;
+      record_good <= good;
+      record_class <= frame_class;
+      record_vlan <= vlan;
+      record_tag <= frame_hsr && (tag_at_12 || tag_at_16);
+      record_trailer <= !frame_hsr && trailer_ok;
+    end
+  end
+
+  assign record_other = buffer_count == 2'd2 && buffer_last[!closing_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(closing_written && record_other && decision != TO_DROP));
     end
   end
 
@@ -350,13 +365,13 @@ module lre_rx_parser #(
   assign qw_valid = buffer_count != 2'd0 && !(closing_written && buffer_count == 2'd1);
   assign qw_data = buffer_data[buffer_read];
   assign qw_last = buffer_last[buffer_read];
-  assign qw_length = buffer_length[buffer_read];
-  assign qw_good = buffer_good[buffer_read];
+  assign qw_length = record_length;
+  assign qw_good = record_good;
   assign qw_decision = buffer_decision[buffer_read];
-  assign qw_class = buffer_class[buffer_read];
-  assign qw_vlan = buffer_vlan[buffer_read];
-  assign qw_tag = buffer_tag[buffer_read];
-  assign qw_trailer = buffer_trailer[buffer_read];
+  assign qw_class = record_class;
+  assign qw_vlan = record_vlan;
+  assign qw_tag = record_tag;
+  assign qw_trailer = record_trailer;
 
   // Room for the two words that can still arrive after rx_room falls
   assign half_next = rx_valid ? (!rx_last && !half_valid) : half_valid;
@@ -378,16 +393,24 @@ module lre_rx_parser #(
   // HSR lookup from the pin register, PRP lookup from its own registers. They
   // never meet: the tag word of the next frame can only arrive three cycles
   // after the last word of this one is taken, because rx_room holds it back.
+  // For the same reason word 2 of the next frame, which loads the source
+  // registers, arrives two cycles after that take at the earliest, so a PRP
+  // request still finds its own frame's bucket and remainder there.
   assign lk_valid = hsr_fire || prp_request;
   assign lk_commit = prp_request;
-  assign lk_bucket = prp_request ? prp_bucket : source_bucket;
-  assign lk_rem = prp_request ? prp_rem : source_rem;
-  assign lk_seq = prp_request ? prp_seq : {rx_data[7:0], rx_data[15:8]};
-  assign lk_class = prp_request ? prp_class : frame_class;
+  assign lk_bucket = source_bucket;
+  assign lk_rem = source_rem;
+  assign lk_seq = prp_request ? closing_seq : {rx_data[7:0], rx_data[15:8]};
+  assign lk_class = frame_class;
+
+  assign last_waiting = (buffer_count != 2'd0 && buffer_last[buffer_read])
+                     || (buffer_count == 2'd2 && buffer_last[!buffer_read]);
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(hsr_fire === 1'b1 && prp_request === 1'b1));
+      assert (!(rx_valid === 1'b1 && index == 3'd2 && (last_waiting || prp_request)));
+      assert (!(rx_valid === 1'b1 && rx_last && index >= 3'd2 && last_waiting));
     end
   end
 

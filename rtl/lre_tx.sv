@@ -82,7 +82,6 @@ module lre_tx #(
   logic        tail_seen;
   logic        frame_tag;
   logic [1:0]  offset;
-  logic [10:0] position;
   logic [8:0]  word_index;
   logic        interlink;
   logic        hsr;
@@ -93,10 +92,10 @@ module lre_tx #(
   // Bounds of an interlink frame
   logic        known;
   logic        pending;
-  logic [10:0] length;
   logic [11:0] capture_position;
-  logic        capture_hsr;
   logic [11:0] lsdu;
+  logic        bounded;
+  logic        trailer_bound;
   logic [11:0] to_trailer;
   logic [11:0] to_data;
   logic [11:0] to_total;
@@ -108,11 +107,11 @@ module lre_tx #(
   logic [3:0]  data_step;
   logic [3:0]  insert_step;
   logic [3:0]  keep_step;
-  logic [2:0]  index_step [4];
+  logic [2:0]  index_step;
   logic [3:0]  data_bound;
   logic [3:0]  insert_bound;
   logic [3:0]  keep_bound;
-  logic [2:0]  index_bound [4];
+  logic [2:0]  index_bound;
   logic [1:0]  need_step;
   logic [1:0]  need_bound;
   logic [1:0]  plan_need;
@@ -150,6 +149,7 @@ module lre_tx #(
   logic [3:0]  lane_data;
   logic [3:0]  lane_fcs;
   logic [3:0]  lane_keep;
+  logic [2:0]  insert_base;
   logic [2:0]  insert_index [4];
   logic [7:0]  insert_byte [8];
   logic [31:0] plan_word;
@@ -372,12 +372,10 @@ module lre_tx #(
 
   // The capture cycle turns the length into distances from the word being
   // cut, and the pending cycle turns those into the lane plan
-  assign capture_position = start ? 12'd0 : 12'(position);
-  assign capture_hsr = start ? entry_hsr[0] : hsr;
+  assign capture_position = start ? 12'd0 : {1'b0, word_index, 2'd0};
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      length <= entry_length[0];
       good <= entry_good[0];
     end else if (start || fast_start) begin
       good <= 1'b1;
@@ -386,12 +384,18 @@ module lre_tx #(
 
   // Distances and lanes of the next word, worked out for each case from
   // registers alone and then picked, so the step only selects
-  assign word_index = position[10:2];
   assign vlan_now = entry_data[0][39:32] == ETHERTYPE_VLAN[15:8] && entry_data[0][47:40] == ETHERTYPE_VLAN[7:0];
   assign vlan_step = word_index == 9'd2 ? vlan_now : vlan;
-  assign to_trailer_step = to_trailer - 12'd4;
+  // Only the data bound is kept. Once the length is known the trailer starts
+  // 6 bytes before it and the frame ends 4 bytes after it; until then, and
+  // for the trailer of an HSR frame, the bounds lie beyond any frame.
+  assign bounded = pending || known;
+  assign trailer_bound = bounded && !hsr;
+  assign to_trailer = trailer_bound ? to_data - 12'd6 : NEVER;
+  assign to_total = bounded ? to_data + 12'd4 : NEVER;
+  assign to_trailer_step = trailer_bound ? to_data - 12'd10 : NEVER;
   assign to_data_step = to_data - 12'd4;
-  assign to_total_step = to_total - 12'd4;
+  assign to_total_step = bounded ? to_data : NEVER;
   assign tag_first_step = interlink && hsr && word_index == (vlan_step ? 9'd3 : 9'd2);
   assign tag_second_step = interlink && hsr && word_index == (vlan_step ? 9'd4 : 9'd3);
 
@@ -403,13 +407,15 @@ module lre_tx #(
       insert_step[i] = tag_first_step || (tag_second_step && i < 2)
                     || (!ahead(to_trailer_step, 2'(i)) && data_step[i]);
       keep_step[i] = ahead(to_total_step, 2'(i));
-      index_step[i] = hsr ? {tag_second_step, 2'(i)} : 3'(3'(i) - to_trailer_step[2:0]);
       data_bound[i] = ahead(to_data, 2'(i));
       insert_bound[i] = tag_first || (tag_second && i < 2) || (!ahead(to_trailer, 2'(i)) && data_bound[i]);
       keep_bound[i] = ahead(to_total, 2'(i));
-      index_bound[i] = hsr ? {tag_second, 2'(i)} : 3'(3'(i) - to_trailer[2:0]);
     end
   end
+
+  // Tag or trailer byte of lane 0, the other lanes follow on
+  assign index_step = hsr ? {tag_second_step, 2'd0} : 3'(3'd0 - to_trailer_step[2:0]);
+  assign index_bound = hsr ? {tag_second, 2'd0} : 3'(3'd0 - to_trailer[2:0]);
 
   // Whether a word takes bytes from entry 0 or entry 1: at offset 3 (byte
   // 6) lanes 2 and 3 lie in entry 1
@@ -422,17 +428,11 @@ module lre_tx #(
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      to_trailer <= capture_hsr ? NEVER : 12'(entry_length[0]) - 12'd4 - capture_position;
       to_data <= 12'(entry_length[0]) + 12'd2 - capture_position;
-      to_total <= 12'(entry_length[0]) + 12'd6 - capture_position;
     end else if (fast_start || start) begin
-      to_trailer <= NEVER;
       to_data <= NEVER;
-      to_total <= NEVER;
     end else if (step) begin
-      to_trailer <= to_trailer_step;
       to_data <= to_data_step;
-      to_total <= to_total_step;
     end
 
     if (fast_start || start) begin
@@ -449,9 +449,7 @@ module lre_tx #(
       plan_lane_insert <= insert_bound;
       plan_lane_keep <= keep_bound;
       plan_need <= need_bound;
-      for (int i = 0; i < 4; i++) begin
-        insert_index[i] <= index_bound[i];
-      end
+      insert_base <= index_bound;
     end else if (step) begin
       tag_first <= tag_first_step;
       tag_second <= tag_second_step;
@@ -460,20 +458,19 @@ module lre_tx #(
       plan_lane_insert <= insert_step;
       plan_lane_keep <= keep_step;
       plan_need <= need_step;
-      for (int i = 0; i < 4; i++) begin
-        insert_index[i] <= index_step[i];
-      end
+      insert_base <= index_step;
     end
   end
 
   // LSDU size of the tag or trailer: the frame from the uplink less its
-  // addresses, FCS and VLAN tag, plus 6. It is set with the bounds and again
-  // at the VLAN check.
+  // addresses, FCS and VLAN tag, plus 6. It is set at the capture, which
+  // never meets a step, and loses the VLAN tag's 4 bytes at the VLAN check
+  // if that comes later.
   always_ff @(posedge clk) begin
-    if (pending) begin
-      lsdu <= 12'(length) - (vlan ? 12'd16 : 12'd12);
-    end else if (step && known && word_index == 9'd2) begin
-      lsdu <= 12'(length) - (vlan_now ? 12'd16 : 12'd12);
+    if (capture) begin
+      lsdu <= 12'(entry_length[0]) - (!start && vlan ? 12'd16 : 12'd12);
+    end else if (step && known && word_index == 9'd2 && vlan_now) begin
+      lsdu <= lsdu - 12'd4;
     end
   end
 
@@ -526,6 +523,7 @@ module lre_tx #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
+      insert_index[i] = insert_base + 3'(i);
       plan_word[8*i +: 8] = lane_insert[i] ? insert_byte[insert_index[i]] : lane_window[i];
     end
   end
@@ -559,20 +557,20 @@ module lre_tx #(
   always_ff @(posedge clk) begin
     if (fast_start) begin
       offset <= 2'd0;
-      position <= 11'd8;
+      word_index <= 9'd2;
       interlink <= 1'b0;
       hsr <= 1'b0;
       vlan <= 1'b0;
     end else if (start) begin
       offset <= 2'd0;
-      position <= 11'd0;
+      word_index <= 9'd0;
       interlink <= entry_interlink[0];
       hsr <= entry_hsr[0];
       seq <= entry_seq[0];
       vlan <= 1'b0;
     end else if (step) begin
       offset <= offset_next[1:0];
-      position <= position + 11'd4;
+      word_index <= word_index + 9'd1;
       if (word_index == 9'd2) begin
         vlan <= vlan_now;
       end
@@ -605,7 +603,7 @@ module lre_tx #(
       plan_keep <= available ? lane_keep : 4'hf;
       plan_last <= final_word;
       plan_user <= final_word && (!available || !frame_good);
-      plan_first <= position == 11'd0;
+      plan_first <= word_index == 9'd0;
       plan_tag <= frame_tag;
     end
   end
