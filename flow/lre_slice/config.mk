@@ -22,11 +22,12 @@ export CORNERS = slow fast
 # Approved cell list, on top of the platform's own exclusions
 export DONT_USE_CELLS := $(shell $(PYTHON_EXE) $(LRE_FLOW_DIR)/scripts/approved_cells.py --dont-use)
 
-# Outline with the outer edge to the north, at 1.6:1, fixed at RTL freeze: the first
-# routed slice placed 882,756 um2 of cells, and 66 % of the core that the SRAMs leave
-# free needs 1692.48 x 1058.40 um on the row and track grid (1.68 x 1.05 mm gave 67.6 %).
-export LRE_WIDTH = 1692.48
-export LRE_HEIGHT = 1058.40
+# Outline with the outer edge to the north, at 1.6:1. With inferred clock gates and
+# the RTL of release 1.1 a trial slice routed 737,031 um2 of cells (r18), and 66 % of
+# the core that the SRAMs leave free needs 1583.04 x 990.36 um on the row and track
+# grid. Release 1.0 was 1692.48 x 1058.40 um.
+export LRE_WIDTH = 1583.04
+export LRE_HEIGHT = 990.36
 export DIE_AREA = 0 0 $(LRE_WIDTH) $(LRE_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell awk "BEGIN {print $(LRE_WIDTH) - 4.8, $(LRE_HEIGHT) - 3.78}")
 
