@@ -202,3 +202,93 @@ Review of the changes
      - serious
      - The engine handles a port's end after that port's verdict.
      - ``lre_slice:abort``, ``lre_slice:models`` (case M1)
+
+
+Review of the area plan
+-----------------------
+
+The area plan for release 1.1 (specification, Area plan for release 1.1)
+was reviewed in the same way, with the clock-gating trial's layouts in hand
+(inferred gates on the release 1.0 outline, run record r16). The review came
+before any change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A top's region of 0.82 mm2 leaves about 232 um for the spine and both
+       strips. Release 1.0's top at 260 um already needs 113% of Metal3 where
+       the channel meets the spine, and r06 overflowed at 190 um.
+     - serious
+     - The spine stays at 260 um. A trial at 220 um overflowed 37,834 tracks
+       in global routing. The strips go from 20 to 16 um, the least that
+       leaves a row clear of the slices' halo.
+     - r16 (top global route at 220 um), floorplan check of every top
+   * - A2
+     - The equivalence check of the routed slice with inferred gates ends
+       with no answer after 1,175 s: no register pairs without a reset.
+     - serious
+     - The job reads the gates as enables and starts from ``rst_n`` held low
+       for four cycles, the specification's minimum. The slice then proves
+       in about two minutes.
+     - ``make equivalence`` in CI and its swapped-gate bad case
+   * - A3
+     - The layout lever cannot give 22,000 um2 a slice. Shared tie cells save
+       at most about 6,200 um2, the scan enable tree already has the
+       library's fanout limit of eight, and the setup repair after placement
+       is small.
+     - serious
+     - The plan states the lever from its parts and the measured trials
+       (r16), and the planned slice and core are derived again.
+     - r16 (area by cause at each stage)
+   * - A4
+     - The gating saving of 50,000 um2 is the placed one. Routed, the trial
+       slice saved 39,376 um2, since each gate's registers get a subtree
+       (601 more tree buffers).
+     - minor
+     - The plan uses routed figures.
+     - r16 (routed area by class)
+   * - A5
+     - The floorplan step moved each inferred gate's test enable to
+       ``test_mode`` and left its tie cell behind: 1,149 tie cells a slice
+       and 339 at the top drove nothing.
+     - minor
+     - The floorplan step removes a tie cell and its net once no pin is left
+       on them.
+     - r16 (tie cells by stage)
+   * - A6
+     - With the test enable on ``test_mode``, capture runs with every gate
+       open, so a gate enable stuck at 0 passes every scan pattern.
+     - minor
+     - None. The architecture makes ``test_mode`` the gates' test enable, and
+       the specification (Scan and clock gating) now states that scan
+       patterns do not observe the enables.
+     - none
+   * - A7
+     - The first synthesis view of the top timed ``rst_n`` as an input and
+       kept the 2.0 ns limit to the slices' ``rst_n`` pins, which the slice
+       view's own setup check there (about 3.3 ns) cannot meet. The path
+       missed by up to 6.0 ns, and synthesis judged the whole clock missed.
+     - minor
+     - The synthesis view times ``rst_n`` from the clock edge with no
+       exception, so only the slice pins' own setup check applies.
+     - top synthesis summary in r16
+   * - A8
+     - The specification said that every clock gate is an ``lre_clock_gate``
+       cell, and the netlists hold gates behind no wrapper.
+     - minor
+     - Scan and clock gating states which gates the RTL instantiates and
+       which synthesis infers. The wrapper rule holds for every cell that
+       the RTL instantiates.
+     - specification, Scan and clock gating
+   * - A9
+     - The plan cited run record r15 before it was committed.
+     - minor
+     - r15 is committed with the breakdown by cause.
+     - ``runs/runs.rst`` row r15

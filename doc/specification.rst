@@ -777,10 +777,16 @@ slice p. ``scan_en`` selects shift and ``test_mode`` bypasses the reset
 synchronizers and forces the clock gates' test enable. In mode ``shift``
 every clock runs at 25 MHz with both held at 1.
 
-Clock gates are ``lre_clock_gate`` cells. They gate register banks that load
+The RTL instantiates ``lre_clock_gate`` cells for register banks that load
 rarely or in one cycle of two: the configuration shadows, the readable
 snapshot registers, the holding registers of both crossings, and each table
-way's read and write registers.
+way's read and write registers. Synthesis adds a gate of the same cell
+(``sg13g2_slgcp_1``) for every other set of at least four register bits that
+load on one enable, in place of their hold multiplexers (see Area plan for
+release 1.1). It ties the test enable of these gates low, and the layout
+connects it to ``test_mode``, so ``test_mode`` opens every gate, instantiated
+or inferred. Scan capture runs with ``test_mode`` high as well, so the
+functional enables of the gates are not observed by scan patterns.
 
 The engine's slot phase, clear counter and write-slot registers are reset
 synchronously by ``srst_n``, because they drive SRAM pins. The read address
@@ -791,7 +797,7 @@ only a read, and the table is cleared after every reset.
 Floorplan and clocking
 ----------------------
 
-The slice is a rectangle of 1.69 x 1.06 mm (1.6:1), drawn with its outer
+The slice is a rectangle of 1.58 x 0.99 mm (1.6:1), drawn with its outer
 edge to the north. Port A's ring pins sit on the west half of the north
 edge and port B's on the east half; the interlink, sequence, configuration,
 event, scan, clock and reset pins sit on the south (inner) edge above the
@@ -804,28 +810,30 @@ table with its pins toward the queue logic and the interlink units in the
 east region. The macro and pin scripts find the SRAMs by master and by
 instance name, so the same scripts place any ``WAYS``.
 
-The outline was first derived for 28,000 cells (1.55 x 0.97 mm); with
-``WAYS`` = 2 the slice has about 40,700 cells at synthesis and the outline
-was grown at the same aspect ratio to keep 66% utilization by the plan's
-definition (standard cells over the core area that the macros leave free).
-The first routed slice placed 882,756 um2 of cells, 67.6% on 1.68 x 1.05 mm.
-At 66% that area needs a core of 1,767,000 um2, which at 1.6:1 and on the
-row and track grid is a slice of 1.69 x 1.06 mm (1692.48 x 1058.40 um,
-65.9%). That is the outline fixed at RTL freeze, and the slice is laid out
-on it. Cells are 64.1% of the free core after placement and 66.6% after
-routing, since the setup repair after placement and the hold buffers add
-about 34,000 um2.
+The outline follows the slice's routed cell area at 66% utilization by the
+plan's definition (standard cells over the core area that the macros leave
+free), at 1.6:1 and on the row and track grid. Release 1.0 routed 883,791
+um2 of cells on 1692.48 x 1058.40 um, the outline fixed at RTL freeze.
+Release 1.1, with inferred clock gates and 779 registers fewer, routed
+737,031 um2 in a trial, which needs a core of 1,546,300 um2: a slice of
+1583.04 x 990.36 um (1.568 mm2). Laid out on it, the cells are 63.4% of the
+free core after placement and 66.0% after routing (run r18). The lowest
+outline that the strips allow is 944 um high: the 784 um SRAM strips, the
+150 um band and the core margins.
 
 The top places ``u_slice0`` and ``u_slice1`` (R0) along the north edge and
 ``u_slice2`` and ``u_slice3`` (MX) along the south edge, each slice's outer
-edge 20 um in from the die edge, with a plain channel of 30 um between the
+edge 16 um in from the die edge, with a plain channel of 30 um between the
 two slices of a row. The spine between the rows is 260 um high and holds the
-top logic; 190 um overflowed Metal3 in global routing. The uplink, AHB-Lite
-and scan pins sit on the west edge of the spine. Each ring port lies on the
-die edge straight above or below its slice pin, and its buffer stands in the
-strip between, so the top's MAC ports are buffered without long wires. The
-top is 2 x 1692.48 + 30 = 3414.96 um wide and 2 x 1058.40 + 260 + 2 x 20 =
-2416.80 um high, 8.25 mm2.
+top logic. Its height is set by the east-west wiring on Metal3 and Metal5
+rather than by its cells: 190 um overflowed Metal3 in global routing, and
+so did 220 um (run r16). The uplink, AHB-Lite and scan pins sit on the west
+edge of the spine. Each ring port lies on the die edge straight above or
+below its slice pin, and its buffer stands in the strip between, so the
+top's MAC ports are buffered without long wires. The strips are 16 um, the
+least that keeps a row clear of the slices' halo on the row grid. The top
+is 2 x 1583.04 + 30 = 3196.08 um wide and 2 x 990.36 + 260 + 2 x 16 =
+2272.72 um high, 7.26 mm2 (release 1.0: 3414.96 x 2416.80 um, 8.25 mm2).
 
 Power. The slice's grid is Metal1 followpins, Metal5 stripes and TopMetal1
 straps 2.2 um wide (the TopVia2 cut needs at least 1.9 um), with its supply
@@ -846,7 +854,7 @@ and gives the read path the same time. The top's tree is balanced against
 the slices' insertion delay taken from their timing views.
 
 Scan. The chains are stitched by location after the first global placement,
-west to east in serpentine columns: eight in each slice (856 or 857 flops
+west to east in serpentine columns: eight in each slice (793 or 794 flops
 each) and four at the top (three on ``clk``, one on ``hclk``). No chain ends
 on a synchronizer's first stage. ``scan_en`` has its own buffer tree.
 
@@ -894,6 +902,75 @@ The core area is planned at 6.6 mm2 and is not met. The slice outline
 follows from the measured cell area at 66% utilization (see Floorplan and
 clocking), so the larger slices make a top of 8.25 mm2.
 
+
+Area plan for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 meets every target but the core area: 8.25 mm2 against 6.6 mm2.
+The breakdown of its layouts (run record r15) shows where the area goes. A
+slice is 1.791 mm2, of which the SRAMs take 0.430 mm2 and standard cells
+0.884 mm2 after routing. Registers are half of the cell area, and 6,415
+two-input multiplexers (13%) mostly hold registers that load on an enable.
+From synthesis to routing the cell area grows by 23% in the slice and 38% at
+the top, most of it the scan flops (14.5 um2 a register). The top's region
+(the spine, the strips along the north and south edges and the channel
+between the slices) is 1.09 mm2 for 0.51 mm2 of cells.
+
+Release 1.1 recovers area at these causes. The function stays as it is:
+``WAYS`` stays 2, every table, queue, buffer, counter and register keeps its
+size and its behaviour at the ports, and the benches do not change. The
+slice outline follows its new cell area at 66% by the rule of Floorplan and
+clocking, and the top's outline follows the slices and the spine.
+
+=====================  ===========  ==============  ==============  ==================
+item                   release 1.0  planned 1.1     laid out (r18)  needed for 6.6 mm2
+=====================  ===========  ==============  ==============  ==================
+slice cells, routed    0.884 mm2    0.74 mm2        0.737 mm2       0.68 mm2
+slice                  1.791 mm2    1.57 mm2        1.568 mm2       1.49 mm2
+top cells, routed      0.51 mm2     0.49 mm2        0.490 mm2       0.42 mm2
+top's region           1.09 mm2     1.0 mm2         0.993 mm2       0.64 mm2
+core                   8.25 mm2     7.3 mm2         7.26 mm2        6.6 mm2
+=====================  ===========  ==============  ==============  ==================
+
+The planned figures were set after the review of this plan and the trials
+of run records r16 and r17. The core stays 0.66 mm2 over 6.6 mm2, for two
+reasons. The registers that the specification fixes stay scan flops (55% of
+the slice's cells), and the SRAMs are full, with the kit's smallest SRAM as
+large as 800 scan flops. The spine's height is set by its east-west wiring,
+not by its cells, so a smaller top saves no die area.
+
+=======================  ======================  =====================  ====================================================
+lever                    expected saving         measured               risk and how it is covered
+=======================  ======================  =====================  ====================================================
+clock gating             slice 48,000 um2 of     slice 60,500 um2,      The gate's enable has less time than a register's
+                         routed cells, top       top 20,100 um2         data, by the tree's latency to the flops behind
+                         17,000 um2              (r16)                  it: read at placement and after the tree. Hold
+                                                                        into gated flops: read after the tree at the fast
+                                                                        corner. ``test_mode`` drives every gate's test
+                                                                        enable, so every flop shifts: the scan shift
+                                                                        simulation runs every chain. The equivalence
+                                                                        proof reads the gates as enables.
+storage and datapath     slice 20,000 um2,       slice 779 registers,   A change of the RTL after release 1.0 must keep
+in the RTL               top 30,000 um2          about 86,000 um2       the ports' cycles: the unchanged benches,
+                                                 routed with the        coverage, mutants and the equivalence of each
+                                                 gates (r17, r18);      netlist with its own RTL cover it. The top's
+                                                 top none               prototypes are not carried, since the top's cells
+                                                                        do not set the die.
+layout growth            slice 6,000 um2 of      strips 20 to 16 um,    Shared tie cells, setup repair that spends slack on
+                         ties; top strips and    0.05 mm2 of die;       area, and a lower spine were tried (r16). The
+                         spine                   the rest under 1%      resizer splits shared ties again, the repair spent
+                                                 and not kept           half the slack for 0.6% of area, and a 220 um spine
+                                                                        overflowed global routing.
+=======================  ======================  =====================  ====================================================
+
+Clock gating follows the requirement of full scan with clock gating. Synthesis
+infers a gate, the approved ``sg13g2_slgcp_1``, for each set of 4 to 64
+register bits that load on one enable; smaller sets keep their multiplexer.
+The layout connects the test enable of every gate to ``test_mode``. In
+functional mode (``test_mode`` low) a gate opens in the cycles in which its
+registers load, and in shift mode (``test_mode`` high) every gate is open.
+The gates are latch based, so the enable may change while the clock is high.
+A register with a reset is cleared by it whether its gate is open or not.
 
 RTL freeze
 ----------
@@ -944,7 +1021,18 @@ With these changes the receive streams are specified up to one word a cycle.
 A port above line rate is paced, and every frame that is not delivered is
 dropped by a stated rule and counted.
 
-This RTL was signed off at both levels by one ``make signoff`` from a clean
+For release 1.1 the slice's RTL gave up 779 registers (10.9%) in 18 small
+changes, each with the reason of the area plan (run record r17). A register
+goes where another holds the same value until it is read (the PRP lookup's
+bucket and remainder, the insert's remainder, the ways' copies of the
+request), where its value follows from another in the same cycle (the
+transmit bounds, the interlink-out counts), or where a narrower form serves
+(the lost flag as a length of 0x7FF, one end record in the receive parser,
+one write port for the frame records). The interlink-out unit keeps its 8
+words in 7 buffer entries and its head register. Every port keeps its
+cycles, and the benches are those of release 1.0.
+
+Release 1.0's RTL was signed off at both levels by one ``make signoff`` from a clean
 clone of commit 175ca1e (run r12): ``SIGNOFF PASS lre_slice`` and
 ``SIGNOFF PASS lre_top``, with every own check passing. Release 1.0
 (commit f59d895, the same RTL) passed the release bars at both levels in

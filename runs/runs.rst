@@ -45,4 +45,11 @@ r13    f59d895     slice      sign-off           +0.827    0         +0.051     
 r13    f59d895     top        sign-off           +0.633    0         +0.065     --        0      509,513     release 1.0: SIGNOFF PASS at the release bars; mutants 30/30, 20/20; make handoff 1,233 s
 r14    884ab5f     slice      bench, mutants     --        --        --         --        --     --          case skip_step catches survivor 97; mutants 28/30, control 16/20; function checks only
 r15    21aefc8     both       area breakdown     --        --        --         --        --     883,791     release 1.0 by class, unit and growth cause at four stages; top 509,513; scan flops +103,464 a slice
+r16    (trial)     slice      detailed place     +1.084    0         --         --        --     808,589     clock gates inferred (1,149 for 5,322 bits) on the 1.0 outline: -48,583 um2 placed; routed -39,376 with orphan ties
+r16    (trial)     top        global route       --        --        --         37,834    --     482,669     spine 220 um, strips 16 um: overflow; spine stays 260 um
+r16    (trial)     slice      detailed place     +0.460    0         +0.024     --        --     851,714     setup repair spends slack on area: -5,458 um2 for half the slack; not kept
+r16    a2cc047     slice      detailed route     +0.789    0         +0.060     --        0      823,291     gates 4 to 64 bits, ties removed, 1.0 outline: -60,500 um2 routed; sign-off checks rtl, equiv, gatesim, slack pass
+r17    afab4d4     slice      bench, mutants     --        --        --         --        --     644,972     779 registers fewer in 18 RTL changes (synthesis without gates); bench 15/15, mutants 27/30, 15/20
+r18    bc2a2a8     slice      detailed route     +0.469    0         +0.066     --        0      737,218     outline 1583.04 x 990.36 um, 66.0% routed; placed +1.074
+r18    bc2a2a8     top        detailed route     +1.131    0         +0.084     --        0      490,247     outline 3196.08 x 2272.72 um, 7.26 mm2; placed +0.613
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
