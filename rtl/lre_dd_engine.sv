@@ -90,6 +90,8 @@ module lre_dd_engine #(
   // Insert request
   logic        insert_full;
   logic [7:0]  insert_bucket;
+  logic [39:0] insert_rem;
+  logic [15:0] insert_seq;
 
   // Aging
   logic [9:0]  prescale;
@@ -297,9 +299,7 @@ module lre_dd_engine #(
     .deliver        (b_deliver)
   );
 
-  // Insert request register. Only the bucket is kept here, for the SRAM
-  // address. The scheduler holds remainder and sequence number until
-  // ins_written, so the issue takes them from its pins.
+  // Insert request register
   assign ins_ready = ready && !insert_full;
   assign arrive_insert = ins_valid && ins_ready;
 
@@ -314,6 +314,8 @@ module lre_dd_engine #(
   always_ff @(posedge clk) begin
     if (arrive_insert) begin
       insert_bucket <= ins_bucket;
+      insert_rem <= ins_rem;
+      insert_seq <= ins_seq;
     end
   end
 
@@ -414,12 +416,12 @@ module lre_dd_engine #(
                    | ({40{pick_lookup_b}} & b_lookup_rem)
                    | ({40{pick_commit_a}} & a_record_rem)
                    | ({40{pick_commit_b}} & b_record_rem)
-                   | ({40{pick_insert}} & ins_rem);
+                   | ({40{pick_insert}} & insert_rem);
   assign issue_seq = ({16{pick_lookup_a}} & a_lookup_seq)
                    | ({16{pick_lookup_b}} & b_lookup_seq)
                    | ({16{pick_commit_a}} & a_record_seq)
                    | ({16{pick_commit_b}} & b_record_seq)
-                   | ({16{pick_insert}} & ins_seq);
+                   | ({16{pick_insert}} & insert_seq);
 
   // Edge 1: operation registered as the SRAMs read
   always_ff @(posedge clk or negedge rst_n) begin

@@ -152,12 +152,10 @@ module lre_q_pick (
     end
   end
 
-  // No transmit unit starts an HSR pick while its insert is on its way to the
-  // table, and the insert's fields hold until it is written
+  // No transmit unit starts an HSR pick while its insert is on its way to the table
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!((start_a || start_b) && pick_hsr && state != IDLE && state != SEQUENCE && state != CAPTURE));
-      assert (!((state == INSERT || state == WRITE) && read_done));
     end
   end
 
