@@ -814,10 +814,11 @@ The outline follows the slice's routed cell area at 66% utilization by the
 plan's definition (standard cells over the core area that the macros leave
 free), at 1.6:1 and on the row and track grid. Release 1.0 routed 883,791
 um2 of cells on 1692.48 x 1058.40 um, the outline fixed at RTL freeze.
-Release 1.1, with inferred clock gates and 779 registers fewer, routed
-737,031 um2 in a trial, which needs a core of 1,546,300 um2: a slice of
-1583.04 x 990.36 um (1.568 mm2). Laid out on it, the cells are 63.4% of the
-free core after placement and 66.0% after routing (run r18). The lowest
+Release 1.1, with inferred clock gates and about 750 registers fewer,
+routed 737,031 um2 in a trial, which needs a core of 1,546,300 um2: a slice
+of 1583.04 x 990.36 um (1.568 mm2). Laid out on it, the cells are 63.4% of
+the free core after placement and 66.0% after routing (run r18). That trial
+had 56 registers fewer than the final RTL (r17, step 3). The lowest
 outline that the strips allow is 944 um high: the 784 um SRAM strips, the
 150 um band and the core margins.
 
@@ -950,7 +951,7 @@ clock gating             slice 48,000 um2 of     slice 60,500 um2,      The gate
                                                                         enable, so every flop shifts: the scan shift
                                                                         simulation runs every chain. The equivalence
                                                                         proof reads the gates as enables.
-storage and datapath     slice 20,000 um2,       slice 779 registers,   A change of the RTL after release 1.0 must keep
+storage and datapath     slice 20,000 um2,       slice 723 registers,   A change of the RTL after release 1.0 must keep
 in the RTL               top 30,000 um2          about 86,000 um2       the ports' cycles: the unchanged benches,
                                                  routed with the        coverage, mutants and the equivalence of each
                                                  gates (r17, r18);      netlist with its own RTL cover it. The top's
@@ -1021,11 +1022,10 @@ With these changes the receive streams are specified up to one word a cycle.
 A port above line rate is paced, and every frame that is not delivered is
 dropped by a stated rule and counted.
 
-For release 1.1 the slice's RTL gave up 779 registers (10.9%) in 18 small
+For release 1.1 the slice's RTL gave up 723 registers (10.1%) in 17 small
 changes, each with the reason of the area plan (run record r17). A register
 goes where another holds the same value until it is read (the PRP lookup's
-bucket and remainder, the insert's remainder, the ways' copies of the
-request), where its value follows from another in the same cycle (the
+bucket and remainder, the ways' copies of the request), where its value follows from another in the same cycle (the
 transmit bounds, the interlink-out counts), or where a narrower form serves
 (the lost flag as a length of 0x7FF, one end record in the receive parser,
 one write port for the frame records). The interlink-out unit keeps its 8

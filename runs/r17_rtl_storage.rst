@@ -46,11 +46,23 @@ step   change                                                                bit
 18     reads that synthesis warned could pass an array's end                 0       6,349      644,972
 =====  ====================================================================  ======  =========  ==========
 
+Step 3 was taken back after these runs. The engine's own unit testbench
+(``make test-engine``, four ways) changes an insert's remainder and
+sequence number after the handshake, as a valid/ready source may, and eight
+of its lookups then found no insert::
+
+    BENCH FAIL: cycle 15452: port 0 bucket 50 rem 5000000318 seq 792: verdict new, expected duplicate
+
+With step 3 undone the unit testbench passes, and the release candidate
+(commit dc3d24a) has 17 of the changes: 723 registers fewer (10.1%), and
+587,659 um2 at synthesis with clock gating (31,586 cells, 6,405 registers,
+728 inferred gates).
+
 Synthesis moves by about 9,000 um2 between runs of nearly the same RTL,
 because its buffer count jumps between about 3,550 and 4,650; steps 14 and
-16 were confirmed unit by unit (-1,404 um2 a parser, -805 um2). In all, 779
-registers went (10.9%), about 49,500 um2 of scan flops after the swap, and
-the slice synthesized 10.3% smaller. About 435 of the 1,447 multiplexers that
+16 were confirmed unit by unit (-1,404 um2 a parser, -805 um2). With all 18
+steps 779 registers went (10.9%), about 49,500 um2 of scan flops after the
+swap, and the slice synthesized 10.3% smaller. About 435 of the 1,447 multiplexers that
 went were hold multiplexers, which clock gating removes as well.
 
 Each change rests on a cycle argument, written beside it in the RTL and, where

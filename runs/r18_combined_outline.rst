@@ -8,7 +8,8 @@ um outline (sized for the gating alone, seven threads) routed 737,031 um2 of
 cells, 60.0% of its free core. At 66% that area needs a core of 1,546,300
 um2: 1583.04 x 990.36 um on the row and track grid, at 1.598:1. Both levels
 were then laid out on it at eight threads from the committed settings
-(build ``c4``, commit bc2a2a8 with the RTL of afab4d4). The flow's readings:
+(build ``c4``, commit bc2a2a8 with the RTL of afab4d4, which still had step 3
+of r17; commit dc3d24a takes it back, see r17). The flow's readings:
 
 ===============================  ============  ============  ============  ============
 figure                           slice 1.0     slice 1.1     top 1.0       top 1.1
