@@ -296,6 +296,50 @@ fast    +3.7                   setup of ``ahb_hsel``, 0.50 ns
 fast    -3.3                   earliest clock-to-output of ``scan_out[18]``
 ======  =====================  ================================================
 
+Release 1.1 in preparation
+--------------------------
+
+Release 1.1 keeps the ports, the pin order and the supply scheme and shrinks
+both outlines. The figures below come from the candidate's layout (run r18)
+and hold until release 1.1 is declared; its hand-off views and the read-back
+check have not been built yet, so the supply straps and the timing models
+of release 1.1 are not given here.
+
+The core is 3196.08 x 2272.72 um (7.26 mm2). The slices are 1583.04 x 990.36
+um, 16 um from the north and south edges, 30 um apart in a row.
+
+Synthesis adds clock gates for register banks that load on one enable (728
+a slice and 250 at the top in the candidate). ``test_mode`` opens every gate,
+as it opens the gates of release 1.0, so the scan protocol is unchanged. In
+capture with ``test_mode`` high the gates are open too, so scan patterns do
+not observe the gates' functional enables. The slice has 6,405 scan flops,
+793 or 794 to a chain.
+
+=========  ===========  ===================
+instance   orientation  origin (um)
+=========  ===========  ===================
+u_slice0   R0           (0, 1266.36)
+u_slice1   R0           (1613.04, 1266.36)
+u_slice2   MX           (0, 16.00)
+u_slice3   MX           (1613.04, 16.00)
+=========  ===========  ===================
+
+=====  ==============================================  ====  =================
+edge   ports                                           pins  position (um)
+=====  ==============================================  ====  =================
+north  ``p0_a_*`` (pair 0, port A)                     80    14.78 to 776.54
+north  ``p0_b_*``                                      80    806.30 to 1568.06
+north  ``p1_a_*``                                      80    1628.06 to 2389.82
+north  ``p1_b_*``                                      80    2419.58 to 3181.34
+south  ``p2_a_*``, ``p2_b_*``                          160   as pair 0
+south  ``p3_a_*``, ``p3_b_*``                          160   as pair 1
+west   ``ahb_*``                                       86    1010.84 to 1096.52
+west   ``hclk``, ``hresetn``, ``clk``, ``rst_n``,      5     1097.36 to 1101.56
+       ``test_mode``
+west   ``scan_en``, ``scan_in``, ``scan_out``          73    1102.40 to 1175.06
+west   ``up_rx_*``, ``up_tx_*``                        86    1175.90 to 1261.58
+=====  ==============================================  ====  =================
+
 Open items
 ----------
 

@@ -11,18 +11,20 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Both levels are laid out to GDS on the outline fixed at RTL freeze. Release
-1.0 (below) is signed off by one `make signoff RELEASE=1` from a clean clone
-of commit f59d895 (run r13): **SIGNOFF PASS lre_slice** and **SIGNOFF PASS
+Main holds the candidate for release 1.1 (below), which recovers core area:
+7.26 mm2 against release 1.0's 8.25 mm2. Release 1.0 (below) is signed off
+by one `make signoff RELEASE=1` from a clean clone of commit f59d895 (run
+r13): **SIGNOFF PASS lre_slice** and **SIGNOFF PASS
 lre_top** against the release bars, with every own check passing (flat
 timing across the hierarchy, scan shift through every chain, the four-state
 reset check, hold-buffer share, utilization and channels, the approved cell
 list and TopMetal2 spacing). The core area misses the requirements (see
 Release 1.0).
-The RTL was frozen at commit 8ff80d7 and changed once since, for three
-weaknesses that bench cases showed (r11, and the specification's RTL freeze
-section). The table gives each target against the figure of run r13 unless
-it names another run; `runs/runs.rst` lists the runs.
+The RTL was frozen at commit 8ff80d7 and changed once for release 1.0, for
+three weaknesses that bench cases showed (r11, and the specification's RTL
+freeze section), and once for release 1.1's area (r17). The table gives each
+target against release 1.0's figure of run r13 unless it names another run;
+`runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,6 +56,35 @@ The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
 the first estimate of 28,000 cells, and two ways came nearest (r01). The
 specification (Sizes) states the planned sizes that follow: 41,000 cells a
 slice, 16,000 at the top and 16 SRAMs in the core.
+
+## Release 1.1 (in preparation): area recovery
+
+Main now holds the candidate for release 1.1, which recovers core area at
+its causes with the function and the benches unchanged (specification, Area
+plan for release 1.1; design review A1 to A9). Synthesis infers clock gates
+for register banks that load on one enable, the slice's RTL holds 723
+registers fewer, and both outlines follow. Release 1.0 stays buildable from
+commit f59d895. Release 1.1 is not declared: it waits for `make signoff`,
+`make signoff RELEASE=1` and `make handoff` from clean clones of one commit.
+
+| figure | release 1.0 (r13) | release 1.1 candidate | run |
+|---|---|---|---|
+| slice outline | 1692.48 x 1058.40 um, 1.791 mm2 | 1583.04 x 990.36 um, 1.568 mm2 | r18 |
+| top's region (core less four slices) | 1.088 mm2 | 0.993 mm2 | r18 |
+| core | 3414.96 x 2416.80 um, 8.25 mm2 | 3196.08 x 2272.72 um, 7.26 mm2 | r18 |
+| slice cells, synthesis | 40,123 (719,029 um2) | 31,586 (587,659 um2) | r13, r17 |
+| slice cells, routed | 46,964 (883,791 um2) | 38,140 (737,218 um2) | r13, r18 (1) |
+| slice registers / clock gates | 7,128 / 4 | 6,405 / 732 | r13, r17 |
+| top cells, routed | 23,303 (509,513 um2) | 20,681 (490,247 um2) | r13, r18 |
+| top registers / clock gates | 5,256 / 14 | 5,256 / 264 | r13, r18 |
+| slice workload power | 55.6 mW | 29.2 mW with the gates on release 1.0's RTL and outline | r13, r16 |
+
+(1) r18's slice still had 56 registers of r17's step 3, which the candidate
+keeps again.
+
+The core still misses 6.6 mm2 (`signoff/pending`): the registers stay scan
+flops (55% of the slice's cells), the SRAMs are full, and the spine's
+height of 260 um is set by its east-west wiring, not by its cells.
 
 ## Release 1.0
 
