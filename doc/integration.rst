@@ -313,7 +313,7 @@ a slice and 250 at the top in the candidate). ``test_mode`` opens every gate,
 as it opens the gates of release 1.0, so the scan protocol is unchanged. In
 capture with ``test_mode`` high the gates are open too, so scan patterns do
 not observe the gates' functional enables. The slice has 6,405 scan flops,
-793 or 794 to a chain.
+800 or 801 to a chain.
 
 =========  ===========  ===================
 instance   orientation  origin (um)

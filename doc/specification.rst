@@ -855,7 +855,7 @@ and gives the read path the same time. The top's tree is balanced against
 the slices' insertion delay taken from their timing views.
 
 Scan. The chains are stitched by location after the first global placement,
-west to east in serpentine columns: eight in each slice (793 or 794 flops
+west to east in serpentine columns: eight in each slice (800 or 801 flops
 each) and four at the top (three on ``clk``, one on ``hclk``). No chain ends
 on a synchronizer's first stage. ``scan_en`` has its own buffer tree.
 
