@@ -118,11 +118,14 @@ set_output_delay {*}$fabric -max 4.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[3]}]
 # Flat timing with the four slices read the hold from scan_in[0] into the top's
 # first scan flop at least 0.085 ns shorter than this view did, and missed by
-# 0.021 ns at the fast corner. The flow's view asks the scan inputs for 0.1 ns
-# more hold, so that the repair leaves room for that difference.
+# 0.021 ns at the fast corner. In release 1.1 it read the hold from up_rx_tdata
+# into the uplink's capture registers short as well, and missed by 0.012 ns.
+# The flow's view asks these inputs for 0.1 ns more hold, so that the repair
+# leaves room for that difference.
 if {$mode eq "flow" && !$timing_view} {
     set_input_delay {*}$outside -min -0.1 [get_ports $clk_scan_in]
     set_input_delay {*}$fabric -min -0.1 [get_ports {scan_in[3]}]
+    set_input_delay {*}$outside -min -0.1 $uplink_inputs
 }
 
 # Asynchronous reset
