@@ -5,10 +5,20 @@ Each level has one SDC file that serves both modes: ``flow/sdc/lre_slice.sdc``
 and ``flow/sdc/lre_top.sdc``. The file reads the mode from ``SIGNOFF_MODE``,
 first as a Tcl variable and then from the environment, so sign-off and the flow
 set it the same way. The values are ``func`` and ``shift``. When the variable is
-not set, the file gives the view that synthesis and the layout flow use: the
-functional clocks, with ``scan_en`` and ``test_mode`` left free. In that view the
-shift paths are timed at the functional period, which is stricter than shift
+not set, the file gives the view that the layout flow uses: the functional
+clocks, with ``scan_en`` and ``test_mode`` left free. In that view the shift
+paths are timed at the functional period, which is stricter than shift
 itself, and they get hold repair with the rest.
+
+Synthesis sets ``LRE_SYNTHESIS`` and gets a view of its own: the functional
+mode, with ``rst_n`` timed as an input (4.0 ns in the slice, at the clock edge
+at the top) in place of the reset's delay limit and hold exception. Under that
+limit every path through a reset register's clear pin is an exception path,
+and synthesis keeps the hold multiplexer of every enable that such a path
+reaches instead of gating its clock: it gated 144 of about 5,500 slice bits.
+At the top the reset arrives at the clock edge, so that the slices' ``rst_n``
+pins, whose timing view holds a setup check of about 3.3 ns, leave the wire
+time without the 2.0 ns limit.
 
 At the top that view leaves out the setup paths from ``scan_en``. Sign-off
 holds ``scan_en`` low in func mode and times it at the 25 MHz shift clocks in
@@ -23,7 +33,9 @@ modes do. Flat timing of the top with its four slices read the hold from
 ``scan_in[0]`` into the top's first scan flop at least 0.085 ns shorter than
 the top's own view, and it missed by 0.021 ns at the fast corner. With the
 extra 0.1 ns in the flow, flat timing holds +0.024 ns at the fast corner in
-both modes.
+both modes. Release 1.1's candidate missed flat hold by 0.012 ns in the same
+way, from ``up_rx_tdata`` into the uplink's capture registers, so the uplink
+inputs get the same 0.1 ns in the flow's view.
 
 Clocks
 ------
@@ -78,7 +90,11 @@ Modes
    * - not set
      - free
      - free
-     - both, at the functional periods (synthesis and layout)
+     - both, at the functional periods (layout)
+   * - ``LRE_SYNTHESIS``
+     - 0
+     - 0
+     - synthesis: as ``func``, with ``rst_n`` timed as an input
 
 The modes hold ``scan_en`` and ``test_mode`` by case analysis. The resets are
 never held, so each reset path is timed in every mode.
