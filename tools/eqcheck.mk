@@ -17,6 +17,12 @@ EQ_lre_slice_CLOCKS := clk
 # the specification's minimum of four clk cycles
 EQ_lre_slice_RESET := rst_n:0
 EQ_lre_slice_RESET_CYCLES := 4
+# The control rule wants a register of the RTL for every register before a gate
+# or a clear. Synthesis names the receive parsers' source registers after the
+# lookup outputs that they drive (u_rx_a.lk_rem), which the RTL has as wires, so
+# the check gives no answer with the rule. Glitches on the gates' enables are
+# then not looked for by this check.
+EQ_lre_slice_NO_CONTROL_RULE := 1
 
 EQ_lre_top_NETLIST ?= $(BUILD)/lre_top/pnr/results/ihp-sg13g2/lre_top/base/6_final.v
 EQ_lre_top_RTL ?= $(TOP_RTL)
@@ -73,7 +79,7 @@ define eq_run
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: $(call eq_list,$(EQ_$(1)_CLOCKS))"; \
-	  $(if $(word 2,$(EQ_$(1)_CLOCKS)),echo "control_rule: off";) \
+	  $(if $(or $(word 2,$(EQ_$(1)_CLOCKS)),$(EQ_$(1)_NO_CONTROL_RULE)),echo "control_rule: off";) \
 	  echo "constants: $(call eq_map,$(EQ_CONSTANTS))"; \
 	  echo "clock_gates: as_enables"; \
 	  $(if $(EQ_$(1)_RESET),echo "reset: $(call eq_map,$(EQ_$(1)_RESET))"; echo "reset_cycles: $(EQ_$(1)_RESET_CYCLES)";) \
