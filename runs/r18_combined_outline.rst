@@ -47,8 +47,14 @@ die: 8,353 tracks of first-pass overflow against 13,908, and the tightest
 gcell at 104% against 113%. The slice's 6,349 registers are 793 or 794 to a
 chain.
 
-The equivalence of the slice's routed netlist with its RTL proved (exit 0)
-on the first combined slice. The function checks of the combined RTL
+The equivalence of the routed slice with its RTL proved (exit 0) with
+release 1.0's RTL and the gates (build ``c1``). With release 1.1's RTL the
+check gave no answer until the control rule was turned off (commit 04058b2,
+r19)::
+
+    Verdict: INCONCLUSIVE (exit 2): control-hazard u_rx_a.lk_rem[35]$_DFFE_PP_ has no partner of its own in the golden
+
+The function checks of the combined RTL
 (``--only lock,design,bench,coverage,mutants``, three jobs) passed: bench 15
 of 15, lines 98.83% and branches 97.625%, mutants 27 of 30 and 15 of 20 (one
 more proved equivalent). The survivors:
