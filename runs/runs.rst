@@ -52,4 +52,6 @@ r16    a2cc047     slice      detailed route     +0.789    0         +0.060     
 r17    afab4d4     slice      bench, mutants     --        --        --         --        --     644,972     779 registers fewer in 18 RTL changes (synthesis without gates); bench 15/15, mutants 27/30, 15/20
 r18    bc2a2a8     slice      detailed route     +0.469    0         +0.066     --        0      737,218     outline 1583.04 x 990.36 um, 66.0% routed; placed +1.074
 r18    bc2a2a8     top        detailed route     +1.131    0         +0.084     --        0      490,247     outline 3196.08 x 2272.72 um, 7.26 mm2; placed +0.613
+r19    e67fa86     slice      sign-off           +0.757    0         +0.072     --        0      740,825     make signoff: SIGNOFF PASS; 31,586 cells; 1,567,779 um2 die, 66.3% routed; power 27.7 mW (was 55.6)
+r19    e67fa86     top        sign-off           +1.170    0         +0.069     --        0      490,314     make signoff: SIGNOFF PASS; core 7.26 mm2 (was 8.25); flat hold +0.032; power 122.4 mW
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

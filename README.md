@@ -12,45 +12,47 @@ file on its own clock.
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
 Main holds the candidate for release 1.1 (below), which recovers core area:
-7.26 mm2 against release 1.0's 8.25 mm2. Release 1.0 (below) is signed off
-by one `make signoff RELEASE=1` from a clean clone of commit f59d895 (run
-r13): **SIGNOFF PASS lre_slice** and **SIGNOFF PASS
-lre_top** against the release bars, with every own check passing (flat
-timing across the hierarchy, scan shift through every chain, the four-state
-reset check, hold-buffer share, utilization and channels, the approved cell
-list and TopMetal2 spacing). The core area misses the requirements (see
-Release 1.0).
+7.26 mm2 against release 1.0's 8.25 mm2. One `make signoff` from a clean
+clone of its design commit e67fa86 (run r19) gave **SIGNOFF PASS lre_slice**
+and **SIGNOFF PASS lre_top**. The slice's own checks passed there; the
+outcome of the top's own checks and of the four-state reset check in that run
+was lost with its machine, and CI's dry run of commit 04058b2, on the same
+layouts, passed them (flat timing across the hierarchy, scan shift through
+every chain, the four-state reset check, hold-buffer share, utilization and
+channels, the approved cell list and TopMetal2 spacing). Release 1.1 is not declared yet: its release run and
+hand-off views are still to come. Release 1.0 (below) stays signed off at
+commit f59d895 (run r13). The core area misses the requirements in both.
 The RTL was frozen at commit 8ff80d7 and changed once for release 1.0, for
 three weaknesses that bench cases showed (r11, and the specification's RTL
 freeze section), and once for release 1.1's area (r17). The table gives each
-target against release 1.0's figure of run r13 unless it names another run;
+target against the candidate's figure of run r19 unless it names another run;
 `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.827 ns (func), +1.809 ns (shift); top +0.633 ns (func), +1.462 ns (shift); TNS 0 | r13 |
-| hold, all corners | >= 0 | slice +0.051 ns, top +0.065 ns (worst, at the fast corner) | r13 |
-| fabric clock | 10.0 ns | in the top's figures above | r13 |
-| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +0.963 ns, top +0.595 ns (the top's view without `scan_en` setup, see the constraints document) | r12 (same layouts as r13), `make report-LEVEL` |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r13 |
-| ring pass-through | at most 9 cycles | 8 cycles | r13 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.757 ns (func), +2.345 ns (shift); top +1.170 ns (func), +1.957 ns (shift); TNS 0 | r19 |
+| hold, all corners | >= 0 | slice +0.072 ns, top +0.069 ns (worst, at the fast corner) | r19 |
+| fabric clock | 10.0 ns | in the top's figures above | r19 |
+| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns (the top's view without `scan_en` setup, see the constraints document) | r18, `make report-LEVEL` |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r19 |
+| ring pass-through | at most 9 cycles | 8 cycles | r19 |
 | receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate); an idle queue takes 386% of line rate (top bench, run fast_receive) | r11, r13 |
-| slice utilization | 66% | 66.0% routed on 1692.48 x 1058.40 um | r13 |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r13 |
-| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 40,123 / 16,633 at synthesis (WAYS 2) | r13 |
-| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r13 |
-| core area | 6.6 mm2 | 8.25 mm2 (3414.96 x 2416.80 um), a miss | r13 |
-| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,791,321 / 8,253,275 um2 | r13 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain | r13 |
-| cells outside the approved list | none | none in the final netlists of both levels | r13 |
-| hold buffers | under 2% of cell area | slice 0.67%, top 0.99% | r13 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.061%, top 0.038% (each level's own top-layer pins as ideal supplies) | r13 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r13 |
-| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives (1,559); the kit's deck and a stricter copy that counts no diode joined only through a higher metal find no gate at or over 200 | r12 (strict deck on the top GDS, r10 for the command) |
-| flat timing, top with four slices | slack >= 0 | func setup +0.542 ns (slow), hold +0.024 ns (fast); shift +1.031 / +0.024 ns | r13 |
-| coverage, lines and branches | 90% | slice 98.8% / 97.5%, top 98.0% / 96.5% | r13 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 80% (16 of 20) with case skip_step (r14; 75% at the release, r13), top 100% (30 of 30) / 100% (20 of 20); main benches alone, as a release counts | r13, r14 |
-| power, workload at 8 ns | -- | slice 55.6 mW, top 244.4 mW with four slices | r13 |
+| slice utilization | 66% | 66.3% routed on 1583.04 x 990.36 um | r19 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r19 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 31,586 / 13,940 at synthesis (WAYS 2) | r19 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r19 |
+| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r19 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r19 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain, every clock gate opened by `test_mode` | r19 |
+| cells outside the approved list | none | none in the final netlists of both levels | r19 |
+| hold buffers | under 2% of cell area | slice 0.81%, top 0.94% | r19 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.061%, top 0.029% (each level's own top-layer pins as ideal supplies) | r19 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r19 |
+| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives, 1,565 antenna diodes in the routed top with those of antenna repair; sign-off's antenna check passes. The stricter deck of r10 was not run on release 1.1's layouts | r19 |
+| flat timing, top with four slices | slack >= 0 | func setup +0.693 ns (slow), hold +0.032 ns (fast); shift +1.852 / +0.032 ns | r19 |
+| coverage, lines and branches | 90% | slice 98.8% / 97.6%, top 97.9% / 96.2% | r19 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 75% (15 of 20), top 93% (28 of 30) / 100% (20 of 20); survivors read in r18 and r19 | r19 |
+| power, workload at 8 ns | -- | slice 27.7 mW, top 122.4 mW with four slices (release 1.0: 55.6 and 244.4 mW) | r19 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
 the first estimate of 28,000 cells, and two ways came nearest (r01). The
@@ -64,23 +66,21 @@ its causes with the function and the benches unchanged (specification, Area
 plan for release 1.1; design review A1 to A9). Synthesis infers clock gates
 for register banks that load on one enable, the slice's RTL holds 723
 registers fewer, and both outlines follow. Release 1.0 stays buildable from
-commit f59d895. Release 1.1 is not declared: it waits for `make signoff`,
-`make signoff RELEASE=1` and `make handoff` from clean clones of one commit.
+commit f59d895. `make signoff` from a clean clone passed at both levels (r19). Release 1.1
+is not declared: it waits for `make signoff RELEASE=1` and `make handoff` from
+clean clones of one commit.
 
 | figure | release 1.0 (r13) | release 1.1 candidate | run |
 |---|---|---|---|
-| slice outline | 1692.48 x 1058.40 um, 1.791 mm2 | 1583.04 x 990.36 um, 1.568 mm2 | r18 |
-| top's region (core less four slices) | 1.088 mm2 | 0.993 mm2 | r18 |
-| core | 3414.96 x 2416.80 um, 8.25 mm2 | 3196.08 x 2272.72 um, 7.26 mm2 | r18 |
-| slice cells, synthesis | 40,123 (719,029 um2) | 31,586 (587,659 um2) | r13, r17 |
-| slice cells, routed | 46,964 (883,791 um2) | 38,140 (737,218 um2) | r13, r18 (1) |
-| slice registers / clock gates | 7,128 / 4 | 6,405 / 732 | r13, r17 |
-| top cells, routed | 23,303 (509,513 um2) | 20,681 (490,247 um2) | r13, r18 |
-| top registers / clock gates | 5,256 / 14 | 5,256 / 264 | r13, r18 |
-| slice workload power | 55.6 mW | 29.2 mW with the gates on release 1.0's RTL and outline | r13, r16 |
-
-(1) r18's slice still had 56 registers of r17's step 3, which the candidate
-keeps again.
+| slice outline | 1692.48 x 1058.40 um, 1.791 mm2 | 1583.04 x 990.36 um, 1.568 mm2 | r19 |
+| top's region (core less four slices) | 1.088 mm2 | 0.993 mm2 | r19 |
+| core | 3414.96 x 2416.80 um, 8.25 mm2 | 3196.08 x 2272.72 um, 7.26 mm2 | r19 |
+| slice cells, synthesis | 40,123 (719,029 um2) | 31,586 (587,659 um2) | r13, r19 |
+| slice cells, routed | 46,964 (883,791 um2) | 38,299 (740,825 um2) | r13, r19 |
+| slice registers / clock gates | 7,128 / 4 | 6,405 / 732 | r13, r19 |
+| top cells, routed | 23,303 (509,513 um2) | 20,523 (490,314 um2) | r13, r19 |
+| top registers / clock gates | 5,256 / 14 | 5,256 / 264 | r13, r19 |
+| workload power, slice / top with four slices | 55.6 / 244.4 mW | 27.7 / 122.4 mW | r13, r19 |
 
 The core still misses 6.6 mm2 (`signoff/pending`): the registers stay scan
 flops (55% of the slice's cells), the SRAMs are full, and the spine's
