@@ -54,4 +54,6 @@ r18    bc2a2a8     slice      detailed route     +0.469    0         +0.066     
 r18    bc2a2a8     top        detailed route     +1.131    0         +0.084     --        0      490,247     outline 3196.08 x 2272.72 um, 7.26 mm2; placed +0.613
 r19    e67fa86     slice      sign-off           +0.757    0         +0.072     --        0      740,825     make signoff: SIGNOFF PASS; 31,586 cells; 1,567,779 um2 die, 66.3% routed; power 27.7 mW (was 55.6)
 r19    e67fa86     top        sign-off           +1.170    0         +0.069     --        0      490,314     make signoff: SIGNOFF PASS; core 7.26 mm2 (was 8.25); flat hold +0.032; power 122.4 mW
+r20    90f25be     slice      release            +0.757    0         +0.072     --        0      740,825     release 1.1: make signoff RELEASE=1, SIGNOFF PASS; record 18/18; hand-off read back
+r20    90f25be     top        release            +1.170    0         +0.069     --        0      490,314     release 1.1: SIGNOFF PASS; record 20/20; own checks pass; strict antenna deck 0; extra DRC rules pass; 1.0 rebuilt identical
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
