@@ -6,30 +6,35 @@ placed copies of the hardened pair slice ``lre_slice``. These notes are for
 the chip team that places, powers, clocks, constrains and tests the core.
 The ports and registers are described in the interface description
 (Kilnor-LRE interface) and the behaviour in the specification. The notes
-and their figures describe release 1.0 (commit f59d895, run r13).
+and their figures describe release 1.1 (commit 90f25be, run r20). Release
+1.1 has the ports, the pin order, the supply scheme and the scan protocol of
+release 1.0 on smaller outlines; the section Release 1.0 gives the figures
+that differ for a chip that integrates release 1.0 (commit f59d895, run
+r13).
 
 Outline and placement
 ---------------------
 
-The core is a rectangle of 3414.96 x 2416.80 um (8.25 mm2) with its origin
+The core is a rectangle of 3196.08 x 2272.72 um (7.26 mm2) with its origin
 at the lower left corner. It was laid out in orientation R0 and may be
 placed in R0, MX, MY or R180. The straps of its supply pins run east-west,
 so a rotation by 90 degrees is not supported.
 
 The four slices sit in the corners with their ring ports on the north and
 south edges of the core. Each ring port lies on the core edge straight
-above or below its slice pin, and its buffer stands in the 20 um strip
-between the slice and the core edge. The uplink, AHB-Lite, clock, reset and
+above or below its slice pin, and its buffer stands in the 16 um strip
+between the slice and the core edge. Each slice is 1583.04 x 990.36 um, and
+the two slices of a row stand 30 um apart. The uplink, AHB-Lite, clock, reset and
 scan pins sit on the west edge, between the slice rows. The east edge has
 no pins.
 
 =========  ===========  ===================
 instance   orientation  origin (um)
 =========  ===========  ===================
-u_slice0   R0           (0, 1338.40)
-u_slice1   R0           (1722.48, 1338.40)
-u_slice2   MX           (0, 20.00)
-u_slice3   MX           (1722.48, 20.00)
+u_slice0   R0           (0, 1266.36)
+u_slice1   R0           (1613.04, 1266.36)
+u_slice2   MX           (0, 16.00)
+u_slice3   MX           (1613.04, 16.00)
 =========  ===========  ===================
 
 Pins
@@ -43,17 +48,17 @@ are 0.72 x 0.2 um and alternate between Metal3 and Metal5.
 =====  ==============================================  ====  =================
 edge   ports                                           pins  position (um)
 =====  ==============================================  ====  =================
-north  ``p0_a_*`` (pair 0, port A)                     80    15.26 to 830.78
-north  ``p0_b_*``                                      80    861.50 to 1677.02
-north  ``p1_a_*``                                      80    1737.98 to 2553.50
-north  ``p1_b_*``                                      80    2584.22 to 3399.74
+north  ``p0_a_*`` (pair 0, port A)                     80    14.78 to 776.54
+north  ``p0_b_*``                                      80    806.30 to 1568.06
+north  ``p1_a_*``                                      80    1628.06 to 2389.82
+north  ``p1_b_*``                                      80    2419.58 to 3181.34
 south  ``p2_a_*``, ``p2_b_*``                          160   as pair 0
 south  ``p3_a_*``, ``p3_b_*``                          160   as pair 1
-west   ``ahb_*``                                       86    1082.66 to 1168.34
-west   ``hclk``, ``hresetn``, ``clk``, ``rst_n``,      5     1169.60 to 1173.38
+west   ``ahb_*``                                       86    1010.84 to 1096.52
+west   ``hclk``, ``hresetn``, ``clk``, ``rst_n``,      5     1097.36 to 1101.56
        ``test_mode``
-west   ``scan_en``, ``scan_in``, ``scan_out``          73    1174.64 to 1247.30
-west   ``up_rx_*``, ``up_tx_*``                        86    1248.14 to 1333.82
+west   ``scan_en``, ``scan_in``, ``scan_out``          73    1102.40 to 1175.06
+west   ``up_rx_*``, ``up_tx_*``                        86    1175.90 to 1261.58
 =====  ==============================================  ====  =================
 
 The exact pin shapes are in ``lre_top.lef``, which the read-back check
@@ -76,12 +81,15 @@ Power
 
 The core has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Its supply
 pins are TopMetal2 straps 4.0 um wide that run east-west over the whole
-width of the core (x from 4.80 to 3409.92 um). ``VDD`` and ``VSS``
-alternate 20 um apart, so each net repeats every 40 um: 60 straps of each
-net, the first ``VDD`` strap at y = 31.78 um and the first ``VSS`` strap at
-y = 11.78 um. Three further straps 2 um wide run over the west half, one
-along the south edge (``VDD`` at y = 5.00 um) and two along the north edge
-(``VDD`` at 2401.00 um, ``VSS`` at 2405.00 um).
+width of the core (x from 4.80 to 3191.04 um). ``VDD`` and ``VSS``
+alternate 20 um apart, so each net repeats every 40 um: 56 ``VDD`` straps
+from y = 31.78 to 2231.78 um and 57 ``VSS`` straps from y = 11.78 to
+2251.78 um (the lower edge of each strap). Over the west half, a ``VDD``
+strap 2 um wide runs along the south edge (y = 5.00 um, x from 4.80 to
+1586.38 um), and along the north edge a row of 4 um pieces about 50 um long
+at y = 2260.00 um alternates between ``VDD`` (15 pieces, the first at x =
+4.80 um) and ``VSS`` (15 pieces, the first at x = 67.74 um), up to x =
+1569.10 um. ``lre_top.lef`` gives every shape.
 
 The chip's grid must join every strap on TopMetal2, for example by
 continuing each strap past the east and west edges into a ring or into the
@@ -95,10 +103,10 @@ top-layer pins, so the drop in the chip's grid up to the core's TopMetal2
 straps comes on top of these figures.
 
 =========  ================  ==============================
-level      IR-drop budget    measured static drop (run r13)
+level      IR-drop budget    measured static drop (run r20)
 =========  ================  ==============================
 lre_slice  2.0%              0.061%
-lre_top    1.0%              0.038%
+lre_top    1.0%              0.029%
 =========  ================  ==============================
 
 Clocks
@@ -168,14 +176,17 @@ It is the insertion delay of the core's clock tree to the reference
 registers named in ``lre_top_func.sdc`` and ``lre_top_shift.sdc``, read on
 the routed netlist with each corner's parasitics and without derates. For
 example, a ring input at the slow corner may reach the core's pin up to
-2.35 + 2.8 = 5.15 ns after the ``clk`` edge at the core's clock pin.
+2.48 + 2.8 = 5.28 ns after the ``clk`` edge at the core's clock pin. The
+figures were read on the hand-off netlist and parasitics of run r20, at the
+reference registers ``u_stats.count[579]$_DFFE_PP0P_`` (``clk``) and
+``u_cdc_stats.snap_count[780]$_DFF_PN0_`` (``hclk``, behind a clock gate).
 
 ======  =========  =========
 corner  clk (ns)   hclk (ns)
 ======  =========  =========
-slow    2.35       1.12
-typ     1.48       0.71
-fast    1.00       0.48
+slow    2.48       1.44
+typ     1.65       0.91
+fast    1.17       0.61
 ======  =========  =========
 
 The timing views ``lre_top_CORNER.lib`` count that insertion delay into
@@ -194,12 +205,19 @@ controls the resets and clocks. Every chain shifts on the rising edge of
 its clock. ``lre_top_scan.txt`` lists each chain whole, the slices' flops
 with their instance names, from the scan input to the scan output.
 
+Synthesis adds a latch-based clock gate (``sg13g2_slgcp_1``) for each
+register bank that loads on one enable, besides the gates of the
+specification: 732 gates a slice and 264 at the top. ``test_mode`` drives
+the test enable of every gate, so every gate is open in shift and in capture
+with ``test_mode`` high; scan patterns then do not observe the gates'
+functional enables.
+
 ==========  ======  =====  ====================
 chains      clock   count  flops per chain
 ==========  ======  =====  ====================
 0 to 2      clk     3      1028
-3           hclk    1      1760
-4 to 35     clk     32     889 or 890
+3           hclk    1      2172
+4 to 35     clk     32     800 or 801
 ==========  ======  =====  ====================
 
 Antenna protection
@@ -214,11 +232,12 @@ count the gates inside the slice. The core's own abstract carries the same
 areas for its pins, so the chip's router can count the gates and drivers
 behind each core pin.
 
-In the layout of release 1.0, which is the layout of run r12, the top
-holds 1,559 such diodes (1,004 at slice inputs and 555 at gates that slice
-outputs drive). A copy of the kit's
-antenna deck that counts no diode joined only through a higher metal found
-no gate at or over the ratio of 200 in the top's GDS.
+In the layout of release 1.1 (run r20) the top holds 1,560 such diodes
+(1,004 at slice inputs and 556 at gates that slice outputs drive), and
+antenna repair adds 9 more. The stricter copy of the kit's antenna deck,
+which counts no diode joined only through a higher metal, found no gate at
+or over the ratio of 200 in release 1.1's top GDS (run r20), as it found
+none in release 1.0's (run r12).
 
 Metal fill and density
 ----------------------
@@ -283,62 +302,71 @@ figure must agree within 1% or 5 ps, whichever is larger.
 
 The check compares 1759 figures at each corner (setup and hold of every
 input, earliest and latest clock-to-output of every output, for each clock
-that reaches the port). On the layouts of release 1.0 (run r13, the same
-as run r12's) every corner passes:
+that reaches the port). On the hand-off of release 1.1 (run r20) every
+corner passes:
 
 ======  =====================  ================================================
 corner  worst difference (ps)  figure
 ======  =====================  ================================================
-slow    +10.9                  clock-to-output of ``scan_out[14]``, 5.27 ns
-slow    -4.2                   setup of ``p3_a_rx_tdata[28]``, -1.32 ns
-typ     +4.0                   setup of ``ahb_hready``, 0.82 ns
-fast    +3.7                   setup of ``ahb_hsel``, 0.50 ns
-fast    -3.3                   earliest clock-to-output of ``scan_out[18]``
+slow    -12.5                  earliest clock-to-output of ``scan_out[34]``,
+                               3.91 ns (1% is 39 ps)
+slow    +6.3                   setup of ``ahb_haddr[10]``, 1.70 ns
+typ     -4.5                   earliest clock-to-output of ``scan_out[32]``
+typ     +5.0                   setup of ``ahb_haddr[10]``, 0.99 ns
+fast    +3.6                   setup of ``ahb_haddr[6]``, 0.60 ns
+fast    -2.6                   earliest clock-to-output of ``scan_out[17]``
 ======  =====================  ================================================
 
-Release 1.1 in preparation
---------------------------
+On release 1.0's hand-off (run r13) the worst difference was +10.9 ps, the
+latest clock-to-output of ``scan_out[14]`` at the slow corner.
 
-Release 1.1 keeps the ports, the pin order and the supply scheme and shrinks
-both outlines. The figures below come from the candidate's layout (run r18)
-and hold until release 1.1 is declared; its hand-off views and the read-back
-check have not been built yet, so the supply straps and the timing models
-of release 1.1 are not given here.
+Release 1.0
+-----------
 
-The core is 3196.08 x 2272.72 um (7.26 mm2). The slices are 1583.04 x 990.36
-um, 16 um from the north and south edges, 30 um apart in a row.
+Release 1.0 (commit f59d895, run r13) has the same ports, pin order, supply
+scheme, clocks, resets, port budgets and scan protocol. Its hand-off views,
+built from that commit by ``make handoff``, give every shape and figure;
+these are the ones that differ from release 1.1:
 
-Synthesis adds clock gates for register banks that load on one enable (728
-a slice and 250 at the top in the candidate). ``test_mode`` opens every gate,
-as it opens the gates of release 1.0, so the scan protocol is unchanged. In
-capture with ``test_mode`` high the gates are open too, so scan patterns do
-not observe the gates' functional enables. The slice has 6,405 scan flops,
-800 or 801 to a chain.
+=============================  =============================================
+item                           release 1.0
+=============================  =============================================
+core                           3414.96 x 2416.80 um (8.25 mm2)
+slices                         1692.48 x 1058.40 um, 20 um from the north and
+                               south edges; origins (0, 1338.40),
+                               (1722.48, 1338.40), (0, 20.00),
+                               (1722.48, 20.00)
+north and south pins           ``p0_a_*`` 15.26 to 830.78, ``p0_b_*`` 861.50
+                               to 1677.02, ``p1_a_*`` 1737.98 to 2553.50,
+                               ``p1_b_*`` 2584.22 to 3399.74
+west pins                      ``ahb_*`` from 1082.66, ``up_rx_*`` and
+                               ``up_tx_*`` up to 1333.82, in the same order
+supply straps                  60 of each net across x 4.80 to 3409.92 um,
+                               first ``VDD`` at y = 31.78, first ``VSS`` at
+                               11.78; 2 um straps along the south edge
+                               (``VDD``, y = 5.00) and the north edge
+                               (``VDD`` 2401.00, ``VSS`` 2405.00)
+clock arrival, clk / hclk      slow 2.99 / 1.40 ns, typ 1.90 / 0.90, fast
+                               1.29 / 0.62, at the reference registers
+                               ``u_stats.count[172]$_DFFE_PP0P_`` and
+                               ``u_cdc_stats.snap_count[229]$_DFF_PN0_``
+static IR drop                 slice 0.061%, top 0.038%
+clock gates                    the specification's only: 4 a slice, 14 at
+                               the top
+scan chains                    top 1028, 1028, 1028 and 2172 (``hclk``)
+                               flops, as in release 1.1; 891 in every
+                               slice chain
+=============================  =============================================
 
-=========  ===========  ===================
-instance   orientation  origin (um)
-=========  ===========  ===================
-u_slice0   R0           (0, 1266.36)
-u_slice1   R0           (1613.04, 1266.36)
-u_slice2   MX           (0, 16.00)
-u_slice3   MX           (1613.04, 16.00)
-=========  ===========  ===================
-
-=====  ==============================================  ====  =================
-edge   ports                                           pins  position (um)
-=====  ==============================================  ====  =================
-north  ``p0_a_*`` (pair 0, port A)                     80    14.78 to 776.54
-north  ``p0_b_*``                                      80    806.30 to 1568.06
-north  ``p1_a_*``                                      80    1628.06 to 2389.82
-north  ``p1_b_*``                                      80    2419.58 to 3181.34
-south  ``p2_a_*``, ``p2_b_*``                          160   as pair 0
-south  ``p3_a_*``, ``p3_b_*``                          160   as pair 1
-west   ``ahb_*``                                       86    1010.84 to 1096.52
-west   ``hclk``, ``hresetn``, ``clk``, ``rst_n``,      5     1097.36 to 1101.56
-       ``test_mode``
-west   ``scan_en``, ``scan_in``, ``scan_out``          73    1102.40 to 1175.06
-west   ``up_rx_*``, ``up_tx_*``                        86    1175.90 to 1261.58
-=====  ==============================================  ====  =================
+Correction to release 1.0's notes: they gave clock arrivals of 2.35 / 1.12,
+1.48 / 0.71 and 1.00 / 0.48 ns and chains of 1760 flops (chain 3) and 889
+or 890 (slice chains). Those figures were written from an earlier layout
+and not read again on release 1.0's. The figures above were read on
+release 1.0's hand-off views, rebuilt from commit f59d895 in run r20 with
+the same SHA-256 as release 1.0's (every file but the GDS, whose header
+carries its write time). Release 1.0's hand-off files themselves were
+right: its SDC files carry the reference registers, and its timing views
+count the insertion delay into every arc.
 
 Open items
 ----------
@@ -346,8 +374,9 @@ Open items
 =================================================  ===========================================
 item                                               figure
 =================================================  ===========================================
-core area                                          8.25 mm2 against 6.6 mm2 planned, since the
-                                                   slices follow their measured cell area
+core area                                          7.26 mm2 against 6.6 mm2 planned (release
+                                                   1.0: 8.25 mm2), since the slices follow their
+                                                   measured cell area
 metal fill and density                             not checked, left to the chip
 IR drop with the chip's bumps or pads              not run
 =================================================  ===========================================

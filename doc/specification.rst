@@ -818,7 +818,8 @@ Release 1.1, with inferred clock gates and about 750 registers fewer,
 routed 737,031 um2 in a trial, which needs a core of 1,546,300 um2: a slice
 of 1583.04 x 990.36 um (1.568 mm2). Laid out on it, the cells are 63.4% of
 the free core after placement and 66.0% after routing (run r18). That trial
-had 56 registers fewer than the final RTL (r17, step 3). The lowest
+had 56 registers fewer than the final RTL (r17, step 3); release 1.1, with
+them, routed 740,825 um2 on the same outline, 66.3% (runs r19 and r20). The lowest
 outline that the strips allow is 944 um high: the 784 um SRAM strips, the
 150 um band and the core margins.
 
@@ -924,17 +925,17 @@ slice outline follows its new cell area at 66% by the rule of Floorplan and
 clocking, and the top's outline follows the slices and the spine.
 
 =====================  ===========  ==============  ==============  ==================
-item                   release 1.0  planned 1.1     laid out (r18)  needed for 6.6 mm2
+item                   release 1.0  planned 1.1     release 1.1     needed for 6.6 mm2
 =====================  ===========  ==============  ==============  ==================
-slice cells, routed    0.884 mm2    0.74 mm2        0.737 mm2       0.68 mm2
+slice cells, routed    0.884 mm2    0.74 mm2        0.741 mm2       0.68 mm2
 slice                  1.791 mm2    1.57 mm2        1.568 mm2       1.49 mm2
 top cells, routed      0.51 mm2     0.49 mm2        0.490 mm2       0.42 mm2
 top's region           1.09 mm2     1.0 mm2         0.993 mm2       0.64 mm2
 core                   8.25 mm2     7.3 mm2         7.26 mm2        6.6 mm2
 =====================  ===========  ==============  ==============  ==================
 
-The planned figures were set after the review of this plan and the trials
-of run records r16 and r17. The core stays 0.66 mm2 over 6.6 mm2, for two
+The release 1.1 column is the layout of run r20. The planned figures were
+set after the review of this plan and the trials of run records r16 and r17. The core stays 0.66 mm2 over 6.6 mm2, for two
 reasons. The registers that the specification fixes stay scan flops (55% of
 the slice's cells), and the SRAMs are full, with the kit's smallest SRAM as
 large as 800 scan flops. The spine's height is set by its east-west wiring,

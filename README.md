@@ -11,80 +11,98 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Main holds the candidate for release 1.1 (below), which recovers core area:
-7.26 mm2 against release 1.0's 8.25 mm2. One `make signoff` from a clean
-clone of its design commit e67fa86 (run r19) gave **SIGNOFF PASS lre_slice**
-and **SIGNOFF PASS lre_top**. The slice's own checks passed there; the
-outcome of the top's own checks and of the four-state reset check in that run
-was lost with its machine, and CI's dry run of commit 04058b2, on the same
-layouts, passed them (flat timing across the hierarchy, scan shift through
-every chain, the four-state reset check, hold-buffer share, utilization and
-channels, the approved cell list and TopMetal2 spacing). Release 1.1 is not declared yet: its release run and
-hand-off views are still to come. Release 1.0 (below) stays signed off at
-commit f59d895 (run r13). The core area misses the requirements in both.
-The RTL was frozen at commit 8ff80d7 and changed once for release 1.0, for
-three weaknesses that bench cases showed (r11, and the specification's RTL
-freeze section), and once for release 1.1's area (r17). The table gives each
-target against the candidate's figure of run r19 unless it names another run;
-`runs/runs.rst` lists the runs.
+Release 1.1 is commit 90f25be (below), which recovers core area: 7.26 mm2
+against release 1.0's 8.25 mm2. One `make signoff RELEASE=1` from a clean
+clone of it (run r20) gave **SIGNOFF PASS lre_slice** and **SIGNOFF PASS
+lre_top** against the release bars, with every own check passing (flat
+timing across the hierarchy, scan shift through every chain, the four-state
+reset check, hold-buffer share, utilization and channels, the approved cell
+list and TopMetal2 spacing), and `make handoff` from another clean clone
+rebuilt both levels' views and read them back (r20). Release 1.0 (below)
+stays signed off at commit f59d895 (run r13). The core area misses the
+requirements in both. The RTL was frozen at commit 8ff80d7 and changed once
+for release 1.0, for three weaknesses that bench cases showed (r11, and the
+specification's RTL freeze section), and once for release 1.1's area (r17).
+The table gives each target against release 1.1's figure of run r20 unless
+it names another run; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.757 ns (func), +2.345 ns (shift); top +1.170 ns (func), +1.957 ns (shift); TNS 0 | r19 |
-| hold, all corners | >= 0 | slice +0.072 ns, top +0.069 ns (worst, at the fast corner) | r19 |
-| fabric clock | 10.0 ns | in the top's figures above | r19 |
-| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns (the top's view without `scan_en` setup, see the constraints document) | r18, `make report-LEVEL` |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r19 |
-| ring pass-through | at most 9 cycles | 8 cycles | r19 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.757 ns (func), +2.345 ns (shift); top +1.170 ns (func), +1.957 ns (shift); TNS 0 | r20 |
+| hold, all corners | >= 0 | slice +0.072 ns, top +0.069 ns (worst, at the fast corner) | r20 |
+| fabric clock | 10.0 ns | in the top's figures above | r20 |
+| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns (the top's view without `scan_en` setup, see the constraints document) | r18 (same RTL and outlines as r20), `make report-LEVEL` |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r20 |
+| ring pass-through | at most 9 cycles | 8 cycles | r20 |
 | receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate); an idle queue takes 386% of line rate (top bench, run fast_receive) | r11, r13 |
-| slice utilization | 66% | 66.3% routed on 1583.04 x 990.36 um | r19 |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r19 |
-| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 31,586 / 13,940 at synthesis (WAYS 2) | r19 |
-| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r19 |
-| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r19 |
-| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r19 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain, every clock gate opened by `test_mode` | r19 |
-| cells outside the approved list | none | none in the final netlists of both levels | r19 |
-| hold buffers | under 2% of cell area | slice 0.81%, top 0.94% | r19 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.061%, top 0.029% (each level's own top-layer pins as ideal supplies) | r19 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r19 |
-| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives, 1,565 antenna diodes in the routed top with those of antenna repair; sign-off's antenna check passes. The stricter deck of r10 was not run on release 1.1's layouts | r19 |
-| flat timing, top with four slices | slack >= 0 | func setup +0.693 ns (slow), hold +0.032 ns (fast); shift +1.852 / +0.032 ns | r19 |
-| coverage, lines and branches | 90% | slice 98.8% / 97.6%, top 97.9% / 96.2% | r19 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 75% (15 of 20), top 93% (28 of 30) / 100% (20 of 20); survivors read in r18 and r19 | r19 |
-| power, workload at 8 ns | -- | slice 27.7 mW, top 122.4 mW with four slices (release 1.0: 55.6 and 244.4 mW) | r19 |
+| slice utilization | 66% | 66.3% routed on 1583.04 x 990.36 um | r20 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r20 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 31,586 / 13,940 at synthesis (WAYS 2) | r20 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r20 |
+| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r20 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r20 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain, every clock gate opened by `test_mode` | r20 |
+| cells outside the approved list | none | none in the final netlists of both levels | r20 |
+| hold buffers | under 2% of cell area | slice 0.81%, top 0.94% | r20 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.061%, top 0.029% (each level's own top-layer pins as ideal supplies) | r20 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r20 |
+| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives, 1,565 antenna diodes in the routed top with those of antenna repair; sign-off's antenna check passes, and the stricter deck of r10 finds no gate at or over 200 in the top's GDS | r20 |
+| flat timing, top with four slices | slack >= 0 | func setup +0.693 ns (slow), hold +0.032 ns (fast); shift +1.852 / +0.032 ns | r20 |
+| coverage, lines and branches | 90% | slice 98.8% / 97.6%, top 97.9% / 96.2% | r20 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 75% (15 of 20), top 93% (28 of 30) / 100% (20 of 20); survivors read in r18 and r20, listed since the benches are fixed for release 1.1 | r20 |
+| power, workload at 8 ns | -- | slice 27.7 mW, top 122.4 mW with four slices (release 1.0: 55.6 and 244.4 mW) | r20 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
 the first estimate of 28,000 cells, and two ways came nearest (r01). The
 specification (Sizes) states the planned sizes that follow: 41,000 cells a
 slice, 16,000 at the top and 16 SRAMs in the core.
 
-## Release 1.1 (in preparation): area recovery
+## Release 1.1: area recovery
 
-Main now holds the candidate for release 1.1, which recovers core area at
-its causes with the function and the benches unchanged (specification, Area
-plan for release 1.1; design review A1 to A9). Synthesis infers clock gates
-for register banks that load on one enable, the slice's RTL holds 723
-registers fewer, and both outlines follow. Release 1.0 stays buildable from
-commit f59d895. `make signoff` from a clean clone passed at both levels (r19). Release 1.1
-is not declared: it waits for `make signoff RELEASE=1` and `make handoff` from
-clean clones of one commit.
+Release 1.1 is commit 90f25be. It recovers core area at its causes with the
+function and the benches unchanged (specification, Area plan for release
+1.1; design review A1 to A9). Synthesis infers clock gates for register
+banks that load on one enable, the slice's RTL holds 723 registers fewer,
+and both outlines follow. `make signoff` from a clean clone of its design
+commit e67fa86 wrote the record `runs/signoff.csv` (r19). `make signoff
+RELEASE=1` from a clean clone of 90f25be passed at both levels against that
+record (r20, 1 h 07 min on eight cores), `make handoff` from another clean
+clone built and read back both levels' views (r20), and CI's dry run of
+90f25be passed in 47 minutes. The integration notes give the new outlines,
+pins, supply straps and clock arrivals. Release 1.0 stays buildable from
+commit f59d895.
 
-| figure | release 1.0 (r13) | release 1.1 candidate | run |
+| figure | release 1.0 (r13) | release 1.1 (r20) | run |
 |---|---|---|---|
-| slice outline | 1692.48 x 1058.40 um, 1.791 mm2 | 1583.04 x 990.36 um, 1.568 mm2 | r19 |
-| top's region (core less four slices) | 1.088 mm2 | 0.993 mm2 | r19 |
-| core | 3414.96 x 2416.80 um, 8.25 mm2 | 3196.08 x 2272.72 um, 7.26 mm2 | r19 |
-| slice cells, synthesis | 40,123 (719,029 um2) | 31,586 (587,659 um2) | r13, r19 |
-| slice cells, routed | 46,964 (883,791 um2) | 38,299 (740,825 um2) | r13, r19 |
-| slice registers / clock gates | 7,128 / 4 | 6,405 / 732 | r13, r19 |
-| top cells, routed | 23,303 (509,513 um2) | 20,523 (490,314 um2) | r13, r19 |
-| top registers / clock gates | 5,256 / 14 | 5,256 / 264 | r13, r19 |
-| workload power, slice / top with four slices | 55.6 / 244.4 mW | 27.7 / 122.4 mW | r13, r19 |
+| slice outline | 1692.48 x 1058.40 um, 1.791 mm2 | 1583.04 x 990.36 um, 1.568 mm2 | r20 |
+| top's region (core less four slices) | 1.088 mm2 | 0.993 mm2 | r20 |
+| core | 3414.96 x 2416.80 um, 8.25 mm2 | 3196.08 x 2272.72 um, 7.26 mm2 | r20 |
+| slice cells, synthesis | 40,123 (719,029 um2) | 31,586 (587,659 um2) | r13, r20 |
+| slice cells, routed (fill left out) | 46,964 (883,791 um2) | 38,299 (740,825 um2) | r13, r20 |
+| slice registers / clock gates | 7,128 / 4 | 6,405 / 732 | r13, r20 |
+| top cells, routed (fill left out) | 23,303 (509,513 um2) | 20,800 (490,314 um2) | r13, r20 |
+| top registers / clock gates | 5,256 / 14 | 5,256 / 264 | r13, r20 |
+| workload power, slice / top with four slices | 55.6 / 244.4 mW | 27.7 / 122.4 mW | r13, r20 |
 
-The core still misses 6.6 mm2 (`signoff/pending`): the registers stay scan
-flops (55% of the slice's cells), the SRAMs are full, and the spine's
-height of 260 um is set by its east-west wiring, not by its cells.
+Closed at this release: everything that release 1.0 closed, on the new
+outlines (timing in both modes at every corner with TNS 0, hold, DRC with
+the kit's extra rules in a separate run on the same layouts (r20), LVS,
+antennas, IR drop from each level's own pins, the approved cell list, scan
+through every chain with every clock gate opened by `test_mode`, flat timing
+across the hierarchy, coverage and mutants at both levels, and the hand-off
+views).
+
+Open at this release:
+
+- core area, 7.26 mm2 against the 6.6 mm2 of the requirements, the only row
+  of `signoff/pending`: the registers stay scan flops (55% of the slice's
+  cells), the SRAMs are full, and the spine's height of 260 um is set by its
+  east-west wiring, not by its cells. The locked die-area goals are met;
+- metal fill and density, left to the chip and not checked here;
+- IR drop with the chip's bumps or pads, not run;
+- mutants: the slice's eight survivors (read in r18) and the top's two
+  (a drop counter's bit 9, the age saturation of a table way; read in r20)
+  have no test, since the benches are fixed for this release.
 
 ## Release 1.0
 
@@ -116,6 +134,11 @@ Open at this release:
   the reading of each). After the release, the slice bench's case
   `skip_step` (commit 884ab5f, run r14) catches survivor 97, which loses
   frames; six remain. No whole sign-off run has been made on that commit.
+
+Release 1.0's integration notes gave stale clock arrivals and chain lengths,
+written from an earlier layout. Release 1.0 was rebuilt from f59d895 with
+the same hand-off files (r20), and the integration notes (section Release
+1.0) now give the figures read on them.
 
 ## Layout of the repository
 
