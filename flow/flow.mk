@@ -292,7 +292,7 @@ ci-flow:
 # Each own check must fail on its bad case, for every fault placed in it
 FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south edge" "not under the east region" \
 	"0 scan chains" "not scan flops" "highest routing layer" "grid on" "macros overlap" "outside the core" \
-	"not fixed" "off the site grid" "no supply net"
+	"not fixed" "off the site grid" "no supply net" "from every spare group"
 CELL_LIST_FAULTS := sg13g2_nand4_1 sg13g2_mux4_1 sg13g2_dlygate4sd3_1 sg13g2_ebufn_2 lre_unknown_macro
 
 .PHONY: check-floorplan-cases check-cell-list-cases

@@ -54,6 +54,7 @@ check-routed-cases:
 	$(call routed_case,routed_slack.txt,routed_pending_slack,0,OPEN  slack: setup at slow: -0.042 ns)
 	$(call routed_case,routed_good.txt,routed_pending_slack,1,FAIL  slack: the pending row flow-slack-lre_slice has nothing under it and must be removed)
 	$(call routed_case,routed_unconstrained.txt,routed_pending_none,1,FAIL  unconstrained: func: 2 unconstrained endpoints)
+	$(call routed_case,routed_unclocked.txt,routed_pending_none,1,FAIL  unconstrained: func: 1 unclocked register/latch pins (spare_g001_sdfrbpq/CLK))
 	$(call routed_case,routed_unmatched.txt,routed_pending_none,1,FAIL  unmatched: flow: [WARNING STA-0366] port 'a_rx_tdata_old' not found.)
 	$(call routed_case,routed_macros.txt,routed_pending_none,1,FAIL  macros: u_engine.u_way0.u_macro at)
 	$(call routed_case,routed_macros.txt,routed_pending_none,1,FAIL  macros: u_engine.u_way1.u_macro overlaps u_engine.u_win0.u_macro)

@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -88,10 +89,21 @@ def is_flop(inst):
     return re.match(r"sg13g2_s?df", inst.getMaster().getName()) is not None
 
 
+# Spare cells are named spare_GROUP_KIND, such as spare_g012_nand2
+SPARE = re.compile(r"spare_(g\d+)_")
+
+
+def is_free_spare(inst):
+    """A spare cell whose outputs have no net: one that no change has taken into use."""
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    return SPARE.match(inst.getName()) is not None and all(iterm.getNet() is None for iterm in outputs)
+
+
 def check_utilization(block, target, check):
     core = box(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    macro_area = cell_area = fill_area = 0.0
+    macro_area = cell_area = fill_area = spare_area = 0.0
+    spares = 0
     for inst in block.getInsts():
         llx, lly, urx, ury = box(block, inst.getBBox())
         if is_macro(inst):
@@ -102,9 +114,14 @@ def check_utilization(block, target, check):
             fill_area += (urx - llx) * (ury - lly)
         else:
             cell_area += (urx - llx) * (ury - lly)
+            if SPARE.match(inst.getName()):
+                spare_area += (urx - llx) * (ury - lly)
+                spares += 1
     utilization = 100.0 * cell_area / (core_area - macro_area)
     print(f"utilization {utilization:.1f} % ({cell_area:.0f} um2 of cells, {core_area - macro_area:.0f} um2 free, "
           f"{fill_area:.0f} um2 of fill left out)")
+    print(f"utilization without spare cells {100.0 * (cell_area - spare_area) / (core_area - macro_area):.1f} % "
+          f"({spares} spare cells, {spare_area:.0f} um2)")
     if target:
         check.expect(target[0] <= utilization <= target[1],
                      f"utilization {utilization:.1f} % is outside {target[0]} to {target[1]} %")
@@ -279,6 +296,41 @@ def check_top(block, target, margin, check):
             check.expect(side == "west" and spine[0] <= y <= spine[1], f"port {name} is on the {side} edge at y {y:.1f}")
 
 
+def check_spares(block, settings, check):
+    """Every standard cell lies within the spare radius of a spare group's centre."""
+    radius = settings.get("LRE_SPARE_RADIUS")
+    if not check.expect(radius, "no spare radius (LRE_SPARE_RADIUS) in the settings"):
+        return
+    radius = float(radius)
+    groups = collections.defaultdict(list)
+    cells = []
+    free = 0
+    for inst in block.getInsts():
+        if is_macro(inst) or inst.getMaster().getType() == "CORE_SPACER":
+            continue
+        found = SPARE.match(inst.getName())
+        llx, lly, urx, ury = box(block, inst.getBBox())
+        if found:
+            groups[found.group(1)].append((llx, lly, urx, ury))
+            free += is_free_spare(inst)
+        else:
+            cells.append((inst.getName(), (llx + urx) / 2, (lly + ury) / 2))
+    centres = []
+    for boxes in groups.values():
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    far = []
+    farthest = 0.0
+    for name, x, y in cells:
+        distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+        farthest = max(farthest, distance)
+        if distance > radius:
+            far.append(name)
+    print(f"spare cells: {len(groups)} groups, {sum(len(b) for b in groups.values())} cells of which {free} free, "
+          f"farthest standard cell {farthest:.1f} um from a group (limit {radius:g} um)")
+    check.expect(not far, f"{len(far)} standard cells lie farther than {radius:g} um from every spare group, such as {far[:3]}")
+
+
 def driven_through_buffers(net, depth=48):
     """Loads reached from net through buffers and inverters, with the number of inversions."""
     reached = []
@@ -316,7 +368,10 @@ def read_chains(path):
 
 def check_scan(block, chains, target, sync_pattern, check):
     check.expect(len(chains) == target["chains"], f"{len(chains)} scan chains, {target['chains']} expected")
-    flops = {inst.getName(): inst for inst in block.getInsts() if is_flop(inst)}
+    # A free spare flop stays off the chains until a change takes it into use
+    flops = {inst.getName(): inst for inst in block.getInsts() if is_flop(inst) and not is_free_spare(inst)}
+    spares = sum(1 for inst in block.getInsts() if is_flop(inst) and is_free_spare(inst))
+    print(f"scan: {spares} free spare flops on no chain")
     plain = [name for name, inst in flops.items() if not inst.getMaster().getName().startswith("sg13g2_sdf")]
     check.expect(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
     seen = collections.Counter()
@@ -440,6 +495,7 @@ def main():
         check_slice(block, settings, check)
     else:
         check_top(block, target, float(settings.get("LRE_RING_MARGIN", 0)), check)
+    check_spares(block, settings, check)
     check_scan(block, read_chains(arguments.scan), target, settings["LRE_SYNC_PATTERN"], check)
     check_layers(block, settings, target, check)
 

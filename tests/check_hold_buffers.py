@@ -15,6 +15,10 @@ import check_cell_list  # noqa: E402
 HOLD_PATTERN = r"hold[0-9]+"
 TREE_PATTERN = r"clkbuf_.*"
 
+# Spare cells (spare_g012_buf and the like) serve no function until a change takes
+# them into use, so they count neither as hold buffers nor in the standard-cell area
+SPARE_PATTERN = r"spare_g[0-9]+_.*"
+
 # Physical-only cells, which the standard-cell area leaves out
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ENDCAP", "PRE", "POST", "TOPLEFT", "TOPRIGHT", "BOTTOMLEFT", "BOTTOMRIGHT"}
 
@@ -100,6 +104,8 @@ def main():
 
     hold = re.compile(arguments.hold_pattern)
     tree = re.compile(arguments.tree_pattern)
+    spare = re.compile(SPARE_PATTERN)
+    spare_count = 0
     cell_area = 0.0
     cell_count = 0
     hold_area = 0.0
@@ -108,6 +114,9 @@ def main():
     for name, master in instances:
         words, area = macros[master]
         if not words or words[0] != "CORE" or PHYSICAL_CLASSES.intersection(words[1:]):
+            continue
+        if spare.fullmatch(leaf(name)):
+            spare_count += 1
             continue
         cell_area += area
         cell_count += 1
@@ -129,7 +138,7 @@ def main():
     verdict = "PASS" if share < arguments.limit else "FAIL"
     kinds = ", ".join(f"{master} {count}" for master, count in sorted(hold_cells.items())) or "none"
     print(f"hold buffers: {source} ({design})")
-    print(f"  standard cells   {cell_area:12.1f} um2 in {cell_count} cells (fill, decap and tap cells left out)")
+    print(f"  standard cells   {cell_area:12.1f} um2 in {cell_count} cells (fill, decap, tap and {spare_count} spare cells left out)")
     print(f"  hold buffers     {hold_area:12.1f} um2 in {sum(hold_cells.values())} cells ({kinds})")
     print(f"  share            {share:12.2f} %   limit {arguments.limit:.2f} %")
     print(f"hold buffers: {verdict}")

@@ -4,6 +4,7 @@
 # Keys of signoff/pending that hold one class of fault open at one level (LEVEL is
 # lre_slice or lre_top). A row whose class passes must be removed, and fails the check.
 #   flow-unconstrained-LEVEL  check_setup finds an untimed endpoint, port or clock pin in a sign-off mode
+#                             (the tied clock pin of a free spare flop, spare_gNNN_*, is not counted)
 #   flow-unmatched-LEVEL      reading the SDC warns of an object or a list that matches nothing
 #   flow-macros-LEVEL         a macro lies outside the die, overlaps another or is not FIRM or LOCKED
 #   flow-supply-LEVEL         a supply pin of an instance is on no net, or on a net of the other supply
@@ -26,6 +27,7 @@ PLAIN_MESSAGE = re.compile(r"^(Warning|Error): ")
 CHECK_HEADER = re.compile(r"^Warning: There (?:is|are) (\d+) (.+)\.$")
 MISSING_INPUT_DELAY = re.compile(r"^input ports? missing set_input_delay$")
 UNCONSTRAINED_ENDPOINTS = re.compile(r"^unconstrained endpoints?$")
+UNCLOCKED_PINS = re.compile(r"^unclocked register/latch pins?$")
 MATCHES_NOTHING = re.compile(r"not found|nothing|is empty")
 SHOWN = 5
 
@@ -58,6 +60,7 @@ def new_view(name, database):
         "timed_inputs": set(),
         "timed_endpoints": set(),
         "unloaded_ports": set(),
+        "spare_clocks": set(),
         "die": None,
         "macros": [],
         "supply_pins": None,
@@ -127,6 +130,8 @@ def read_report(path):
             view["timed_endpoints"].add(fields[0])
         elif key == "unloaded-port" and len(fields) == 1:
             view["unloaded_ports"].add(fields[0])
+        elif key == "spare-clock" and len(fields) == 1:
+            view["spare_clocks"].add(fields[0])
         elif key == "die" and len(fields) == 4:
             view["die"] = [number(field, line_number) for field in fields]
         elif key == "macro" and len(fields) == 7:
@@ -212,6 +217,8 @@ def judge(views, modes, corners):
                 excused = view["timed_inputs"]
             elif UNCONSTRAINED_ENDPOINTS.match(check["what"]):
                 excused = view["unloaded_ports"] | view["timed_endpoints"]
+            elif UNCLOCKED_PINS.match(check["what"]):
+                excused = view["spare_clocks"]
             items = [item for item in check["items"] if item not in excused]
             if items or check["count"] != len(check["items"]):
                 count = check["count"] - (len(check["items"]) - len(items))
@@ -220,6 +227,9 @@ def judge(views, modes, corners):
     bounded = sorted(set().union(*(views[mode]["timed_inputs"] | views[mode]["timed_endpoints"] for mode in modes)))
     if bounded:
         notes["unconstrained"] += f"; timed by set_max_delay alone: {shown(bounded)}"
+    spares = sorted(set().union(*(views[mode]["spare_clocks"] for mode in modes)))
+    if spares:
+        notes["unconstrained"] += f"; clock pins of free spare flops, tied: {len(spares)}"
     unloaded = sorted(set().union(*(views[mode]["unloaded_ports"] for mode in modes)))
     if unloaded:
         notes["unconstrained"] += f"; inputs that drive nothing: {shown(unloaded)}"

@@ -61,13 +61,24 @@ export MAX_ROUTING_LAYER = Metal5
 export LRE_SCAN_CHAINS = clk:0-7
 export LRE_SYNC_PATTERN = (^|[./])(stage[12]|sync_assert)(_reg)?([^A-Za-z0-9_]|$$)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LRE_FLOW_DIR)/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scripts/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scripts/slice_post_place.tcl
+export LRE_SCAN_ENABLE_TCL = $(LRE_FLOW_DIR)/scripts/scan_enable_tree.tcl
+export LRE_SPARE_CELLS_TCL = $(LRE_FLOW_DIR)/scripts/spare_cells.tcl
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export LRE_CLOCK_LEAD_TCL = $(LRE_FLOW_DIR)/scripts/pre_cts.tcl
 export POST_RESIZE_TCL = $(LRE_FLOW_DIR)/scripts/place_repair.tcl
+
+# Spare cells: groups within 150 um of every cell, each with gates of two and
+# three inputs, a mux, the scan flop that registers become, and a tie-high cell
+# (specification, Spare cells)
+export LRE_SPARE_RADIUS = 150
+export LRE_SPARE_MARGIN = 5
+export LRE_SPARE_TIE = sg13g2_tielo
+export LRE_SPARE_KINDS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 \
+	sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1 sg13g2_tiehi
 
 # Clock tree: buffers of drive 4 and up, Liberty's fanout limit of 8 at the leaves,
 # the router's own options (a skew bound, latencies built as skew), and the SRAM

@@ -63,10 +63,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LRE_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scripts/top_post_place.tcl
 export LRE_SCAN_ENABLE_TCL = $(LRE_FLOW_DIR)/scripts/scan_enable_tree.tcl
 export LRE_RING_BUFFERS_TCL = $(LRE_FLOW_DIR)/scripts/ring_buffers.tcl
+export LRE_SPARE_CELLS_TCL = $(LRE_FLOW_DIR)/scripts/spare_cells.tcl
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# Spare cells: groups within 150 um of every cell, full groups in the spine and
+# groups without the flop, mux and wide gates in the ring strips, which hold only
+# the ring ports' buffers (specification, Spare cells)
+export LRE_SPARE_RADIUS = 150
+export LRE_SPARE_MARGIN = 5
+export LRE_SPARE_TIE = sg13g2_tielo
+export LRE_SPARE_KINDS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 \
+	sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1 sg13g2_tiehi
+export LRE_SPARE_EDGE_KINDS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_tiehi
 
 # Clock tree: buffers of drive 4 and up, Liberty's fanout limit of 8 at the leaves,
 # and the router's own options (a skew bound). The slices' clock pins are balanced

@@ -23,6 +23,9 @@ proc draw {} {
     incr group
   }
   gui::clear_selections
+
+  # Spare cells in the selection color
+  select -type Inst -name "spare_*"
   save_image -width 800 $::env(LRE_PICTURE)
 }
 

@@ -60,9 +60,35 @@ if {$view ne "flow"} {
   foreach line [split $checks "\n"] {
     if {[regexp {^\S} $line]} {
       set listing {}
-      regexp {input ports? missing set_input_delay|unconstrained endpoints?} $line listing
+      regexp {input ports? missing set_input_delay|unconstrained endpoints?|unclocked register/latch pins?} $line listing
     } elseif {$listing ne "" && [string trim $line] ne ""} {
       set name [string trim $line]
+      # A free spare flop (no net on its outputs) has its clock pin on its group's tie cell
+      if {[string match unclocked* $listing]} {
+        lassign [split $name /] inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [regexp {^spare_g[0-9]+_} $inst_name]} {
+          set free 1
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+              set free 0
+            }
+          }
+          set net [[$inst findITerm $pin_name] getNet]
+          set tied 0
+          if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+              if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+              }
+            }
+          }
+          if {$free && $tied} {
+            emit "spare-clock $name"
+          }
+        }
+        continue
+      }
       set port [get_ports -quiet $name]
       if {[llength $port] != 1} {
         # A block's pin counts as constrained where a set_max_delay bounds the

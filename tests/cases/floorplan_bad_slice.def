@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1830000 1140000 ) ;
 ROW ROW_0 CoreSite 4800 3780 N DO 3792 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 4800 1134000 N DO 3792 BY 1 STEP 480 0 ;
-COMPONENTS 11 ;
+COMPONENTS 14 ;
     - u_engine.u_way0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 4800 207900 ) W ;
     - u_engine.u_way1.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 183840 207900 ) W ;
     - u_engine.u_win0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 305280 207900 ) W ;
@@ -18,6 +18,9 @@ COMPONENTS 11 ;
     - u_spare1.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 1750080 207900 ) W ;
     - u_engine.hit_q$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 124800 400680 ) N ;
     - u_queue.count$_DFF_PP0_ sg13g2_dfrbpq_1 + PLACED ( 1400160 120960 ) N ;
+    - spare_g000_tielo sg13g2_tielo + PLACED ( 134400 400680 ) N ;
+    - spare_g000_inv sg13g2_inv_2 + PLACED ( 136320 400680 ) N ;
+    - spare_g000_sdfrbpq sg13g2_sdfrbpq_1 + PLACED ( 138240 400680 ) N ;
 END COMPONENTS
 PINS 8 ;
     - a_rx_tdata[0] + NET a_rx_tdata[0] + DIRECTION INPUT + USE SIGNAL
@@ -53,7 +56,7 @@ PINS 8 ;
         + LAYER Metal4 ( -100 -360 ) ( 100 360 )
         + FIXED ( 116160 360 ) N ;
 END PINS
-NETS 8 ;
+NETS 9 ;
     - a_rx_tdata[0] ( PIN a_rx_tdata[0] ) ;
     - b_rx_tdata[0] ( PIN b_rx_tdata[0] ) ;
     - il_up_tvalid ( PIN il_up_tvalid ) ;
@@ -62,5 +65,7 @@ NETS 8 ;
     - scan_en ( PIN scan_en ) ;
     - scan_in[0] ( PIN scan_in[0] ) ;
     - scan_out[0] ( PIN scan_out[0] ) ;
+    - spare_g000_tie ( spare_g000_tielo L_LO ) ( spare_g000_inv A ) ( spare_g000_sdfrbpq D )
+      ( spare_g000_sdfrbpq SCD ) ( spare_g000_sdfrbpq SCE ) ( spare_g000_sdfrbpq RESET_B ) ( spare_g000_sdfrbpq CLK ) ;
 END NETS
 END DESIGN
