@@ -861,6 +861,129 @@ each) and four at the top (three on ``clk``, one on ``hclk``). No chain ends
 on a synchronizer's first stage. ``scan_en`` has its own buffer tree.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found after tape-out can be
+mended by a change of the metal layers alone, on the base layers of the
+release. The normal flow places them after the first global placement
+(after the scan enable tree, and at the top after the ring port buffers)
+and before legalization, so they take their places among the other cells.
+Release 1.1's outlines, pins, channels and slice origins stay as they are.
+
+A full group holds one cell of each kind below, all from the approved list.
+The flop is the scan flop with reset that every register of the design
+becomes, so a spare can take a register's place as it is.
+
+========================  ======================  ==========
+kind                      cell                    width (um)
+========================  ======================  ==========
+inverter                  ``sg13g2_inv_2``        1.92
+buffer                    ``sg13g2_buf_2``        2.40
+NAND2                     ``sg13g2_nand2_1``      1.92
+NOR2                      ``sg13g2_nor2_1``       1.92
+AND2                      ``sg13g2_and2_1``       2.40
+OR2                       ``sg13g2_or2_1``        2.40
+NAND3                     ``sg13g2_nand3_1``      2.40
+NOR3                      ``sg13g2_nor3_1``       2.40
+2:1 multiplexer           ``sg13g2_mux2_1``       4.80
+scan flop with reset      ``sg13g2_sdfrbpq_1``    16.80
+tie-high                  ``sg13g2_tiehi``        1.92
+tie-low, ties the group   ``sg13g2_tielo``        1.92
+========================  ======================  ==========
+
+A full group is 12 cells and 43.2 um of row (163 um2), set in two rows of
+22.6 and 20.6 um. The top's ring strips hold only the ring ports' buffers,
+in two rows in the south strip and one in the north strip, so their groups
+hold the inverter, the buffer, the NAND2, the NOR2 and the two tie cells
+(6 cells, 12.0 um, 45 um2).
+
+Placement. A change must find a spare of each kind close to the logic that
+it mends, so that its new wires stay short. We ask for a group within
+150 um of every standard cell, measured in a straight line from the cell's
+centre to the group's centre. A region of W x H cut into r rows and c
+columns of boxes has every point within half a box diagonal,
+sqrt((W/2c)^2 + (H/2r)^2), of its box's centre. The script takes the fewest
+boxes for which that is at most 145 um. The 5 um in hand are for
+legalization and for the cells that the tree and hold repair add later: a
+first slice laid out for 150 um had two hold buffers at 150.5 um. Each box
+that holds a cell after global placement gets a group at its centre or,
+where the centre falls on an SRAM, its keep-out or a channel between
+slices, at the nearest free place in the region's rows. A cell that such a
+move leaves beyond 145 um gets a group of its own, farthest cell first.
+
+=====  ============  ================  =======  ===============  =============  ======
+level  region        size (um)         boxes    box (um)         half diagonal  groups
+=====  ============  ================  =======  ===============  =============  ======
+slice  core          1573.4 x 982.8    5 x 8    196.7 x 196.6    139.0 um       40 + 1
+top    spine         3186.5 x 260.0    1 x 25   127.5 x 260.0    144.8 um       25
+top    south strip   3186.5 x 12.2     1 x 11   289.7 x 12.2     145.0 um       11
+top    north strip   3186.5 x 11.3     1 x 11   289.7 x 11.3     144.9 um       11 + 5
+=====  ============  ================  =======  ===============  =============  ======
+
+Five rows of boxes are the fewest in the slice, since four rows need 12
+columns and six rows need 7 (48 and 42 boxes). The spine takes one row,
+since two would need 13 columns each. The north strip has a single row, so
+its groups stand in one row and 5 more are needed there. That gives the
+figures below on the routed layouts of run r24.
+
+=====  ======  ===========  ==============  ==========  ============================
+level  groups  spare cells  share of cells  area (um2)  utilization without and with
+=====  ======  ===========  ==============  ==========  ============================
+slice  41      492          1.3%            6,695       66.3% and 66.9%
+top    52      462          2.2%            5,307       not judged at the top
+=====  ======  ===========  ==============  ==========  ============================
+
+Connection. Every input of a spare is on its group's tie net, driven by the
+group's tie-low cell: the gates' inputs and the flop's clock, reset, data,
+scan data and scan enable. Every other output has no net. With its reset
+held low a spare flop stays cleared, and with its clock tied it is no sink
+of the clock tree. The gates and the tie cells are dont_touch, so no repair
+step sizes, buffers or removes them, and a change clears that flag before it
+connects one. The flop is left without it, because the tree builder stops
+on a dont_touch flop. No step of the flow touches it either, and every
+spare reaches the final layout of both levels. The timer lists the tied
+clock pins as unclocked register pins. The routed check must let those of
+free spare flops through, and no other.
+
+Names. The ECO scripts find spares by query, by name, master and place. A
+spare is free while its output has no net. The tie-low cell drives its
+group's tie net, so it is never free, and its net can serve a change as a
+constant 0.
+
+==========  =========================  ======================
+object      name                       example
+==========  =========================  ======================
+group       ``gNNN``, from ``g000``    ``g012``
+spare cell  ``spare_gNNN_KIND``        ``spare_g012_nand2``
+tie net     ``spare_gNNN_tie``         ``spare_g012_tie``
+==========  =========================  ======================
+
+KIND is the cell's name without ``sg13g2_`` and its drive: ``inv``,
+``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``nand3``, ``nor3``,
+``mux2``, ``sdfrbpq``, ``tiehi`` and ``tielo``. Each level numbers its
+groups from ``g000``.
+
+Taking a spare flop into use. A metal-only change takes the flop's clock
+from the nearest leaf net of its domain's clock tree that drives fewer than
+8 sinks (Liberty's fanout limit), its reset from the reset net of its
+neighbouring registers and its scan enable from the scan enable net of a
+neighbouring flop. It splices the flop into a chain between two neighbouring
+flops of that chain: the spare's scan data input takes the first flop's
+output, and the second flop's scan data input takes the spare's output. The
+level's scan definition then lists the spare between the two, and that chain
+grows by one flop. An unused spare flop is on no chain, so the scan checks
+and the scan shift simulation leave free spare flops out.
+
+Checks. The floorplan check prints the utilization with and without
+spares, holds the whole to 63 to 69% in the slice, and fails where a
+standard cell lies farther than 150 um from every group's centre. The
+hold-buffer share leaves spares out of both the hold buffers and the cell
+area. Every kind is approved, so the cell-list check passes on them, and
+since spares drive nothing, the equivalence of the final netlist with the
+RTL does not see them.
+
+
 Sizes
 -----
 
