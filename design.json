@@ -68,7 +68,9 @@
       "+test=uplink",
       "+test=directed",
       "+test=uncommitted",
-      "+test=fast_receive"
+      "+test=fast_receive",
+      "+test=drop_count",
+      "+test=age_limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,8 +57,8 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reboot +cases=queues,skip,skip_step",
       "+test=returning +cases=interlink,insert",
-      "+test=simultaneous +cases=records,fast",
-      "+test=abort +cases=ring,order",
+      "+test=simultaneous +cases=records,fast,long_cut",
+      "+test=abort +cases=ring,order,mode_switch",
       "+test=xcheck +cases=rate",
       "+test=models"
     ]
