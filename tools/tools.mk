@@ -47,3 +47,4 @@ tool-versions:
 	@echo "simulation     $(or $(SIM_VERSION),$(SIM_EXE) not found)"
 	@echo "equivalence    $(or $(EQUIV_VERSION),$(EQUIV_EXE) not found)"
 include $(dir $(lastword $(MAKEFILE_LIST)))eqcheck.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))unit_proofs.mk
