@@ -106,7 +106,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 test-engine:
-	bash tests/engine/run.sh
+	BUILD_DIR=$(abspath $(BUILD))/tests/engine bash tests/engine/run.sh
 
 # Each own check must fail on its bad case and pass on its good one
 # A miss exits 1; anything else (a pass, or a check that could not run) fails the case.
