@@ -321,3 +321,4 @@ check-cell-list-cases:
 
 include $(LRE_FLOW_DIR)/routed.mk
 include $(LRE_FLOW_DIR)/handoff.mk
+include $(LRE_FLOW_DIR)/eco.mk

@@ -1,7 +1,10 @@
 # Sign-off: both levels laid out again, the sign-off command on each, then our own checks
 
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_PARTS := layout-slice layout-top signoff-slice signoff-top checks-slice checks-top reset-x
+# Each ECO under eco/ is built and signed off after the levels, except in a
+# release, which holds the released levels alone
+SIGNOFF_ECO_PARTS := $(if $(RELEASE),,$(foreach name,$(ECO_NAMES),eco-$(name) signoff-eco-$(name)))
+SIGNOFF_PARTS := layout-slice layout-top signoff-slice signoff-top checks-slice checks-top reset-x $(SIGNOFF_ECO_PARTS)
 
 .PHONY: signoff $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 
@@ -53,3 +56,15 @@ signoff-part-checks-top: signoff-part-checks-slice
 
 signoff-part-reset-x: signoff-part-checks-top
 	$(call run_part,$(SIGNOFF_OUT),reset-x,$(PNR_CPUS),,$(PART_MAKE) -j 1 check-reset-x)
+
+# ECOs on the routed levels: the change, its equivalence with the patched RTL and
+# the bad case against the unpatched RTL, then its own sign-off run
+define signoff_eco_parts
+signoff-part-eco-$(1): signoff-part-reset-x
+	$$(call run_part,$$(SIGNOFF_OUT),eco-$(1),$$(PNR_CPUS),layout-slice layout-top,$$(PART_MAKE) -j 1 \
+	  eco-$(1) eco-equivalence-$(1) check-eco-equivalence-$(1) eco-timing-$(1))
+
+signoff-part-signoff-eco-$(1): signoff-part-eco-$(1)
+	$$(call run_part,$$(SIGNOFF_OUT),signoff-eco-$(1),$$(SIGNOFF_RUN_CPUS),eco-$(1) signoff-slice,$$(PART_MAKE) -j 1 eco-signoff-$(1))
+endef
+$(foreach name,$(ECO_NAMES),$(eval $(call signoff_eco_parts,$(name))))
