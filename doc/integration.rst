@@ -380,3 +380,75 @@ core area                                          7.26 mm2 against 6.6 mm2 plan
 metal fill and density                             not checked, left to the chip
 IR drop with the chip's bumps or pads              not run
 =================================================  ===========================================
+
+ECO stage
+---------
+
+A change after tape-out, or one that the chip team asks for as an ECO, is
+made on a level's routed database rather than by a new layout. The frozen
+RTL and flow scripts stay as they are, so ``make`` rebuilds the start
+database exactly, and the change is a script on that database. Each change
+has a folder ``eco/NAME/`` with three parts:
+
+- ``eco.mk``, which names the level (``lre_slice`` or ``lre_top``), the
+  kind of change and the files below. A ``metal`` change uses metal and
+  via layers only and takes its gates from the spare cells that every
+  release carries (specification, Spare cells). An ``all`` change may also
+  place new cells in the free rows, where the fill is taken out and put
+  back around them, while every other cell keeps its place.
+- the ECO script, which finds the registers, the logic and the nearest
+  free spares by query. It names only RTL registers, never a gate or net of
+  the layout.
+- for a functional change, a patch of the RTL and of the bench, which
+  ``make`` applies to a copy under ``build/eco/NAME/src``. A design
+  description of that copy is written beside it.
+
+The stage starts from the level's ``6_final`` database and runs in one
+session of the router. It opens an incremental global route, runs the
+script, clears the wires of every net whose pins changed, closes the
+global route and routes those nets in detail. In a metal change the
+router cures antennas with metal alone, and the session stops if any cell
+was added, removed or moved. The flow's final report and GDS merge then
+run on the result as a flow variant (``eco_NAME``), so the database, DEF,
+netlist and GDS are made as the flow makes its own. The stage redoes
+itself whenever the content of its start database, script or stage
+scripts changes, as the flow's stages do.
+
+======================================  ==============================================
+command                                 what it does
+======================================  ==============================================
+``make eco-NAME``                       the change and the patched RTL's synthesis;
+                                        for a slice also its abstract and timing views
+``make eco-equivalence-NAME``           proves the changed netlist equal to the
+                                        patched RTL
+``make check-eco-equivalence-NAME``     the same proof against the unpatched RTL,
+                                        which must fail
+``make eco-timing-NAME``                routed timing of the start and of the change
+``make eco-signoff-NAME``               the sign-off command with the change's own
+                                        configuration
+======================================  ==============================================
+
+``build/eco/NAME/`` then holds ``final.def``, ``final.gds`` and
+``final.v`` (the changed level), ``synth.v`` (the patched RTL synthesized
+again), ``design.json`` and ``src/`` (the patched copy),
+``eco_changes.txt`` (the spares taken, the nets routed again, router
+violations and unrouted nets) and, for a slice, ``views/`` with the LEF and
+the slow, typical and fast Liberty views. A slice change must be followed by
+the top's layout, or by a top change that uses those views.
+
+Each change is signed off by its own configuration, with the same locked
+limits as its level, its own design description and files, and a
+``[frozen]`` table whose start is the release's routed DEF of that level.
+A metal change keeps ``base_layers``, ``pins`` and ``outline``: the cells
+and fill in their places, so the masks below Metal1 are the release's. An
+all-layer change keeps ``placement``, ``pins`` and ``outline``. The check
+``rtl`` compares the changed netlist with the patched RTL, and ``equiv``
+with its new synthesis, so together they judge the patch. A top change
+needs the slice's whole sign-off run under ``build/signoff/lre_slice``, as
+the top itself does.
+
+The revision drill (``eco/drill_revision``, configuration
+``signoff/lre_top_drill.toml``) is such a change on the routed top: it
+takes the ID register's revision byte from 0x01 to 0x02 through three spare
+cells, as each metal revision of the core would. It is a build variant that
+is never released, and the released RTL keeps its ID.
