@@ -48,3 +48,4 @@ tool-versions:
 	@echo "equivalence    $(or $(EQUIV_VERSION),$(EQUIV_EXE) not found)"
 include $(dir $(lastword $(MAKEFILE_LIST)))eqcheck.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))unit_proofs.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))survivor_proofs.mk
