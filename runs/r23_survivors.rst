@@ -57,32 +57,44 @@ slice 4    ``lre_q_pages``: ``alloc_q`` never reset     Equivalent as far as we 
                                                         when the page is next allocated and are read only
                                                         while it is in use. That last step is read from
                                                         the RTL, not proved.
+                                                        The slice's proof gave no answer in 885 s
+                                                        (Proofs).
 slice 1    ``lre_queue``: the compare with writer 0     The interlink-up reader, whose source is always
            stuck at 1 in ``r_source_next`` of the       none, sees receive A's writer as its source when
            interlink-up reader                          that writer works on a frame whose first page is
                                                         the reader's last one. This happens only while the
                                                         reader is idle, and its next start clears the
                                                         registers it sets. No output differed.
+                                                        The slice's proof gave no answer in 1,189 s,
+                                                        with two points left (Proofs).
 slice 98   ``lre_tx`` B: ``tag_second`` loaded in       ``tag_second`` is read only in the cycle after an
            every cycle                                  interlink frame's length is captured. In HSR the
                                                         frame is stored whole before it is picked, so the
                                                         length is captured at the start, where both
                                                         values are 0; in PRP the register is 0 anyway.
                                                         No output differed.
+                                                        The transmit unit alone differs only past its
+                                                        buffer's credit; the slice's proof gave no
+                                                        answer in 895 s (Proofs).
 slice 109  ``lre_tx`` A: ``seq`` loaded from entry 0    The sequence bytes of a tag or trailer lie at or
            in every cycle                               before the frame's last queue word, so entry 0
                                                         holds a word of the same frame when they are
                                                         planned. Words read after the reader starts the
                                                         next frame take their number a cycle before
                                                         ``tx_seq`` changes. No output differed.
+                                                        The transmit unit alone differs only past its
+                                                        buffer's credit; the slice's proof was still
+                                                        running at the time of writing.
 slice 90   ``lre_queue``: the stage 1 term of           Transmit B's head read of word 1 can be requested
            ``head_inflight`` for transmit B stuck at 0  two cycles earlier, while the read of word 0 is in
                                                         stage 1. It reads no other word and changes only
                                                         cycles that the specification leaves free.
+                                                        Not yet run in the slice.
 slice 102  ``lre_queue``: ``share_two`` of the          The interlink-in writer, having taken a page, waits
            interlink-in writer stuck at 0               one more cycle before it takes the next one, which
                                                         moves ``il_dn_tready`` by a cycle. The
                                                         specification gives no cycle for that signal.
+                                                        Not yet run in the slice.
 =========  ===========================================  ==================================================
 
 Survivor 110's reading in r18 asked for a one-word runt behind a waiting
@@ -188,3 +200,89 @@ limit. Survivors 90 and 102 do change outputs, but only in cycles that the
 specification does not fix, so a test would first need a rule for them.
 Gate-level simulation was not run for the new cases, and the lemma's
 script runs only by hand; no make target calls it yet.
+
+Proofs
+------
+
+Each survivor was then put to the equivalence check, in the smallest level
+that holds the mutant and the unit that reads it, from a reset.
+``make prove-survivors`` runs every job, and ``make prove-survivor-NUMBER``
+one of them; the settings are in ``tools/survivor_proofs.mk``. A script
+(``tests/proofs/mutant_rtl.py``) writes the mutated copy of the RTL at run
+time, by a text change that matches exactly one place. The check compares a
+reference with a netlist, not two references, so each level has one
+netlist of the committed RTL, here the slice's own synthesis with its hints.
+That netlist is proved against the committed RTL (job ``unit_slice``) and
+against the mutated copy (job ``NUMBER``). Both passing makes the mutant
+equal to the design at the slice's ports in every cycle after the reset.
+Only exit 0 passes, and no answer (exit 2) fails the target. The SRAM macros
+are compared at their pins, so a mutant that changed what an SRAM stores
+would fail here even where no port shows it; none of the six does.
+
+Every job runs on one thread with a wall budget of 1,200 s, and lets off
+these keys:
+
+=============================  ===============================================
+setting                        reason
+=============================  ===============================================
+``mode: reset``,               the claim is equality from a reset. The
+``reset: {rst_n: 0}``,         specification's shortest reset is four clk
+``reset_cycles: 4``            cycles
+``unset_registers: coupled``   registers without a reset power up alike in
+                               the netlist and the reference, bit by bit, so
+                               two passing jobs make one claim
+``scan_en``, ``test_mode``     scan is off in function, and the mutants are
+held at 0 (``constants``)      drawn with it off
+``coarse_cells: true``         the reference holds word-level cells
+``clock_gates: as_enables``    synthesis infers clock gates
+control rule                   on, as a best-effort guard
+=============================  ===============================================
+
+The transmit unit alone was tried first for survivors 98 and 109, with its
+own netlist. It differs under both mutants (exit 1 in 17 s and 8 s), but the
+traces send a third word into its two-word buffer with none taken (buffer
+count 3 from frame 11), where the unit's own assertion fires and its queue
+reader never goes. The queue alone gave no answer even for its proof against
+the committed RTL, which was stopped after 680 s. Both were left for the
+slice. The runs were made on core 14, build folder ``h-proof``, RTL of
+commit 9ee678b:
+
+==================  ============  ==========  ===============================
+job                 wall (s)      CPU (s)     result
+==================  ============  ==========  ===============================
+``unit_slice``      33            33          equal (exit 0)
+survivor 4          885           485         no answer (exit 2)
+survivor 98         895           630         no answer (exit 2)
+survivor 1          1,189         1,188       no answer (exit 2)
+survivor 109        running       --          --
+survivors 90, 102   not run       --          --
+mutant 15 (case)    737           375         differs (exit 1)
+reset lemma of 4    69            11          proved
+==================  ============  ==========  ===============================
+
+Survivors 4 and 98 and the case ran by hand with the job file that the
+target writes, but with a budget of 900 s, and shared the core with other
+jobs. Both ended with 40,440 compare points undecided and 818
+registers of the netlist without a partner (the clock gates and the
+registers that synthesis moved). The hints describe how synthesis turned the
+committed RTL into the netlist, and they do not carry over to a reference
+that differs from it, so the check has to pair the netlist with the mutated
+reference on its own. Survivor 1 ran through ``make prove-survivor-1`` with
+the full budget, alone on its core. There the hints carried the check much
+further, and it ended with only two compare points of the hints undecided,
+one cycle after the reset, but with the same 818 registers without a
+partner. None of the six has a proof yet. A miter of the queue's
+two RTL forms for survivor 1, from a start of zeros, was also given to
+Yosys's ABC (``&scorr`` and ``pdr``) by a scratch script. It merged 21 of
+4,373 latches and was undecided after 300 s at frame 5, so it was not kept.
+
+The bad case is mutant 15 of the same draw, which run ``test=reset`` of the
+bench catches (``loaded`` stuck at 0 in the slice's ``core_ready``).
+``make check-survivor-proof-case`` passes only on exit 1, and the check
+found the difference at ``a_rx_tready`` in frame 530, after the table's
+initialization. Survivor 20 was not tried as a case, since its difference
+needs a frame of over 1,030 bytes.
+
+The reset lemma of survivor 4 (``tests/proofs/pages_alloc_in_reset.ys``)
+now runs as ``make prove-survivor-4-lemma`` and within ``make
+prove-survivors``. It still proves, and its failing variant is shown above.
