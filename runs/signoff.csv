@@ -2,34 +2,34 @@ name,figure,value
 lre_slice,bench_line_rate_pct,100
 lre_slice,bench_mixed_tx_pct,100
 lre_slice,bench_passthrough_cycles,8
-lre_slice,cell_area_um2,740825
+lre_slice,cell_area_um2,747224
 lre_slice,core_area_um2,1.54638e+06
 lre_slice,die_area_um2,1.56778e+06
 lre_slice,excepted_endpoints,1348
 lre_slice,exceptions,6
-lre_slice,hold_slack_ns,0.071913
+lre_slice,hold_slack_ns,0.051978
 lre_slice,max_delays_ns,6
 lre_slice,period_ns,8
-lre_slice,power_mw,27.7023
-lre_slice,setup_slack_ns,0.756503
+lre_slice,power_mw,27.7055
+lre_slice,setup_slack_ns,0.438594
 lre_slice,synth_cells,31586
 lre_slice,timed_endpoints,29260
-lre_slice,wire_length_um,2.01527e+06
+lre_slice,wire_length_um,2.0196e+06
 lre_top,bench_line_rate_pct,100
 lre_top,bench_mixed_tx_pct,100
 lre_top,bench_passthrough_cycles,8
 lre_top,bench_up_rx_load_pct,36.95
 lre_top,bench_up_tx_load_pct,69.56
-lre_top,cell_area_um2,490314
+lre_top,cell_area_um2,494538
 lre_top,core_area_um2,7.21435e+06
 lre_top,die_area_um2,7.26379e+06
 lre_top,excepted_endpoints,10472
 lre_top,exceptions,11
-lre_top,hold_slack_ns,0.069304
+lre_top,hold_slack_ns,0.089831
 lre_top,max_delays_ns,10
 lre_top,period_ns,8
-lre_top,power_mw,122.438
-lre_top,setup_slack_ns,1.17034
-lre_top,synth_cells,13940
+lre_top,power_mw,122.823
+lre_top,setup_slack_ns,1.15696
+lre_top,synth_cells,13969
 lre_top,timed_endpoints,31729
-lre_top,wire_length_um,2.23018e+06
+lre_top,wire_length_um,2.24282e+06
