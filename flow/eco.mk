@@ -113,10 +113,12 @@ $(call eco_dir,$(1))/views/$($(1)_LEVEL).lef: $(call eco_dir,$(1))/final.def $(L
 
 # Sign-off of the changed level by its own configuration. The top's run finds the
 # slice's report.json beside its own folder, from a whole run on the same GDS and RTL.
+# The sign-off settings are read when the recipe runs, since flow/signoff.mk sets
+# them after this file.
 .PHONY: eco-signoff-$(1)
 eco-signoff-$(1): $(call eco_dir,$(1))/final.def $(call eco_dir,$(1))/synth.v
-	$(SIGNOFF) run $($(1)_SIGNOFF) -D build=$(BUILD) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$(1)
-	@grep -q '^ "verdict": "PASS",$$$$' $(SIGNOFF_OUT)/$(1)/report.json || \
+	$$(SIGNOFF) run $($(1)_SIGNOFF) -D build=$(BUILD) -j $$(SIGNOFF_RUN_JOBS) $$(SIGNOFF_RUN_FLAGS) --out $$(SIGNOFF_OUT)/$(1)
+	@grep -q '^ "verdict": "PASS",$$$$' $$(SIGNOFF_OUT)/$(1)/report.json || \
 		{ echo "sign-off of ECO $(1): the verdict is not SIGNOFF PASS"; exit 1; }
 
 .PHONY: eco-$(1) eco-views-$(1)
