@@ -56,4 +56,12 @@ r19    e67fa86     slice      sign-off           +0.757    0         +0.072     
 r19    e67fa86     top        sign-off           +1.170    0         +0.069     --        0      490,314     make signoff: SIGNOFF PASS; core 7.26 mm2 (was 8.25); flat hold +0.032; power 122.4 mW
 r20    90f25be     slice      release            +0.757    0         +0.072     --        0      740,825     release 1.1: make signoff RELEASE=1, SIGNOFF PASS; record 18/18; hand-off read back
 r20    90f25be     top        release            +1.170    0         +0.069     --        0      490,314     release 1.1: SIGNOFF PASS; record 20/20; own checks pass; strict antenna deck 0; extra DRC rules pass; 1.0 rebuilt identical
+r21    d7b4961     slice      unit proofs        --        --        --         --        --     --          release 1.1's changed units against 1.0: q_class, q_writer equal; parser, queue differ on unused fields; il_up, engine, slice no answer
+r22    4b1d6ba     slice      equivalence        --        --        --         --        --     --          control rule on: RTL to placed netlist 34 s, placed to final 6 s, exit 0 (one job: exit 2 after 474 s)
+r23    e09333d     both       bench, mutants     --        --        --         --        --     --          survivors slice 20, 110, top 10, 18 caught; slice 28/30, 16/20, top 30/30, 20/20; six slice survivors left
+r24    0d2d7e1     slice      detailed route     +0.353    0         +0.055     --        0      747,224     spare cells: 41 groups, 492 cells (1.3%); 66.9% routed, 66.3% without spares
+r24    0d2d7e1     top        detailed route     +1.115    0         +0.069     --        0      494,538     spare cells: 52 groups, 462 cells (2.2%); farthest cell 146.2 um from a group
+r25    (trial)     top        ECO, metal only    +1.157    0         +0.090     --        0      --          revision drill on r24's top: 3 spares, 7 nets rerouted, no cell changed; equal to the patched RTL
+r26    cea40af     slice      sign-off           +0.439    0         +0.052     --        0      747,224     make signoff with spares: SIGNOFF PASS; record written; IR 0.067%; hold buffers 0.86%
+r26    cea40af     top        sign-off           +1.157    0         +0.090     --        0      494,538     make signoff with spares: SIGNOFF PASS; flat func +0.353 / hold +0.055; hold buffers 0.90%
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
