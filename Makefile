@@ -49,6 +49,7 @@ define content_key
 endef
 
 include tools/tools.mk
+include tools/release_bench.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
