@@ -50,15 +50,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=prp",
-      "+test=errors",
+      "+test=prp +cases=prp_back_to_back,prp_trailers",
+      "+test=errors +cases=one_word_runts,lost_cut_through",
       "+test=table +cases=reuse",
       "+test=modes +cases=shares,s3",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reboot +cases=queues,skip,skip_step",
-      "+test=returning +cases=interlink,insert",
-      "+test=simultaneous +cases=records,fast,long_cut",
-      "+test=abort +cases=ring,order,mode_switch",
+      "+test=returning +cases=interlink,insert,interlink_sizes,one_word_interlink",
+      "+test=simultaneous +cases=records,fast,long_cut,cut_stalls",
+      "+test=abort +cases=ring,order,mode_switch,queued_mode,ring_after_pick",
       "+test=xcheck +cases=rate",
       "+test=models"
     ]

@@ -258,3 +258,64 @@ Not run: a proof environment for the transmit units and the queue, proofs
 with more than 900 to 1,200 s of budget, and the engine at four ways. The
 engine's figures come from a run outside make with the same inputs and
 settings as its job, made while its environment was written.
+
+Directed cases
+--------------
+
+Where a proof left a step open, a directed case of the slice bench now
+stands in for it. Each case is named after what it does, is added with
+``+cases=`` to an existing run of the slice's design description, and
+judges the outputs against the specification by itself. ``make
+bench-release-1.0`` (``tools/release_bench.mk``) takes ``rtl/`` of commit
+f59d895 from git into the build folder and runs every slice bench run on
+it in the simulator, the same bench as on the current RTL (``make
+bench-current``). Two cases also check that they reach their state:
+``one_word_runts`` fails unless ``a_rx_tready`` falls at a runt in some
+round, and ``prp_back_to_back`` unless it falls between the two frames.
+
+Both forms ran the same bench build options, seed 1, CPUs 10 and 11, build
+folder ``h-cases``; the current RTL also ran in the sign-off's bench check.
+
+================  ======================  ==============  ===============  ===============
+step              case                    run             release 1.1      release 1.0
+================  ======================  ==============  ===============  ===============
+13                ``one_word_runts``      errors          fails            fails, same
+                                                                           lines
+1, 2, 11, 14      ``prp_back_to_back``    prp             passes           passes
+1, 2, 11, 14      ``prp_trailers``        prp             passes           passes
+6, 7, 8           ``interlink_sizes``     returning       passes           passes
+5, 16, 6, 18      ``cut_stalls``          simultaneous    passes           passes
+12                ``lost_cut_through``    errors          passes           passes
+9, 10, 15         ``one_word_interlink``  returning       passes           passes
+17                ``queued_mode``         abort           passes           passes
+17                ``ring_after_pick``     abort           passes           passes
+================  ======================  ==============  ===============  ===============
+
+No case differs between the two releases, and every earlier case and run
+still passes on both. ``one_word_runts`` fails on both with the same lines.
+In 8 of its 16 rounds (those whose good frame has no VLAN tag) the good ring
+frame after the two runts leaves ``b_tx`` aborted after 12 bytes, although
+it ended good on A and is delivered on ``il_up``::
+
+    ERROR cycle 39910: slice: unexpected frame on transmit B: 12 bytes src 025200000000 (aborted)
+    ERROR cycle 59942: slice: frame never sent (one-word runts 0) on B with 0 frames ahead in its class queue: 64 bytes src 025224b89d23 hsr seq 0 lsdu 46 marker 7324f4bd
+
+In that case an interlink-out burst and interlink-in writes fill the queue
+port, so receive A writes only on its credit, and ``a_rx_tready`` is low at a
+runt in all 16 rounds. The good frame comes at line rate behind the paced
+runts, its verdict starts it fast on B, and the transmit unit then runs out
+of words. The specification forwards a paced frame like any other, so we
+read this as a fault that release 1.0 has as well, not a result of step 13.
+It is not fixed here, and the run ``errors`` fails until it is.
+
+Per run the bench took 0.1 to 1.8 s, 10.6 s for all twelve runs on the
+current RTL (before these cases, about 5.5 s). The failing case spends
+8 x 20,000 cycles waiting for the frames that never leave.
+
+Not run: coverage, whose check needs every run to pass, and mutants. The
+cases ``one_word_runts`` and ``prp_back_to_back`` show that ``a_rx_tready``
+fell where they aim, but nothing at the pins shows that the take of the
+last queue word waited exactly one to four cycles, or that a runt met a
+waiting last word. ``one_word_interlink`` found two of the four one-word
+frames left out of the queue in HSR (6 picks for 8 frames) and none in
+PRP, both allowed by the specification, so it accepts either.
