@@ -33,3 +33,21 @@ lre_top,setup_slack_ns,1.15696
 lre_top,synth_cells,13969
 lre_top,timed_endpoints,31729
 lre_top,wire_length_um,2.24282e+06
+lre_top_drill,bench_line_rate_pct,100
+lre_top_drill,bench_mixed_tx_pct,100
+lre_top_drill,bench_passthrough_cycles,8
+lre_top_drill,bench_up_rx_load_pct,36.95
+lre_top_drill,bench_up_tx_load_pct,69.56
+lre_top_drill,cell_area_um2,494538
+lre_top_drill,core_area_um2,7.21435e+06
+lre_top_drill,die_area_um2,7.26379e+06
+lre_top_drill,excepted_endpoints,10472
+lre_top_drill,exceptions,11
+lre_top_drill,hold_slack_ns,0.089831
+lre_top_drill,max_delays_ns,10
+lre_top_drill,period_ns,8
+lre_top_drill,power_mw,122.823
+lre_top_drill,setup_slack_ns,1.15696
+lre_top_drill,synth_cells,13955
+lre_top_drill,timed_endpoints,31729
+lre_top_drill,wire_length_um,2.24304e+06
