@@ -292,3 +292,95 @@ before any change of the RTL.
      - minor
      - r15 is committed with the breakdown by cause.
      - ``runs/runs.rst`` row r15
+
+Release 1.2 findings
+--------------------
+
+Release 1.2 made no change to the architecture. Its proofs of release 1.1's
+RTL against release 1.0, its tests for the surviving mutants, the spare
+cells and the ECO stage left the findings below. The RTL is release 1.1's.
+One directed case, written after release 1.2's sign-off run, shows a fault
+at the slice's ports that release 1.0 already had (E9), and it is not fixed
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The parser of release 1.1 (step 13 of r17) differs from release 1.0
+       at its ports: a one-word frame taken while the queue's write port is
+       not ready leaves other length and trailer fields in the dropped
+       frame's end record.
+     - minor
+     - None. The queue reads those fields only for a frame that it keeps,
+       so no port of the slice can show them.
+     - r21 (job rx_parser), slice case ``one_word_runts``
+   * - E2
+     - The queue of release 1.1 (step 17) gives a transmit reader
+       ``rd_hsr`` of the last interlink pick for a ring frame, where release
+       1.0 gave the frame's own mode; with no reader valid ``rd_class`` is 0
+       where release 1.0 had it unknown.
+     - minor
+     - None. ``lre_tx`` reads the mode of interlink frames alone.
+     - r21 (job queue), slice cases ``queued_mode`` and ``ring_after_pick``
+   * - E3
+     - The proofs of interlink-out (steps 5, 6, 16, 18), the engine (step
+       4) and the whole slice gave no answer in their budgets, and the
+       transmit units differ alone only where their own assertion fires.
+     - minor
+     - Directed cases stand in for each step that no proof settled.
+     - r21, slice cases ``cut_stalls``, ``interlink_sizes``,
+       ``prp_back_to_back``, ``prp_trailers``, ``lost_cut_through`` and the
+       engine's unit bench
+   * - E4
+     - Six slice mutants survive (1, 4, 90, 98, 102, 109). Four change no
+       output in any run; 90 and 102 move only cycles that the
+       specification leaves free. No proof was decided.
+     - minor
+     - None in the design. Each stays listed with its reading.
+     - r23, ``make prove-survivors``
+   * - E5
+     - Run r18 read slice survivor 110 as needing a one-word runt behind a
+       waiting last word. Such a case did not catch it: the mutant changes
+       only the trailer flag of the end record.
+     - minor
+     - The reading was corrected, and case ``mode_switch`` catches it.
+     - r23
+   * - E6
+     - Neither level had spare cells, so a fault found after the masks are
+       made needed new base layers.
+     - serious
+     - Spare groups within 150 um of every cell at both levels, and an ECO
+       stage that wires them on metal and via layers alone.
+     - r24, r25 (the revision drill, signed off with base layers frozen)
+   * - E7
+     - The slice's equivalence job ran without the control rule, because
+       the proof from the RTL did not reach past the first repair.
+     - minor
+     - Two steps, RTL to placed netlist and placed to final netlist, both
+       under the rule.
+     - r22, ``make equivalence-lre_slice``
+   * - E8
+     - The sign-off command rejects spares taken into use under the frozen
+       table's ``except``, since a metal-only change keeps their cells and
+       places.
+     - minor
+     - The drill's table lists no exception, and names its spares in a
+       comment.
+     - r25
+   * - E9
+     - Two one-word runts on port A while the queue port is full, then a
+       good ring frame without VLAN tag: paced by the receive credit, the
+       frame starts cut-through on transmit B and is aborted after 12 bytes
+       in 8 of 16 rounds, though the specification (Receive) forwards paced
+       frames like any other. Release 1.0's RTL does the same.
+     - serious
+     - Not fixed in release 1.2. The case stays in and fails, listed in
+       ``signoff/pending``; the cause is not yet traced.
+     - slice case ``one_word_runts`` (run ``errors``), r21

@@ -6,11 +6,11 @@ placed copies of the hardened pair slice ``lre_slice``. These notes are for
 the chip team that places, powers, clocks, constrains and tests the core.
 The ports and registers are described in the interface description
 (Kilnor-LRE interface) and the behaviour in the specification. The notes
-and their figures describe release 1.1 (commit 90f25be, run r20). Release
-1.1 has the ports, the pin order, the supply scheme and the scan protocol of
-release 1.0 on smaller outlines; the section Release 1.0 gives the figures
-that differ for a chip that integrates release 1.0 (commit f59d895, run
-r13).
+and their figures describe release 1.2 (commit 1d9e510, run r27). Release
+1.2 has the outlines, ports, pin order, supply scheme and scan protocol of
+release 1.1 and adds spare cells at both levels and an ECO stage (sections
+Spare cells and ECO stage). The section Release 1.0 gives the figures that
+differ for a chip that integrates release 1.0 (commit f59d895, run r13).
 
 Outline and placement
 ---------------------
@@ -176,17 +176,20 @@ It is the insertion delay of the core's clock tree to the reference
 registers named in ``lre_top_func.sdc`` and ``lre_top_shift.sdc``, read on
 the routed netlist with each corner's parasitics and without derates. For
 example, a ring input at the slow corner may reach the core's pin up to
-2.48 + 2.8 = 5.28 ns after the ``clk`` edge at the core's clock pin. The
-figures were read on the hand-off netlist and parasitics of run r20, at the
-reference registers ``u_stats.count[579]$_DFFE_PP0P_`` (``clk``) and
-``u_cdc_stats.snap_count[780]$_DFF_PN0_`` (``hclk``, behind a clock gate).
+2.60 + 2.8 = 5.40 ns after the ``clk`` edge at the core's clock pin. The
+figures below are the sign-off run's mean clock arrival at the core's own
+registers of each clock (run r27). The hand-off constraints name the
+reference registers whose arrival the timing views use. In release 1.1 the
+two readings differed by up to 0.04 ns (2.48 against 2.52 ns for ``clk`` at
+the slow corner, run r20); release 1.2's reference arrivals were not read
+separately.
 
 ======  =========  =========
 corner  clk (ns)   hclk (ns)
 ======  =========  =========
-slow    2.48       1.44
-typ     1.65       0.91
-fast    1.17       0.61
+slow    2.60       1.32
+typ     1.70       0.85
+fast    1.18       0.59
 ======  =========  =========
 
 The timing views ``lre_top_CORNER.lib`` count that insertion delay into
@@ -379,7 +382,41 @@ core area                                          7.26 mm2 against 6.6 mm2 plan
                                                    measured cell area
 metal fill and density                             not checked, left to the chip
 IR drop with the chip's bumps or pads              not run
+paced ring frame behind two one-word runts         aborted on the other ring port in 8 of 16
+                                                   rounds of slice case ``one_word_runts``, a
+                                                   fault since release 1.0, not yet fixed
 =================================================  ===========================================
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.2 on, so that a fault found
+after the masks are made can be mended in the metal and via layers alone.
+The specification (Spare cells) gives the plan. Each group holds an
+inverter, a buffer, two- and three-input NAND, NOR, AND and OR gates, a 2:1
+multiplexer, the scan flop with reset that every register becomes, and tie
+cells. The top's two ring strips hold smaller groups of an inverter, a
+buffer, a NAND2, a NOR2 and the tie cells. Every standard cell of both
+levels has a group within 150 um.
+
+=====  ======  ===========  ==============  ==========
+level  groups  spare cells  share of cells  area (um2)
+=====  ======  ===========  ==============  ==========
+slice  41      492          1.3%            6,695
+top    52      462          2.2%            5,307
+=====  ======  ===========  ==============  ==========
+
+The core holds 4 x 492 + 462 = 2,430 spare cells. Their names start with
+``spare_``, then the group and the kind (``spare_g012_nand2``). Every input
+of a spare is tied low by its group's tie cell, and its outputs are free.
+A spare flop is clocked by nothing, held in reset, and on no scan chain,
+so the scan chains and ``lre_top_scan.txt`` leave it out. A spare flop
+taken into use by a change gets its clock from a leaf of the clock tree,
+its reset from its neighbours' reset net and its place in a scan chain
+between two neighbouring flops, and the scan description then grows by
+that flop. The timer lists the tied clock pins of free spare flops as
+unclocked, which is expected. The spares count into the routed
+utilization of the slice: 66.9% with them and 66.3% without (run r24).
 
 ECO stage
 ---------
