@@ -64,4 +64,7 @@ r24    0d2d7e1     top        detailed route     +1.115    0         +0.069     
 r25    (trial)     top        ECO, metal only    +1.157    0         +0.090     --        0      --          revision drill on r24's top: 3 spares, 7 nets rerouted, no cell changed; equal to the patched RTL
 r26    cea40af     slice      sign-off           +0.439    0         +0.052     --        0      747,224     make signoff with spares: SIGNOFF PASS; record written; IR 0.067%; hold buffers 0.86%
 r26    cea40af     top        sign-off           +1.157    0         +0.090     --        0      494,538     make signoff with spares: SIGNOFF PASS; flat func +0.353 / hold +0.055; hold buffers 0.90%
+r27    1d9e510     slice      release            +0.439    0         +0.052     --        0      747,224     release 1.2: make signoff RELEASE=1, SIGNOFF PASS; record 18/18; mutants 28/30, 16/20
+r27    1d9e510     top        release            +1.157    0         +0.090     --        0      494,538     release 1.2: SIGNOFF PASS; record 20/20; mutants 30/30, 20/20; make handoff read back
+r28    543fda6     top        ECO sign-off       +1.157    0         +0.090     --        0      494,538     revision drill on release 1.2's top: SIGNOFF PASS lre_top_drill, frozen base layers, pins, outline; 7 nets rerouted
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

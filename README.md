@@ -11,51 +11,132 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Release 1.1 is commit 90f25be (below), which recovers core area: 7.26 mm2
-against release 1.0's 8.25 mm2. One `make signoff RELEASE=1` from a clean
-clone of it (run r20) gave **SIGNOFF PASS lre_slice** and **SIGNOFF PASS
-lre_top** against the release bars, with every own check passing (flat
-timing across the hierarchy, scan shift through every chain, the four-state
-reset check, hold-buffer share, utilization and channels, the approved cell
-list and TopMetal2 spacing), and `make handoff` from another clean clone
-rebuilt both levels' views and read them back (r20). Release 1.0 (below)
-stays signed off at commit f59d895 (run r13). The core area misses the
-requirements in both. The RTL was frozen at commit 8ff80d7 and changed once
-for release 1.0, for three weaknesses that bench cases showed (r11, and the
-specification's RTL freeze section), and once for release 1.1's area (r17).
-The table gives each target against release 1.1's figure of run r20 unless
-it names another run; `runs/runs.rst` lists the runs.
+Release 1.2 is commit 1d9e510. It keeps release 1.1's RTL and outlines and
+makes the core ready for late changes: spare cells at both levels, a
+scripted ECO stage that wires them on metal and via layers alone, proofs of
+release 1.1's RTL changes against release 1.0, and tests for the mutants
+that survived release 1.1's benches (section Release 1.2 below). One `make
+signoff RELEASE=1` from a clean clone of it (run r27) gave **SIGNOFF PASS
+lre_slice** and **SIGNOFF PASS lre_top** against the release bars, with
+every own check passing (flat timing across the hierarchy, scan shift
+through every chain, the four-state reset check, hold-buffer share,
+utilization and channels, spare-cell reach, the approved cell list and
+TopMetal2 spacing), and `make handoff` from another clean clone rebuilt both
+levels' views and read them back (r27). Releases 1.1 (commit 90f25be, run
+r20) and 1.0 (commit f59d895, run r13) stay buildable from their commits.
+The core area misses the requirements in all three. A directed case
+written after the release run (`one_word_runts`, r21) shows a fault at the
+slice's ports that release 1.0 already had: a paced ring frame behind two
+runts can leave transmit B aborted. It is not fixed, and the case fails on
+main, listed in `signoff/pending` (section Release 1.2). The table gives each
+target against release 1.2's figure of run r27 unless it names another run;
+`runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.757 ns (func), +2.345 ns (shift); top +1.170 ns (func), +1.957 ns (shift); TNS 0 | r20 |
-| hold, all corners | >= 0 | slice +0.072 ns, top +0.069 ns (worst, at the fast corner) | r20 |
-| fabric clock | 10.0 ns | in the top's figures above | r20 |
-| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns (the top's view without `scan_en` setup, see the constraints document) | r18 (same RTL and outlines as r20), `make report-LEVEL` |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r20 |
-| ring pass-through | at most 9 cycles | 8 cycles | r20 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.439 ns (func), +1.929 ns (shift); top +1.157 ns (func), +1.378 ns (shift); TNS 0 | r27 |
+| hold, all corners | >= 0 | slice +0.052 ns, top +0.090 ns (worst, at the fast corner) | r27 |
+| fabric clock | 10.0 ns | in the top's figures above | r27 |
+| placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns before the spare cells (the top's view without `scan_en` setup, see the constraints document) | r18, `make report-LEVEL` |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r27 |
+| ring pass-through | at most 9 cycles | 8 cycles | r27 |
 | receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate); an idle queue takes 386% of line rate (top bench, run fast_receive) | r11, r13 |
-| slice utilization | 66% | 66.3% routed on 1583.04 x 990.36 um | r20 |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r20 |
-| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 31,586 / 13,940 at synthesis (WAYS 2) | r20 |
-| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r20 |
-| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r20 |
-| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r20 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk; shift simulated through every chain, every clock gate opened by `test_mode` | r20 |
-| cells outside the approved list | none | none in the final netlists of both levels | r20 |
-| hold buffers | under 2% of cell area | slice 0.81%, top 0.94% | r20 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.061%, top 0.029% (each level's own top-layer pins as ideal supplies) | r20 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r20 |
-| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives, 1,565 antenna diodes in the routed top with those of antenna repair; sign-off's antenna check passes, and the stricter deck of r10 finds no gate at or over 200 in the top's GDS | r20 |
-| flat timing, top with four slices | slack >= 0 | func setup +0.693 ns (slow), hold +0.032 ns (fast); shift +1.852 / +0.032 ns | r20 |
-| coverage, lines and branches | 90% | slice 98.8% / 97.6%, top 97.9% / 96.2% | r20 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 75% (15 of 20), top 93% (28 of 30) / 100% (20 of 20); survivors read in r18 and r20, listed since the benches are fixed for release 1.1 | r20 |
-| power, workload at 8 ns | -- | slice 27.7 mW, top 122.4 mW with four slices (release 1.0: 55.6 and 244.4 mW) | r20 |
+| slice utilization | 66% | 66.9% routed on 1583.04 x 990.36 um, 66.3% without the spare cells | r27 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r27 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 31,586 / 13,969 at synthesis (WAYS 2) | r27 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r27 |
+| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r27 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r27 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r27 |
+| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 492 (1.3%) in 41 groups, top 462 (2.2%) in 52 groups; farthest cell 144.6 um (slice) and 146.2 um (top) | r24, r27 |
+| cells outside the approved list | none | none in the final netlists of both levels | r27 |
+| hold buffers | under 2% of cell area | slice 0.86%, top 0.90% | r27 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.067%, top 0.037% (each level's own top-layer pins as ideal supplies) | r27 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r27 |
+| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not on release 1.2's | r27, r20 |
+| flat timing, top with four slices | slack >= 0 | func setup +0.353 ns (slow), hold +0.055 ns (fast); shift +1.313 / +0.055 ns | r27 |
+| coverage, lines and branches | 90% | slice 98.8% / 97.6%, top 98.1% / 96.8% (the slice's before case `one_word_runts` came in) | r27 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 80% (16 of 20), top 100% (30 of 30) / 100% (20 of 20); six slice survivors listed (r23) | r27 |
+| power, workload at 8 ns | -- | slice 27.7 mW, top 122.8 mW with four slices | r27 |
+| metal-only ECO | base layers, pins and outline frozen | revision drill on the routed top through three spare cells, 7 nets routed again, no cell added, moved or removed: SIGNOFF PASS lre_top_drill | r28 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
 the first estimate of 28,000 cells, and two ways came nearest (r01). The
 specification (Sizes) states the planned sizes that follow: 41,000 cells a
 slice, 16,000 at the top and 16 SRAMs in the core.
+
+## Release 1.2: ready for late changes
+
+Release 1.2 is commit 1d9e510, on release 1.1's RTL, outlines, pins,
+channels and slice origins. `make signoff` from a clean clone of its layout
+commit cea40af wrote the record `runs/signoff.csv` (r26), and `make signoff
+RELEASE=1` and `make handoff` from clean clones of the release commit passed
+(r27).
+
+What changed:
+
+- Spare cells at both levels (specification, Spare cells; r24). Groups of
+  an inverter, a buffer, NAND2, NOR2, AND2, OR2, NAND3, NOR3, a 2:1 mux,
+  the scan flop with reset and tie cells stand within 150 um of every cell,
+  inputs tied low, outputs free, gates kept from repair. The slice holds 492
+  (1.3% of its cells, 6,695 um2) and the top 462 (2.2%, 5,307 um2), since
+  its long spine and ring strips need more groups. Routed slice utilization
+  is 66.9% with the spares and 66.3% without. The slice's setup slack fell
+  from +0.757 to +0.439 ns (its worst path is now in port A's parser, where
+  a spare group stands among the port registers) and still meets.
+- An ECO stage in the flow (`make eco-NAME`, integration notes, ECO stage;
+  r25). It applies an ECO script to a level's routed database, metal-only
+  through the spares or with new cells in the free rows, routes what
+  changed, writes the database, GDS and views, proves the result equal to
+  the patched RTL and signs it off with a `[frozen]` table. The revision
+  drill (`eco/drill_revision`) changes the ID register's revision byte from
+  0x01 to 0x02 on the routed top through three spare cells, with 7 nets
+  routed again and no cell added, moved or removed. It is a build variant
+  that is never released. Its whole sign-off run with base layers, pins and
+  outline frozen gave **SIGNOFF PASS lre_top_drill** (r28).
+- The slice's equivalence job runs with the control rule on again, in two
+  steps: the RTL against the placed netlist, then the placed netlist
+  against the final one (r22).
+- Release 1.1's RTL changes against release 1.0 (r21, `make prove-units`).
+  `lre_q_class` and `lre_q_writer` prove equal. The parser (step 13 of r17)
+  differs at its ports only in fields of a dropped frame's end record, the
+  queue (step 17) only in a ring frame's mode bit, which transmit reads for
+  interlink frames alone. Interlink-out, the engine and the whole slice gave
+  no answer in their budgets, and the transmit units differ alone only where
+  their own assertion fires. No difference between the two releases reached
+  a port of the slice in any case, and the RTL is unchanged. Nine directed slice cases stand in for the steps that no proof settled
+  (r21, Directed cases). Eight pass on both releases' RTL, and
+  `one_word_runts` fails on both (below).
+- Tests for the survivors (r23): slice cases `long_cut` and `mode_switch`
+  and top runs `drop_count` and `age_limit` catch slice survivors 20 and 110
+  and top survivors 10 and 18. Slice survivors 1, 4, 98 and 109 change no
+  output in any run and 90 and 102 move only cycles that the specification
+  leaves free. Their equivalence proofs (`make prove-survivors`) gave no
+  answer, and they stay listed with their readings in `signoff/pending`.
+- A fault found after the release run. Case `one_word_runts` (step 13 of
+  r17) sends two one-word runts on port A while the queue port is full,
+  then a good ring frame. In the 8 of 16 rounds whose frame has no VLAN tag,
+  that frame, paced by the receive credit, starts cut-through on transmit B
+  and is aborted after 12 bytes, although the specification (Receive)
+  forwards paced frames like any other. Release 1.0's RTL does the same, so
+  step 13 did not cause it. The cause is not traced and the RTL is not
+  fixed. The case stays in the slice bench's run `errors`, which fails, so
+  the slice's bench, coverage, mutant and gate-simulation checks on main are
+  open in `signoff/pending` until the fix. Release 1.2's release run (r27)
+  ran before the case came in. A fix on the released layouts would be a
+  metal-only ECO of the slice through its spares, which this release has
+  not made.
+
+Open at this release:
+
+- the fault of case `one_word_runts` above;
+- core area, 7.26 mm2 against 6.6 mm2, as release 1.1 left it;
+- the unit proofs that gave no answer or differ on unused fields, and the
+  six slice survivors, each listed in `signoff/pending` with its figures;
+- the flat-timing check's logs carry warnings of an object named `NULL`
+  since the spare cells came in, not yet traced (r26);
+- metal fill and density, and IR drop with the chip's bumps or pads, not
+  run.
 
 ## Release 1.1: area recovery
 
@@ -193,22 +274,32 @@ did not run. On a machine with fewer cores, set both CPU lists, for example
 `make signoff` is the sign-off of the design. From a clean checkout it lays
 out the slice and then the top with the slice's views, runs the sign-off
 command whole on the slice and then on the top (`-j 8`, on `PNR_CPUS`), and
-then the own checks on those layouts and the four-state reset check. It fails
-unless both verdicts are `SIGNOFF PASS` and every own check passes. It took
-2 h 32 min in run r12. `build/signoff/` holds each level's `report.json`, a
+then the own checks on those layouts and the four-state reset check. Outside
+a release it then builds each ECO under `eco/` on its level's routed
+database, proves it equal to its patched RTL and signs it off with its own
+configuration. It fails unless every verdict is `SIGNOFF PASS` and every own
+check passes. It took 1 h 57 min in run r26, on a shared machine and before
+the ECO parts came in. `build/signoff/` holds each level's `report.json`, a
 log of each part and `summary.txt` with each part's start and end. The
 sign-off runs write their figures to `runs/signoff.csv`, which is committed
 after a run that passes. The build folder must lie inside the checkout,
 because the top's run finds the slice's report only for a GDS inside it.
 `make signoff RELEASE=1` judges both levels against the release bars
 (`signoff run --release`) and compares their figures with the committed
-`runs/signoff.csv` without writing it; it took 1 h 16 min in run r13, since
-a release of this size leaves the kit's extra DRC rules out.
+`runs/signoff.csv` without writing it, and leaves the ECOs out; it took
+1 h 06 min in run r27, since a release of this size leaves the kit's extra
+DRC rules out.
 
 `make layout-lre_slice layout-lre_top` runs the flow alone,
 `make handoff` lays out both levels from a clean checkout if needed, writes
 the hand-off views and reads them back (see `doc/integration.rst`),
 `make model` the Murphi models (needs the Debian package `rumur`).
+`make eco-NAME` builds the ECO `eco/NAME` on its level's routed database,
+and `make eco-equivalence-NAME` and `make eco-signoff-NAME` judge it (see the
+integration notes, ECO stage). `make prove-units` proves the units that
+release 1.1 changed against release 1.0, and `make prove-survivors` tries
+the slice's surviving mutants; both fail today, as r21 and r23 explain,
+and run outside CI.
 
 The project needs the machine's EDA tools: OpenROAD with
 OpenROAD-flow-scripts, OpenSTA, Yosys, Verilator, KLayout, the IHP SG13G2
