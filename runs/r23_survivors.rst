@@ -254,11 +254,16 @@ job                 wall (s)      CPU (s)     result
 survivor 4          885           485         no answer (exit 2)
 survivor 98         895           630         no answer (exit 2)
 survivor 1          1,189         1,188       no answer (exit 2)
-survivor 109        running       --          --
+survivor 109        stopped       --          no answer (ended from outside)
 survivors 90, 102   not run       --          --
 mutant 15 (case)    737           375         differs (exit 1)
 reset lemma of 4    69            11          proved
 ==================  ============  ==========  ===============================
+
+The job of survivor 109 was ended from outside before it answered, and the
+checker wrote no verdict (INCONCLUSIVE, not finished), so 109 has no answer.
+The bad case through ``make check-survivor-proof-case`` was ended the same
+way; its hand-run form below gave exit 1.
 
 Survivors 4 and 98 and the case ran by hand with the job file that the
 target writes, but with a budget of 900 s, and shared the core with other
