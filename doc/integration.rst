@@ -119,10 +119,11 @@ clk    125 MHz    25 MHz    core clock, every ring, uplink and slice port
 hclk   100 MHz    25 MHz    AHB-Lite clock, asynchronous to ``clk``
 =====  =========  ========  =================================================
 
-The two clocks need no phase or frequency relation. Every crossing between
-them passes a two-stage synchronizer or a four-phase handshake, and the
-core's constraints bound each crossing path with ``set_max_delay
--ignore_clock_latency`` to one core period. The chip's SDC must not add a
+The two clocks need no phase or frequency relation for correct operation,
+but the ready time after ``rst_n`` depends on ``hclk`` (see Resets). Every
+crossing between them passes a two-stage synchronizer or a four-phase
+handshake, and the core's constraints bound each crossing path with
+``set_max_delay -ignore_clock_latency`` to one core period. The chip's SDC must not add a
 clock group or a false path between ``clk`` and ``hclk``, because that
 would remove those bounds. Each clock must reach its pin with at most the
 slew of a ``sg13g2_buf_4`` driver, as the core's constraints assume.
@@ -134,8 +135,10 @@ Resets
 reset      minimum length   ready time after release
 =========  ===============  =====================================================
 rst_n      4 ``clk``        ring and uplink ports ready within 300 ``clk`` cycles
-                            (table clear and configuration transfer), interlink
-                            frames after the reboot interval (500 ms by default)
+                            with ``hclk`` at 20 MHz or faster, and otherwise
+                            within 43 ``clk`` plus 40 ``hclk`` cycles (table
+                            clear and configuration transfer), interlink frames
+                            after the reboot interval (500 ms by default)
 hresetn    4 ``hclk``       AHB access accepted in the first ``hclk`` cycle
 =========  ===============  =====================================================
 

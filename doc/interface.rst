@@ -69,7 +69,8 @@ reset. Up to line rate it is never held off otherwise. Driven faster, up to
 one word a cycle, it holds ``tready`` low whenever the frame queue cannot
 take the words, and loses none of them (specification, sections Receive and
 Frame queue). A transmit port keeps ``tvalid`` high from the first word of
-a frame to ``tlast``.
+a frame to ``tlast``. While ``rst_n`` is low every stream output (the
+transmit ports, ``up_tx`` and the slices' ``il_up``) holds ``tvalid`` low.
 
 Slice ports
 -----------
@@ -83,7 +84,8 @@ the slice.
 port                dir  width  meaning
 ==================  ===  =====  ==================================================
 il_up_t*            out         interlink out; ``il_up_tuser[1:0]`` is the class
-il_dn_t*            in          interlink in; ``il_dn_tuser[1:0]`` is the class
+il_dn_t*            in          interlink in; ``il_dn_tuser[1:0]`` is the class,
+                                sampled at the first word, as ``up_rx_tuser`` is
 seq_take            out  1      one-cycle pulse, takes the number on seq_value
 seq_value           in   16     the pair's next sequence number
 cfg_loaded          in   1      all four pairs configured since the last rst_n
@@ -112,7 +114,8 @@ The register file is an AHB-Lite slave with 32-bit registers at word
 addresses. It is always ready (``hreadyout`` = 1) and always answers OKAY
 (``hresp`` = 0). Only 32-bit accesses are defined; the size is ignored.
 Writes to read-only or unmapped addresses are ignored and reads there return
-0. A write takes its data in the data phase; a read in the cycle after a
+0. Bits outside the listed fields (for example MODE bits 31:1, NODE_HI bits
+31:16, FORGET_AGE bits 31:5) read 0 and ignore writes. A write takes its data in the data phase; a read in the cycle after a
 write to the same address returns the new value. Status, busy and counter
 values are sampled at the end of a read's address phase, and a read of
 COMMIT or SNAPSHOT right after a write to it returns the busy bits ORed

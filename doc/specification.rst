@@ -104,6 +104,11 @@ A frame with a VLAN tag takes the class given by its priority code point
 A frame without VLAN tag takes the class of ``pcp`` = 0. Class 3 is the
 highest. Frames from the uplink carry their class in ``tuser[1:0]``.
 
+A frame's forwarding class is taken from the class map in force at its
+lookup. Its delivery class, which ``il_up_tuser`` carries, is taken from the
+map in force when the frame's end is written into the queue. A map change
+in traffic therefore applies to each frame from these two points on.
+
 
 Pair slice
 ----------
@@ -125,6 +130,11 @@ that has started.
 and while the parser's register buffer is full. At line rate (one word every
 four cycles) the buffer never fills, so a 1 Gb/s MAC is never held off.
 
+A receive MAC must deliver each frame at line rate or faster, with at most
+four cycles between two words of a frame. Cut-through forwarding cannot send
+a frame that arrives slower: a frame at about 90% of line rate is forwarded
+cut short, with ``tuser`` set.
+
 A receive port may also be driven faster than line rate, up to one word a
 cycle. It then takes words at line rate for certain and the rest only as the
 frame queue has spare slots (see Frame queue, receive credit). When the
@@ -136,7 +146,9 @@ at line rate too (a full class queue or no free page, both counted in
 ``evt_drop``).
 
 HSR mode. A tagged frame whose source address is the pair's node address is
-removed from the ring: it is neither forwarded nor delivered. Any other
+removed from the ring: it is neither forwarded nor delivered. The source
+address is compared with the node address in force when the word that
+completes it (stream word 2) is accepted. Any other
 tagged frame raises one lookup request in the cycle after the parser accepts
 the word that completes the tag. When the frame ends, the parser reports
 good or bad to the engine. An untagged frame is delivered to the interlink
@@ -243,6 +255,7 @@ sweep      aging, in slots that no other operation uses
 
 Requests are served in this order: lookups of ports A and B (alternately
 when both wait), then commits and inserts in arrival order, then the sweep.
+A PRP lookup-and-commit is served as a lookup.
 A port's lookup waits until that port's previous frame has settled: its
 commit written, or its pending copy resolved. The operations of one port are
 therefore issued in order. The wait costs pass-through time only when a
@@ -371,9 +384,10 @@ receive frames of the maximum size plus the interlink share (12 + 12 + 8)
 always fit. In HSR an interlink frame must be stored whole before its tag
 (which carries its size) can be sent, so its share is 12. The shares then
 add up to more than the 32 pages, and a receive frame can find no free page.
-Such a frame is handled as a bad frame: its lookup has not committed, so its
-other copy is accepted, and a cut-through copy on the other port ends with
-``tuser`` set. A frame longer than 12 pages is lost on any input. The
+Such a frame is lost: it is neither delivered nor committed, so its other
+copy is accepted, and a cut-through copy on the other port ends with
+``tuser`` set. A good frame lost so counts in ``evt_rx`` and ``evt_drop``,
+not in ``evt_err``. A frame longer than 12 pages is lost on any input. The
 interlink-down input otherwise never drops for lack of space: it holds
 ``il_dn_tready`` low instead. An interlink frame that is lost is still
 picked and takes a sequence number, and both transmit units skip it.
@@ -411,7 +425,7 @@ status, VLAN, tag, trailer and mode.
 
 Output queues. Each output keeps four class queues of frame descriptors,
 served in strict priority (class 3 first). A class queue holds at most 4
-frames. A frame whose class queue is full when it is queued is not taken by
+frames waiting to start; the frame being sent is not counted. A frame whose class queue is full when it is queued is not taken by
 that output and is counted as a drop (``evt_drop``).
 
 =============  ======================================================  =========================
@@ -452,7 +466,10 @@ for two cycles when its length arrives.
 
 A frame for the interlink is offered to the uplink only when it is complete
 in the queue and its delivery decision is deliver. It then streams at one
-word a cycle.
+word a cycle. Interlink-out chooses its next frame by class once the
+previous frame has been read from the queue, while up to eight of that
+frame's words may still wait to leave. A higher-class frame that becomes
+ready after that choice leaves after the frame already chosen.
 
 Interlink frames are stored once and read by both transmit units. One
 scheduler picks the next interlink frame by class (strict priority) when
@@ -476,9 +493,11 @@ In PRP an interlink frame is picked once it is complete or once 48 words
 are stored, whichever is first. The 48 words cover the longest pause of
 interlink-down writes (one interlink-up burst of a maximum frame, 382
 cycles, in which the transmit unit reads 96 stream words). The uplink must
-therefore deliver each frame without gaps of more than 200 cycles, and the
-transmit MAC must take words at line rate (at least one word every four
-cycles) once a frame has started; a transmit unit that runs out of words
+therefore deliver each such frame at line rate or faster, counted from its
+first word (by every cycle after the first word, at least one word for every
+four cycles), and without gaps of more than 200 cycles. The transmit MAC
+must take exactly one word every four cycles once a frame has started, as a
+1 Gb/s MAC does; a transmit unit that runs out of words
 ends the frame at once with ``tuser`` set. In PRP cut-through the readers
 stay one queue word behind the writer.
 
@@ -524,14 +543,16 @@ word to ``tlast``.
 
 The interlink-in unit (``lre_il_dn``) accepts frames on ``il_dn``, checks
 their FCS, and writes them into the queue with the class from
-``il_dn_tuser``.
+``il_dn_tuser``. An interlink frame takes the pair's mode when its first
+word is written into the queue.
 
 After every core reset the interlink-in unit accepts no frame until the
 reboot interval has passed: ``REBOOT_TIME`` x 4096 cycles counted from the
 end of the ready time (see Resets). This keeps the pair silent while its
 peers still hold the sequence numbers that it used before the reset, as
 IEC 62439-3 asks of a rebooted node. The default, 15259, is 500 ms.
-``REBOOT_TIME`` = 0 removes the interval.
+``REBOOT_TIME`` = 0 removes the interval. A new ``REBOOT_TIME`` applies
+at once to the interval that is running.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
@@ -545,7 +566,11 @@ leaves at least three cycles between two takes.
 Events
 ~~~~~~
 
-Each event output is a one-cycle pulse per frame, at most one per cycle.
+Each event output is a one-cycle pulse, at most one per cycle. Each counts
+frames, once per frame, except ``evt_drop``, which pulses once for each
+output whose full class queue refuses a frame and once for a frame lost for
+space. An interlink frame longer than 12 pages counts in both ``evt_dn`` and
+``evt_drop``.
 
 =============  ===============================================================
 event          counted when
@@ -624,7 +649,9 @@ the steering holds until ``tlast``. After ``rst_n``, ``up_rx_tready`` stays
 low until the first slice's interlink input is ready (the ready time plus
 that pair's reboot interval). From then on a frame waits only for its own
 slice; a frame for a slice that is still in its reboot interval holds the
-uplink until that slice opens, because the uplink is one stream. ``up_rx_tready`` follows that slice's
+uplink until that slice opens, because the uplink is one stream. The first
+words of that frame can wait in the arbiter's buffer, and the rest is held
+until the slice opens. ``up_rx_tready`` follows that slice's
 ``il_dn_tready``, so a slice that is busy holds up only its own frames' line.
 ``up_rx_tuser`` gives the class.
 
@@ -750,9 +777,13 @@ for at least 4 ``hclk`` cycles. Four cycles let the reset synchronizer and
 ``srst_n`` assert, so the SRAM enables are off before the reset ends.
 
 Ready time after ``rst_n`` rises, with ``hresetn`` high: 2 cycles of reset
-synchronizer, 256 cycles of table clear in parallel with four transfers of
-about 20 ``clk`` cycles each, then 1 cycle to open the ports. The ports are
-ready no later than 300 ``clk`` cycles after ``rst_n`` rises.
+synchronizer, 256 cycles of table clear in parallel with the four transfers,
+then 1 cycle to open the ports. The transfers are counted in both clocks, at
+most 40 ``clk`` plus 40 ``hclk`` cycles for all four (about 20 ``clk``
+cycles each with ``hclk`` at 100 MHz). The ports are therefore ready no
+later than 300 ``clk`` cycles after ``rst_n`` rises when ``hclk`` runs at
+20 MHz or faster, and otherwise no later than 43 ``clk`` plus 40 ``hclk``
+cycles after it.
 
 In the first ``hclk`` cycle after ``hresetn`` rises an AHB access is taken
 normally.
