@@ -8,7 +8,11 @@
 # stay as they are, so make rebuilds the start database, and the patch goes into
 # a copy under the build folder.
 
-ECO_NAMES := $(patsubst eco/%/eco.mk,%,$(wildcard eco/*/eco.mk))
+# An ECO made on an earlier layout stays in the tree but out of the build,
+# because its script names that layout's spare cells and nets. It runs at the
+# commit that the README gives for it.
+ECO_RETIRED := drill_revision
+ECO_NAMES := $(filter-out $(ECO_RETIRED),$(patsubst eco/%/eco.mk,%,$(wildcard eco/*/eco.mk)))
 $(foreach name,$(ECO_NAMES),$(eval include eco/$(name)/eco.mk))
 
 # The flow variant that an ECO starts from, and the level's design description
