@@ -14,16 +14,18 @@ module lre_seq_counters (
 
   logic [3:0] take_seen;
 
-  // Slice pins land in a register
+  // Slice pins land in a register. The slice samples seq_value in the cycle
+  // of its pin, so a take that meets a load has its increment dropped here,
+  // and the counter holds the loaded value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_seen <= '0;
     end else begin
-      take_seen <= seq_take;
+      take_seen <= seq_take & ~seq_load;
     end
   end
 
-  // A load wins over a take in the same cycle
+  // Load, then the registered take
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
