@@ -82,6 +82,11 @@ $(call eco_dir,$(1))/final.def $(call eco_dir,$(1))/final.gds $(call eco_dir,$(1
 	cp $(call eco_results,$(1))/6_final.gds $(call eco_dir,$(1))/final.gds
 	cat $(call eco_dir,$(1))/eco_changes.txt
 
+# List compliance of the changed level's final netlist, spare cells taken into use included
+$(call eco_dir,$(1))/cell_list_final.txt: $(call eco_dir,$(1))/final.v tests/check_cell_list.py
+	$(PYTHON) tests/check_cell_list.py --lib $(STD_SLOW_LIB) $$< > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+
 # Routed timing of the start and of the change, in each mode, as the flow reads it
 .PHONY: eco-timing-$(1)
 eco-timing-$(1): $(call eco_dir,$(1))/final.def
@@ -122,7 +127,7 @@ eco-signoff-$(1): $(call eco_dir,$(1))/final.def $(call eco_dir,$(1))/synth.v
 		{ echo "sign-off of ECO $(1): the verdict is not SIGNOFF PASS"; exit 1; }
 
 .PHONY: eco-$(1) eco-views-$(1)
-eco-$(1): $(call eco_dir,$(1))/final.def $(call eco_dir,$(1))/synth.v $(if $(filter lre_slice,$($(1)_LEVEL)),eco-views-$(1))
+eco-$(1): $(call eco_dir,$(1))/final.def $(call eco_dir,$(1))/cell_list_final.txt $(call eco_dir,$(1))/synth.v $(if $(filter lre_slice,$($(1)_LEVEL)),eco-views-$(1))
 eco-views-$(1): $(call eco_dir,$(1))/views/$($(1)_LEVEL).lef
 endef
 $(foreach name,$(ECO_NAMES),$(eval $(call eco_stage,$(name))))

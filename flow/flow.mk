@@ -294,6 +294,7 @@ FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south
 	"0 scan chains" "not scan flops" "highest routing layer" "grid on" "macros overlap" "outside the core" \
 	"not fixed" "off the site grid" "no supply net" "from every spare group"
 CELL_LIST_FAULTS := sg13g2_nand4_1 sg13g2_mux4_1 sg13g2_dlygate4sd3_1 sg13g2_ebufn_2 lre_unknown_macro
+CELL_LIST_CLOCK_FAULTS := u_leaf/u_weak_buffer u_weak_inverter
 
 .PHONY: check-floorplan-cases check-cell-list-cases
 ci-checks-fail: check-floorplan-cases check-cell-list-cases check-routed-cases
@@ -318,6 +319,18 @@ check-cell-list-cases:
 		grep -q "$$cell .*OUTSIDE" $(BUILD)/tests/cell_list_bad.log || { echo "check_cell_list: missed $$cell"; exit 1; }; \
 	done
 	@echo "check_cell_list: the bad netlist fails on every cell outside the list"
+	@$(PYTHON) tests/check_cell_list.py --lib $(STD_SLOW_LIB) tests/cases/cell_list_clock_bad.v > $(BUILD)/tests/cell_list_clock_bad.log 2>&1; \
+		status=$$?; test $$status -eq 1 || { echo "check_cell_list: the weak clock buffers gave exit $$status, not 1"; exit 1; }
+	@for instance in $(CELL_LIST_CLOCK_FAULTS); do \
+		grep -q "CLOCK PATH.*$$instance " $(BUILD)/tests/cell_list_clock_bad.log || { echo "check_cell_list: missed $$instance"; exit 1; }; \
+	done
+	@! grep -q "u_data_buffer" $(BUILD)/tests/cell_list_clock_bad.log || { echo "check_cell_list: a data buffer was taken for a clock buffer"; exit 1; }
+	@echo "check_cell_list: the bad netlist fails on every buffer and inverter below drive 4 on a clock path"
+	@$(PYTHON) tests/check_cell_list.py --lib $(STD_SLOW_LIB) tests/cases/cell_list_good.v > $(BUILD)/tests/cell_list_good.log 2>&1 || \
+		{ cat $(BUILD)/tests/cell_list_good.log; echo "check_cell_list: the good netlist failed"; exit 1; }
+	@grep -q "6 buffers and inverters, 0 below" $(BUILD)/tests/cell_list_good.log || \
+		{ echo "check_cell_list: the good netlist's clock tree was not traced whole"; exit 1; }
+	@echo "check_cell_list: the good netlist passes with its clock tree traced"
 
 include $(LRE_FLOW_DIR)/routed.mk
 include $(LRE_FLOW_DIR)/handoff.mk
