@@ -292,7 +292,7 @@ ci-flow:
 # Each own check must fail on its bad case, for every fault placed in it
 FLOORPLAN_FAULTS := "within the keep-out" "do not face each other" "on the south edge" "not under the east region" \
 	"0 scan chains" "not scan flops" "highest routing layer" "grid on" "macros overlap" "outside the core" \
-	"not fixed" "off the site grid" "no supply net" "from every spare group"
+	"not fixed" "off the site grid" "no supply net" "from every spare group" "routed above Metal5 on TopMetal1"
 CELL_LIST_FAULTS := sg13g2_nand4_1 sg13g2_mux4_1 sg13g2_dlygate4sd3_1 sg13g2_ebufn_2 lre_unknown_macro
 CELL_LIST_CLOCK_FAULTS := u_leaf/u_weak_buffer u_weak_inverter
 
@@ -309,6 +309,8 @@ check-floorplan-cases:
 	@for fault in $(FLOORPLAN_FAULTS); do \
 		grep -q "FAIL.*$$fault" $(BUILD)/tests/floorplan_bad_slice.log || { echo "check_floorplan: missed '$$fault'"; exit 1; }; \
 	done
+	@! grep -q "FAIL.*il_up_tvalid" $(BUILD)/tests/floorplan_bad_slice.log || \
+		{ echo "check_floorplan: a wire on Metal2 and Metal3 was taken for one above the limit"; exit 1; }
 	@echo "check_floorplan: the bad slice fails on every listed fault"
 
 check-cell-list-cases:

@@ -6,6 +6,7 @@ import math
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 TARGETS = {
@@ -412,6 +413,24 @@ def check_scan(block, chains, target, sync_pattern, check):
         check.expect(not unreached, f"{len(unreached)} scan flops are not enabled from scan_en through 48 levels of buffers, such as {unreached[:3]}")
 
 
+def routed_layers(wire):
+    """Layers of a net's wire: its segments, patches and both ends of each via."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT,
+                      odb.dbWireDecoder.RECT):
+            layers.add(decoder.getLayer().getName())
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            layers.update((via.getBottomLayer().getName(), via.getTopLayer().getName()))
+        opcode = decoder.next()
+    return layers
+
+
 def check_layers(block, settings, target, check):
     check.expect(settings.get("MIN_ROUTING_LAYER") == "Metal2", f"lowest routing layer {settings.get('MIN_ROUTING_LAYER')}")
     check.expect(settings.get("MAX_ROUTING_LAYER") == target["max_layer"],
@@ -424,13 +443,22 @@ def check_layers(block, settings, target, check):
             check.expect(layers == {target["supply_layer"]}, f"supply pins of {bterm.getName()} on {sorted(layers)}")
         elif layer is not None:
             check.expect(LAYER_ORDER.index(layer) <= highest, f"port {bterm.getName()} on {layer}")
+    above, empty, decoded = collections.defaultdict(list), [], 0
     for net in block.getNets():
         wire = net.getWire()
         if wire is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        layers = {layer.getName() for layer in wire.getLayers()} if hasattr(wire, "getLayers") else set()
+        layers = routed_layers(wire)
+        decoded += 1
+        if not layers:
+            empty.append(net.getName())
         for layer in layers:
-            check.expect(LAYER_ORDER.index(layer) <= highest, f"net {net.getName()} is routed on {layer}")
+            if LAYER_ORDER.index(layer) > highest:
+                above[layer].append(net.getName())
+    print(f"routed wires of {decoded} nets decoded")
+    check.expect(not empty, f"{len(empty)} wires decode to no shape, such as {empty[:3]}")
+    for layer, names in sorted(above.items()):
+        check.expect(False, f"{len(names)} nets routed above {target['max_layer']} on {layer}, such as {sorted(names)[:3]}")
 
     # Grid layers (those with straps or rails over 50 um), and TopMetal2 spacing (TM2.bR)
     grid = collections.defaultdict(list)

@@ -59,8 +59,13 @@ END PINS
 NETS 9 ;
     - a_rx_tdata[0] ( PIN a_rx_tdata[0] ) ;
     - b_rx_tdata[0] ( PIN b_rx_tdata[0] ) ;
-    - il_up_tvalid ( PIN il_up_tvalid ) ;
-    - cfg_hsr ( PIN cfg_hsr ) ;
+    - il_up_tvalid ( PIN il_up_tvalid )
+      + ROUTED Metal2 ( 1818240 360 ) ( * 20000 ) Via2_YX
+      NEW Metal3 ( 1818240 20000 ) ( 1800000 * ) ;
+    - cfg_hsr ( PIN cfg_hsr )
+      + ROUTED Metal2 ( 400080 360 ) ( * 20000 ) Via2_YX
+      NEW Metal5 ( 400080 20000 ) ( * 60000 ) TopVia1EWNS
+      NEW TopMetal1 ( 400080 60000 ) ( 460080 * ) ;
     - clk ( PIN clk ) ;
     - scan_en ( PIN scan_en ) ;
     - scan_in[0] ( PIN scan_in[0] ) ;
