@@ -257,6 +257,18 @@ corner, and the top's wire across the die needs buffering to stay under 2.0 ns.
 With both at 8.0 ns, the flat check of the top with four slices read a
 ``shift`` recovery slack of -0.192 ns on this path (run r09).
 
+The top's 2.0 ns bound names both the port and the slice pins, since a bound
+from the port alone would outrank a bound to the pins alone. Where the slices
+are blocks, as in the layout and at sign-off, each slice pin is the setup check
+that the slice's timing view gives ``rst_n``, and the timer takes that setup
+time (the slice's own part in ``func``, about 2.9 ns at the slow corner and
+1.1 ns at the fast one) off the bound. The top's check is then the wire and the
+slice's part together against 2.0 ns, which is tighter than the split, and the
+wire alone is not reported. Disabling the view's check does not help, because
+the sign-off timer then leaves the slice pins without a constraint. The flat
+check reads the slices as netlists, where the slice pins are no endpoints, and
+holds the whole path from the port to every reset pin to 8.0 ns.
+
 ``hresetn`` is released on an ``hclk`` edge by the system, so it is timed as an
 ``hclk`` input with the AHB-Lite budget, including removal and recovery at the
 register file.

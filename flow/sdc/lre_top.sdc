@@ -144,8 +144,11 @@ if {$mode eq "synthesis"} {
     set_false_path -hold -from [get_ports rst_n]
     # Each slice synchronizes rst_n itself. The slice spends up to 6.0 ns of the
     # core period from that pin to its registers in shift mode, so the top bounds
-    # the wire to the pin to the rest.
-    set_max_delay 2.0 -ignore_clock_latency -to [get_pins u_slice*/rst_n]
+    # the wire to the pin to the rest. The bound names both ends, because a bound
+    # from the port alone outranks one to the pins alone. Where the slices are
+    # blocks, the timer takes the setup time of the slice view's check at rst_n off
+    # this bound, so the check holds the wire and the slice's own part together.
+    set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
 }
 
 # Clock domain crossings
