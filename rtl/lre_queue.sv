@@ -922,9 +922,12 @@ module lre_queue (
       end else if (w_alloc[DOWN] && w_alloc_first[DOWN]) begin
         dn_track <= 1'b1;
       end
+      // A one-word frame ends at the allocation of its first page, before
+      // dn_track is set. A later page never counts, because a PRP frame
+      // pushed at 48 words has dn_track low while it is still written.
       if (dn_push) begin
         dn_done <= 1'b0;
-      end else if (w_finish[DOWN] && (dn_track || w_alloc[DOWN])) begin
+      end else if (w_finish[DOWN] && (dn_track || (w_alloc[DOWN] && w_alloc_first[DOWN]))) begin
         dn_done <= 1'b1;
       end
     end
