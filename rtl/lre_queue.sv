@@ -430,11 +430,12 @@ module lre_queue (
 
   // ---------------------------------------------------------------- writers
 
-  // Shares: 14 pages for each receive port, one maximum frame and the first
-  // pages of the next; 12 (HSR) or 8 (PRP) for interlink-in
-  assign share[0] = 6'd14;
-  assign share[1] = 6'd14;
-  assign share[DOWN] = cfg_hsr ? 6'd12 : 6'd8;
+  // Shares: 16 pages for each receive port, a maximum frame that waits for
+  // the other port's at the uplink and the first four pages of the next;
+  // 12 (HSR) or 6 (PRP) for interlink-in
+  assign share[0] = 6'd16;
+  assign share[1] = 6'd16;
+  assign share[DOWN] = cfg_hsr ? 6'd12 : 6'd6;
 
   // Interlink-in starts no frame while the previous one waits for its class queue
   assign w_valid[0] = a_qw_valid;
