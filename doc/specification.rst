@@ -358,25 +358,45 @@ from the free pool only while the input is below its share.
 ===============  ===========  ===========
 input            PRP share    HSR share
 ===============  ===========  ===========
-receive A        14           14
-receive B        14           14
-interlink down   8            12
+receive A        16           16
+receive B        16           16
+interlink down   6            12
 ===============  ===========  ===========
 
-A frame of the maximum size takes 12 pages. A receive share of 14 lets the
-next frame start while the previous one is still waiting for the uplink;
-with 12, back-to-back maximum frames lost every other frame. In PRP the
-interlink-down frame is sent cut-through, so 8 pages serve it, and two
-receive frames of the maximum size plus the interlink share (12 + 12 + 8)
-always fit. In HSR an interlink frame must be stored whole before its tag
-(which carries its size) can be sent, so its share is 12. The shares then
-add up to more than the 32 pages, and a receive frame can find no free page.
-Such a frame is handled as a bad frame: its lookup has not committed, so its
-other copy is accepted, and a cut-through copy on the other port ends with
-``tuser`` set. A frame longer than 12 pages is lost on any input. The
-interlink-down input otherwise never drops for lack of space: it holds
-``il_dn_tready`` low instead. An interlink frame that is lost is still
-picked and takes a sequence number, and both transmit units skip it.
+A frame of the maximum size takes 12 pages, and a port at line rate fills a
+page every 128 cycles. The receive shares are set by both ring ports
+carrying back-to-back maximum frames (1528 bytes, one every 1548 cycles)
+that complete in the same cycle. The uplink sends one of them after the
+other, 382 cycles each, and a frame's first page is freed last, so the
+second port's frame keeps all 12 pages until interlink-out has read two
+pages of it, about 450 cycles after it completed. That port's next frame
+starts 20 cycles after the previous one completed and takes its fourth page
+at 404 cycles, so the port needs 16 pages. Its fifth page comes at 532
+cycles, when three pages of the waiting frame have been freed. With
+1400-byte frames (11 pages) the peak is 15. The port that the uplink serves
+first holds at most 13 pages, and both ports together hold at most 26,
+shortly after their frames complete.
+
+The 6 pages that line-rate receive traffic leaves free form the PRP
+interlink share. In PRP the interlink-down frame is sent cut-through once
+48 words are stored, and a share of 6 keeps the writer at least 64 queue
+words ahead of the transmit units whenever it waits for a page. So in PRP,
+with the uplink ready, receive at line rate and interlink down never find
+the pool empty. In HSR an interlink frame must be stored whole before its
+tag (which carries its size) can be sent, so its share is 12.
+
+The shares add up to 38 pages in PRP and 44 in HSR, more than the 32 pages
+of the pool, so a share limits an input but reserves nothing for it. The
+pool can run out for a receive frame in HSR while an interlink frame holds
+more than 6 pages, and in both modes while the uplink is held, because the
+receive ports then keep their frames and can ask for all 32 pages. A
+receive frame that finds no free page is handled as a bad frame. Its lookup
+has not committed, so its other copy is accepted, and a cut-through copy on
+the other port ends with ``tuser`` set. A frame longer than 12 pages is
+lost on any input. The interlink-down input otherwise never drops for lack
+of space. It holds ``il_dn_tready`` low until a page is free. An interlink
+frame that is lost is still picked and takes a sequence number, and both
+transmit units skip it.
 
 SRAM port schedule. One 64-bit access per cycle, by priority:
 
