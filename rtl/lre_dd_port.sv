@@ -1,9 +1,12 @@
 // In-flight record and delivery decisions of one ring port.
 // The frame state follows each looked-up frame from its lookup to its decision and, for
 // a delivered HSR frame, to the write of its commit. A copy found pending on the other
-// port is settled when that port's frame ends. The end of a frame is always taken after
-// its verdict, so ends that arrive early wait in a two-entry queue.
-module lre_dd_port (
+// port is settled when that port's frame ends. The port's next lookups and the ends of
+// its frames wait in two small queues until the frame before them has settled; the
+// frame queue paces the port before they can overflow.
+module lre_dd_port #(
+  parameter int LOOKUPS = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -68,30 +71,47 @@ module lre_dd_port (
     COMMIT_WRITE
   } state_t;
 
+  localparam int ENDS = LOOKUPS + 1;
+  localparam int LOOKUP_BITS = $clog2(LOOKUPS + 1);
+  localparam int END_BITS = $clog2(ENDS + 1);
+
   state_t state;
   state_t next_state;
-  logic   lookup_held;
-  logic        held_commit;
-  logic [7:0]  held_bucket;
-  logic [39:0] held_rem;
-  logic [15:0] held_seq;
-  logic [1:0] end_count;
-  logic   end_first_good;
-  logic   end_second_good;
+
+  // Waiting lookups and ends, oldest at index 0
+  logic [LOOKUP_BITS-1:0] lookup_count;
+  logic                         lookup_push;
+  logic                         lookup_pop;
+  logic [LOOKUP_BITS-1:0] lookup_slot;
+  logic        held_commit [LOOKUPS];
+  logic [7:0]  held_bucket [LOOKUPS];
+  logic [39:0] held_rem [LOOKUPS];
+  logic [15:0] held_seq [LOOKUPS];
+  logic [END_BITS-1:0] end_count;
+  logic                      end_push;
+  logic                      end_pop;
+  logic [END_BITS-1:0] end_slot;
+  logic [ENDS-1:0]           end_queue;
   logic   end_apply;
   logic   end_ok;
 
-  // End of the current frame, taken once its verdict is known. Two ends can wait: a runt
-  // can end on its tag word while the previous frame still waits for its verdict.
-  assign end_apply = (state == FRESH || state == PENDING || state == DISCARD) && (end_count != 2'd0 || end_valid);
-  assign end_ok = end_count != 2'd0 ? end_first_good : end_good;
+  // End of the current frame, taken once its verdict is known
+  assign end_apply = (state == FRESH || state == PENDING || state == DISCARD) && (end_count != '0 || end_valid);
+  assign end_ok = end_count != '0 ? end_queue[0] : end_good;
+  assign end_pop = end_apply && end_count != '0;
+  assign end_push = end_valid && !(end_apply && end_count == '0);
+  assign end_slot = end_count - END_BITS'(end_pop);
 
-  // A lookup goes out in its own cycle when it can, else from the held copy
-  assign lookup_wait = (lk_valid || lookup_held) && state == IDLE;
-  assign lookup_commit = lookup_held ? held_commit : lk_commit;
-  assign lookup_bucket = lookup_held ? held_bucket : lk_bucket;
-  assign lookup_rem = lookup_held ? held_rem : lk_rem;
-  assign lookup_seq = lookup_held ? held_seq : lk_seq;
+  // A lookup goes out in its own cycle when none waits, else the oldest goes first
+  assign lookup_wait = (lk_valid || lookup_count != '0) && state == IDLE;
+  assign lookup_commit = lookup_count != '0 ? held_commit[0] : lk_commit;
+  assign lookup_bucket = lookup_count != '0 ? held_bucket[0] : lk_bucket;
+  assign lookup_rem = lookup_count != '0 ? held_rem[0] : lk_rem;
+  assign lookup_seq = lookup_count != '0 ? held_seq[0] : lk_seq;
+  assign lookup_pop = lookup_issue && lookup_count != '0;
+  assign lookup_push = lk_valid && !(lookup_issue && lookup_count == '0);
+  assign lookup_slot = lookup_count - LOOKUP_BITS'(lookup_pop);
+
   assign commit_wait = state == COMMIT_WAIT;
   assign commit_arrive = next_state == COMMIT_WAIT && state != COMMIT_WAIT;
   assign in_flight = state == FRESH;
@@ -172,33 +192,54 @@ module lre_dd_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      lookup_held <= 1'b0;
-      end_count <= 2'd0;
-      end_first_good <= 1'b0;
-      end_second_good <= 1'b0;
+      lookup_count <= '0;
+      end_count <= '0;
     end else begin
       state <= next_state;
-      lookup_held <= (lk_valid || lookup_held) && !lookup_issue;
-      end_count <= end_count + {1'b0, end_valid} - {1'b0, end_apply};
-      if (end_apply && end_count == 2'd2) begin
-        end_first_good <= end_second_good;
-      end else if (end_apply && end_count == 2'd1) begin
-        end_first_good <= end_good;
-      end else if (end_valid && end_count == 2'd0) begin
-        end_first_good <= end_good;
+      lookup_count <= lookup_count + LOOKUP_BITS'(lookup_push) - LOOKUP_BITS'(lookup_pop);
+      end_count <= end_count + END_BITS'(end_push) - END_BITS'(end_pop);
+    end
+  end
+
+  // Both queues shift toward index 0, so the oldest entry needs no read mux. A push
+  // into the slot that a shift also fills takes that slot.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOOKUPS - 1; i++) begin
+      if (lookup_pop) begin
+        held_commit[i] <= held_commit[i + 1];
+        held_bucket[i] <= held_bucket[i + 1];
+        held_rem[i] <= held_rem[i + 1];
+        held_seq[i] <= held_seq[i + 1];
       end
-      if (end_valid) begin
-        end_second_good <= end_good;
+    end
+    for (int i = 0; i < LOOKUPS; i++) begin
+      if (lookup_push && lookup_slot == LOOKUP_BITS'(i)) begin
+        held_commit[i] <= lk_commit;
+        held_bucket[i] <= lk_bucket;
+        held_rem[i] <= lk_rem;
+        held_seq[i] <= lk_seq;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lk_valid) begin
-      held_commit <= lk_commit;
-      held_bucket <= lk_bucket;
-      held_rem <= lk_rem;
-      held_seq <= lk_seq;
+    for (int i = 0; i < ENDS - 1; i++) begin
+      if (end_pop) begin
+        end_queue[i] <= end_queue[i + 1];
+      end
+    end
+    for (int i = 0; i < ENDS; i++) begin
+      if (end_push && end_slot == END_BITS'(i)) begin
+        end_queue[i] <= end_good;
+      end
+    end
+  end
+
+  // The frame queue holds the port's words before either queue can overflow
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(lookup_push && lookup_count == LOOKUP_BITS'(LOOKUPS) && !lookup_pop));
+      assert (!(end_push && end_count == END_BITS'(ENDS) && !end_pop));
     end
   end
 

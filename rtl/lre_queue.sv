@@ -117,6 +117,13 @@ module lre_queue (
   localparam logic [1:0] DECIDE_PRP = 2'd3;
   localparam int PRP_START_WORDS = 48;
 
+  // Frames of one receive port that wait for their verdict or their delivery
+  // decision. At HOLD_LOOKUPS lookups without verdict or DECISIONS undecided
+  // frames the port's writer stops, which paces the port (see Operations).
+  localparam int HOLD_LOOKUPS = 3;
+  localparam int LOOKUPS = HOLD_LOOKUPS + 1;
+  localparam int DECISIONS = 8;
+
   // A lost frame's record holds a length that no stored frame reaches,
   // since a frame longer than 12 pages (1536 bytes) is lost
   localparam logic [10:0] LOST_LENGTH = 11'h7ff;
@@ -246,12 +253,24 @@ module lre_queue (
   logic        r_hsr [3];
   logic [1:0]  up_frame_class;
 
-  // Lookups waiting for their verdict, one per receive port
+  // Lookups waiting for their verdict, oldest at index 0, which the names
+  // without a list index give
   logic        lk_pending [2];
   logic        lk_bound [2];
   logic [4:0]  lk_page [2];
   logic        lk_no_page [2];
   logic [1:0]  lk_frame_class [2];
+  logic [2:0]  lk_count [2];
+  logic        lk_push [2];
+  logic        lk_pop [2];
+  logic        lk_bind [2];
+  logic [2:0]  lk_slot [2];
+  logic [2:0]  lk_newest [2];
+  logic        lk_list_bound [2][LOOKUPS];
+  logic [4:0]  lk_list_page [2][LOOKUPS];
+  logic        lk_list_no_page [2][LOOKUPS];
+  logic [1:0]  lk_list_class [2][LOOKUPS];
+  logic        rx_hold [2];
   logic [1:0]  prp_lookups [2];
   logic        stash_valid [2];
   logic        stash_forward [2];
@@ -296,26 +315,26 @@ module lre_queue (
   logic        head_grant [2];
 
   // Delivery decisions
-  logic [4:0]  dq_page [2][4];
-  logic        dq_no_page [2][4];
-  logic [1:0]  dq_kind [2][4];
-  logic        dq_good [2][4];
-  logic        dq_lost [2][4];
-  logic [1:0]  dq_class [2][4];
-  logic [1:0]  dq_read [2];
-  logic [2:0]  dq_count [2];
-  logic [1:0]  dq_write [2];
+  logic [4:0]  dq_page [2][DECISIONS];
+  logic        dq_no_page [2][DECISIONS];
+  logic [1:0]  dq_kind [2][DECISIONS];
+  logic        dq_good [2][DECISIONS];
+  logic        dq_lost [2][DECISIONS];
+  logic [1:0]  dq_class [2][DECISIONS];
+  logic [2:0]  dq_read [2];
+  logic [3:0]  dq_count [2];
+  logic [2:0]  dq_write [2];
   logic        dq_push [2];
-  logic [1:0]  dl_count [2];
-  logic        dl_first [2];
-  logic        dl_second [2];
+  logic [3:0]  dl_count [2];
+  logic [3:0]  dl_slot [2];
+  logic [DECISIONS-1:0] dl_list [2];
   logic        dl_push [2];
   logic        dl_pop [2];
   logic        decide_ready [2];
   logic        decide_engine [2];
   logic        decide_port;
   logic        decide_turn;
-  logic [1:0]  head_index;
+  logic [2:0]  head_index;
   logic        head_engine;
   logic        head_deliver;
   logic        up_push;
@@ -437,8 +456,8 @@ module lre_queue (
   assign share[DOWN] = cfg_hsr ? 6'd12 : 6'd8;
 
   // Interlink-in starts no frame while the previous one waits for its class queue
-  assign w_valid[0] = a_qw_valid;
-  assign w_valid[1] = b_qw_valid;
+  assign w_valid[0] = a_qw_valid && !rx_hold[0];
+  assign w_valid[1] = b_qw_valid && !rx_hold[1];
   assign w_valid[DOWN] = dn_qw_valid && !(dn_track && !w_active[DOWN]);
   assign w_last[0] = a_qw_last;
   assign w_last[1] = b_qw_last;
@@ -663,10 +682,23 @@ module lre_queue (
     // Pages of the frame being written carry the other unit's reference
     assign forward_now[p] = frame_forward[p] || (stash_pass[p] && pass_push[p]);
 
+    // Lookup list. Only the newest lookup can still wait for its frame's first
+    // word, since a later tag word comes after every word of that frame.
+    assign lk_pending[p] = lk_count[p] != 3'd0;
+    assign lk_bound[p] = lk_list_bound[p][0];
+    assign lk_page[p] = lk_list_page[p][0];
+    assign lk_no_page[p] = lk_list_no_page[p][0];
+    assign lk_frame_class[p] = lk_list_class[p][0];
+    assign lk_push[p] = lk_valid[p] && !lk_commit[p];
+    assign lk_pop[p] = verdict_here[p] || stash_apply[p];
+    assign lk_slot[p] = lk_count[p] - 3'(lk_pop[p]);
+    assign lk_newest[p] = lk_slot[p] - 3'd1;
+    assign lk_bind[p] = w_start[p] && lk_pending[p] && !stash_apply[p]
+                     && !lk_list_bound[p][2'(lk_count[p] - 3'd1)];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lk_pending[p] <= 1'b0;
-        lk_bound[p] <= 1'b0;
+        lk_count[p] <= 3'd0;
         prp_lookups[p] <= 2'd0;
         stash_valid[p] <= 1'b0;
         stash_forward[p] <= 1'b0;
@@ -675,17 +707,11 @@ module lre_queue (
         prp_lookups[p] <= prp_lookups[p] + 2'(lk_valid[p] && lk_commit[p])
                         - 2'(vd_valid && vd_port == 1'(p) && prp_lookups[p] != 2'd0);
 
-        if (lk_valid[p] && !lk_commit[p]) begin
-          lk_pending[p] <= 1'b1;
-          lk_bound[p] <= w_active[p] || w_start[p];
-          stash_valid[p] <= 1'b0;
-        end else if (verdict_here[p] || stash_apply[p]) begin
-          lk_pending[p] <= 1'b0;
+        lk_count[p] <= lk_count[p] + 3'(lk_push[p]) - 3'(lk_pop[p]);
+        if (lk_push[p] || lk_pop[p]) begin
           stash_valid[p] <= 1'b0;
         end else if (verdict_stash[p]) begin
           stash_valid[p] <= 1'b1;
-        end else if (w_start[p] && lk_pending[p]) begin
-          lk_bound[p] <= 1'b1;
         end
         if (verdict_stash[p]) begin
           stash_forward[p] <= verdict_forward[p];
@@ -702,13 +728,32 @@ module lre_queue (
     end
 
     always_ff @(posedge clk) begin
-      if (lk_valid[p] && !lk_commit[p]) begin
-        lk_frame_class[p] <= lk_class[p];
-        lk_page[p] <= w_page_now[p];
-        lk_no_page[p] <= w_no_page_now[p];
-      end else if (w_start[p] && lk_pending[p] && !lk_bound[p]) begin
-        lk_page[p] <= free_page;
-        lk_no_page[p] <= !w_write[p];
+      for (int i = 0; i < LOOKUPS - 1; i++) begin
+        if (lk_pop[p]) begin
+          lk_list_bound[p][i] <= lk_list_bound[p][i + 1];
+          lk_list_page[p][i] <= lk_list_page[p][i + 1];
+          lk_list_no_page[p][i] <= lk_list_no_page[p][i + 1];
+          lk_list_class[p][i] <= lk_list_class[p][i + 1];
+        end
+      end
+      for (int i = 0; i < LOOKUPS; i++) begin
+        if (lk_bind[p] && lk_newest[p] == 3'(i)) begin
+          lk_list_bound[p][i] <= 1'b1;
+          lk_list_page[p][i] <= free_page;
+          lk_list_no_page[p][i] <= !w_write[p];
+        end
+        if (lk_push[p] && lk_slot[p] == 3'(i)) begin
+          lk_list_bound[p][i] <= w_active[p] || w_start[p];
+          lk_list_page[p][i] <= w_page_now[p];
+          lk_list_no_page[p][i] <= w_no_page_now[p];
+          lk_list_class[p][i] <= lk_class[p];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(lk_push[p] && lk_count[p] == 3'(LOOKUPS) && !lk_pop[p]));
       end
     end
 
@@ -808,37 +853,45 @@ module lre_queue (
   // ------------------------------------------------------ delivery decisions
 
   for (genvar p = 0; p < 2; p++) begin : g_decision
+    // Pacing: the writer takes no word of the port while its lookups or
+    // undecided frames are at their limit, so no list overflows
+    assign rx_hold[p] = dq_count[p] == 4'(DECISIONS)
+                     || 4'(lk_count[p]) + 4'(prp_lookups[p]) >= 4'(HOLD_LOOKUPS);
+
     assign dq_push[p] = w_finish[p];
-    assign dq_write[p] = dq_read[p] + dq_count[p][1:0];
+    assign dq_write[p] = dq_read[p] + dq_count[p][2:0];
     assign dl_push[p] = dl_valid && dl_port == 1'(p);
     assign decide_engine[p] = dq_kind[p][dq_read[p]] == DECIDE_HSR
                            || (dq_kind[p][dq_read[p]] == DECIDE_PRP && !dq_lost[p][dq_read[p]]);
-    assign decide_ready[p] = dq_count[p] != 3'd0 && (!decide_engine[p] || dl_count[p] != 2'd0);
+    assign decide_ready[p] = dq_count[p] != 4'd0 && (!decide_engine[p] || dl_count[p] != 4'd0);
     assign dl_pop[p] = decide && decide_port == 1'(p) && decide_engine[p];
+    assign dl_slot[p] = dl_count[p] - 4'(dl_pop[p]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        dq_read[p] <= 2'd0;
-        dq_count[p] <= 3'd0;
-        dl_count[p] <= 2'd0;
+        dq_read[p] <= 3'd0;
+        dq_count[p] <= 4'd0;
+        dl_count[p] <= 4'd0;
       end else begin
-        dq_count[p] <= dq_count[p] + 3'(dq_push[p]) - 3'(decide && decide_port == 1'(p));
+        dq_count[p] <= dq_count[p] + 4'(dq_push[p]) - 4'(decide && decide_port == 1'(p));
         if (decide && decide_port == 1'(p)) begin
-          dq_read[p] <= dq_read[p] + 2'd1;
+          dq_read[p] <= dq_read[p] + 3'd1;
         end
-        dl_count[p] <= dl_count[p] + 2'(dl_push[p]) - 2'(dl_pop[p]);
+        dl_count[p] <= dl_count[p] + 4'(dl_push[p]) - 4'(dl_pop[p]);
       end
     end
 
-    // Decisions of the engine in arrival order, two deep
+    // Decisions of the engine in arrival order, oldest at bit 0
     always_ff @(posedge clk) begin
-      if (dl_pop[p]) begin
-        dl_first[p] <= dl_second[p];
+      for (int i = 0; i < DECISIONS - 1; i++) begin
+        if (dl_pop[p]) begin
+          dl_list[p][i] <= dl_list[p][i + 1];
+        end
       end
-      if (dl_push[p] && (dl_count[p] == 2'd0 || (dl_count[p] == 2'd1 && dl_pop[p]))) begin
-        dl_first[p] <= dl_deliver;
-      end else if (dl_push[p]) begin
-        dl_second[p] <= dl_deliver;
+      for (int i = 0; i < DECISIONS; i++) begin
+        if (dl_push[p] && dl_slot[p] == 4'(i)) begin
+          dl_list[p][i] <= dl_deliver;
+        end
       end
     end
 
@@ -856,8 +909,8 @@ module lre_queue (
     // Checked out of reset only: a random start may hold anything before it
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(dq_push[p] && dq_count[p] == 3'd4 && !(decide && decide_port == 1'(p))));
-        assert (!(dl_push[p] && dl_count[p] == 2'd2 && !dl_pop[p]));
+        assert (!(dq_push[p] && dq_count[p] == 4'(DECISIONS) && !(decide && decide_port == 1'(p))));
+        assert (!(dl_push[p] && dl_count[p] == 4'(DECISIONS) && !dl_pop[p]));
       end
     end
   end
@@ -868,7 +921,7 @@ module lre_queue (
   assign head_index = dq_read[decide_port];
   assign head_engine = decide_engine[decide_port];
   assign head_deliver = !dq_no_page[decide_port][head_index] && !dq_lost[decide_port][head_index]
-                     && (head_engine ? dl_first[decide_port]
+                     && (head_engine ? dl_list[decide_port][0]
                                      : dq_kind[decide_port][head_index] == DECIDE_DELIVER);
   assign up_push = decide && head_deliver && !up_full[dq_class[decide_port][head_index]];
   assign up_drop = decide && head_deliver && up_full[dq_class[decide_port][head_index]];
@@ -888,7 +941,7 @@ module lre_queue (
       if (decide) begin
         decide_turn <= !decide_port;
       end
-      evt_dup <= decide && head_engine && !dl_first[decide_port]
+      evt_dup <= decide && head_engine && !dl_list[decide_port][0]
               && dq_good[decide_port][head_index] && !dq_lost[decide_port][head_index];
     end
   end
