@@ -5,7 +5,7 @@
 // its frames wait in two small queues until the frame before them has settled; the
 // frame queue paces the port before they can overflow.
 module lre_dd_port #(
-  parameter int LOOKUPS = 4
+  parameter int LOOKUPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

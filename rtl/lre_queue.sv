@@ -120,9 +120,9 @@ module lre_queue (
   // Frames of one receive port that wait for their verdict or their delivery
   // decision. At HOLD_LOOKUPS lookups without verdict or DECISIONS undecided
   // frames the port's writer stops, which paces the port (see Operations).
-  localparam int HOLD_LOOKUPS = 3;
+  localparam int HOLD_LOOKUPS = 2;
   localparam int LOOKUPS = HOLD_LOOKUPS + 1;
-  localparam int DECISIONS = 8;
+  localparam int DECISIONS = 4;
 
   // A lost frame's record holds a length that no stored frame reaches,
   // since a frame longer than 12 pages (1536 bytes) is lost
@@ -260,12 +260,12 @@ module lre_queue (
   logic [4:0]  lk_page [2];
   logic        lk_no_page [2];
   logic [1:0]  lk_frame_class [2];
-  logic [2:0]  lk_count [2];
+  logic [1:0]  lk_count [2];
   logic        lk_push [2];
   logic        lk_pop [2];
   logic        lk_bind [2];
-  logic [2:0]  lk_slot [2];
-  logic [2:0]  lk_newest [2];
+  logic [1:0]  lk_slot [2];
+  logic [1:0]  lk_newest [2];
   logic        lk_list_bound [2][LOOKUPS];
   logic [4:0]  lk_list_page [2][LOOKUPS];
   logic        lk_list_no_page [2][LOOKUPS];
@@ -321,12 +321,12 @@ module lre_queue (
   logic        dq_good [2][DECISIONS];
   logic        dq_lost [2][DECISIONS];
   logic [1:0]  dq_class [2][DECISIONS];
-  logic [2:0]  dq_read [2];
-  logic [3:0]  dq_count [2];
-  logic [2:0]  dq_write [2];
+  logic [1:0]  dq_read [2];
+  logic [2:0]  dq_count [2];
+  logic [1:0]  dq_write [2];
   logic        dq_push [2];
-  logic [3:0]  dl_count [2];
-  logic [3:0]  dl_slot [2];
+  logic [2:0]  dl_count [2];
+  logic [2:0]  dl_slot [2];
   logic [DECISIONS-1:0] dl_list [2];
   logic        dl_push [2];
   logic        dl_pop [2];
@@ -334,7 +334,7 @@ module lre_queue (
   logic        decide_engine [2];
   logic        decide_port;
   logic        decide_turn;
-  logic [2:0]  head_index;
+  logic [1:0]  head_index;
   logic        head_engine;
   logic        head_deliver;
   logic        up_push;
@@ -684,21 +684,21 @@ module lre_queue (
 
     // Lookup list. Only the newest lookup can still wait for its frame's first
     // word, since a later tag word comes after every word of that frame.
-    assign lk_pending[p] = lk_count[p] != 3'd0;
+    assign lk_pending[p] = lk_count[p] != 2'd0;
     assign lk_bound[p] = lk_list_bound[p][0];
     assign lk_page[p] = lk_list_page[p][0];
     assign lk_no_page[p] = lk_list_no_page[p][0];
     assign lk_frame_class[p] = lk_list_class[p][0];
     assign lk_push[p] = lk_valid[p] && !lk_commit[p];
     assign lk_pop[p] = verdict_here[p] || stash_apply[p];
-    assign lk_slot[p] = lk_count[p] - 3'(lk_pop[p]);
-    assign lk_newest[p] = lk_slot[p] - 3'd1;
+    assign lk_slot[p] = lk_count[p] - 2'(lk_pop[p]);
+    assign lk_newest[p] = lk_slot[p] - 2'd1;
     assign lk_bind[p] = w_start[p] && lk_pending[p] && !stash_apply[p]
-                     && !lk_list_bound[p][2'(lk_count[p] - 3'd1)];
+                     && !lk_list_bound[p][lk_count[p] - 2'd1];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lk_count[p] <= 3'd0;
+        lk_count[p] <= 2'd0;
         prp_lookups[p] <= 2'd0;
         stash_valid[p] <= 1'b0;
         stash_forward[p] <= 1'b0;
@@ -707,7 +707,7 @@ module lre_queue (
         prp_lookups[p] <= prp_lookups[p] + 2'(lk_valid[p] && lk_commit[p])
                         - 2'(vd_valid && vd_port == 1'(p) && prp_lookups[p] != 2'd0);
 
-        lk_count[p] <= lk_count[p] + 3'(lk_push[p]) - 3'(lk_pop[p]);
+        lk_count[p] <= lk_count[p] + 2'(lk_push[p]) - 2'(lk_pop[p]);
         if (lk_push[p] || lk_pop[p]) begin
           stash_valid[p] <= 1'b0;
         end else if (verdict_stash[p]) begin
@@ -737,12 +737,12 @@ module lre_queue (
         end
       end
       for (int i = 0; i < LOOKUPS; i++) begin
-        if (lk_bind[p] && lk_newest[p] == 3'(i)) begin
+        if (lk_bind[p] && lk_newest[p] == 2'(i)) begin
           lk_list_bound[p][i] <= 1'b1;
           lk_list_page[p][i] <= free_page;
           lk_list_no_page[p][i] <= !w_write[p];
         end
-        if (lk_push[p] && lk_slot[p] == 3'(i)) begin
+        if (lk_push[p] && lk_slot[p] == 2'(i)) begin
           lk_list_bound[p][i] <= w_active[p] || w_start[p];
           lk_list_page[p][i] <= w_page_now[p];
           lk_list_no_page[p][i] <= w_no_page_now[p];
@@ -753,7 +753,7 @@ module lre_queue (
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(lk_push[p] && lk_count[p] == 3'(LOOKUPS) && !lk_pop[p]));
+        assert (!(lk_push[p] && lk_count[p] == 2'(LOOKUPS) && !lk_pop[p]));
       end
     end
 
@@ -855,29 +855,29 @@ module lre_queue (
   for (genvar p = 0; p < 2; p++) begin : g_decision
     // Pacing: the writer takes no word of the port while its lookups or
     // undecided frames are at their limit, so no list overflows
-    assign rx_hold[p] = dq_count[p] == 4'(DECISIONS)
-                     || 4'(lk_count[p]) + 4'(prp_lookups[p]) >= 4'(HOLD_LOOKUPS);
+    assign rx_hold[p] = dq_count[p] == 3'(DECISIONS)
+                     || 3'(lk_count[p]) + 3'(prp_lookups[p]) >= 3'(HOLD_LOOKUPS);
 
     assign dq_push[p] = w_finish[p];
-    assign dq_write[p] = dq_read[p] + dq_count[p][2:0];
+    assign dq_write[p] = dq_read[p] + dq_count[p][1:0];
     assign dl_push[p] = dl_valid && dl_port == 1'(p);
     assign decide_engine[p] = dq_kind[p][dq_read[p]] == DECIDE_HSR
                            || (dq_kind[p][dq_read[p]] == DECIDE_PRP && !dq_lost[p][dq_read[p]]);
-    assign decide_ready[p] = dq_count[p] != 4'd0 && (!decide_engine[p] || dl_count[p] != 4'd0);
+    assign decide_ready[p] = dq_count[p] != 3'd0 && (!decide_engine[p] || dl_count[p] != 3'd0);
     assign dl_pop[p] = decide && decide_port == 1'(p) && decide_engine[p];
-    assign dl_slot[p] = dl_count[p] - 4'(dl_pop[p]);
+    assign dl_slot[p] = dl_count[p] - 3'(dl_pop[p]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        dq_read[p] <= 3'd0;
-        dq_count[p] <= 4'd0;
-        dl_count[p] <= 4'd0;
+        dq_read[p] <= 2'd0;
+        dq_count[p] <= 3'd0;
+        dl_count[p] <= 3'd0;
       end else begin
-        dq_count[p] <= dq_count[p] + 4'(dq_push[p]) - 4'(decide && decide_port == 1'(p));
+        dq_count[p] <= dq_count[p] + 3'(dq_push[p]) - 3'(decide && decide_port == 1'(p));
         if (decide && decide_port == 1'(p)) begin
-          dq_read[p] <= dq_read[p] + 3'd1;
+          dq_read[p] <= dq_read[p] + 2'd1;
         end
-        dl_count[p] <= dl_count[p] + 4'(dl_push[p]) - 4'(dl_pop[p]);
+        dl_count[p] <= dl_count[p] + 3'(dl_push[p]) - 3'(dl_pop[p]);
       end
     end
 
@@ -889,7 +889,7 @@ module lre_queue (
         end
       end
       for (int i = 0; i < DECISIONS; i++) begin
-        if (dl_push[p] && dl_slot[p] == 4'(i)) begin
+        if (dl_push[p] && dl_slot[p] == 3'(i)) begin
           dl_list[p][i] <= dl_deliver;
         end
       end
@@ -909,8 +909,8 @@ module lre_queue (
     // Checked out of reset only: a random start may hold anything before it
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(dq_push[p] && dq_count[p] == 4'(DECISIONS) && !(decide && decide_port == 1'(p))));
-        assert (!(dl_push[p] && dl_count[p] == 4'(DECISIONS) && !dl_pop[p]));
+        assert (!(dq_push[p] && dq_count[p] == 3'(DECISIONS) && !(decide && decide_port == 1'(p))));
+        assert (!(dl_push[p] && dl_count[p] == 3'(DECISIONS) && !dl_pop[p]));
       end
     end
   end
