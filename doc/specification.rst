@@ -123,7 +123,9 @@ that has started.
 
 ``rx_tready`` is low while the core is not ready (after a reset, see Resets)
 and while the parser's register buffer is full. At line rate (one word every
-four cycles) the buffer never fills, so a 1 Gb/s MAC is never held off.
+four cycles) the buffer never fills, so a 1 Gb/s MAC is never held off,
+except behind a pending copy that ends long before its first copy (see
+Operations).
 
 A receive port may also be driven faster than line rate, up to one word a
 cycle. It then takes words at line rate for certain and the rest only as the
@@ -250,8 +252,36 @@ pending copy ends before its first copy, which the two copies of one frame
 (same length, first copy earlier) do not do. When both ports' lookups wait
 in one cycle, A goes first after reset and then the port not served last.
 Request fields are valid in the cycle of the request pulse only; the engine
-captures them then. Up to two frame ends can wait per port (a runt can end
-on its tag word while the previous frame waits for its verdict).
+captures them then.
+
+Frames keep arriving on a port while its lookup waits, so their lookups and
+ends wait too. The engine keeps up to three waiting lookups and four frame
+ends per port. The frame queue keeps up to three lookups per port that wait
+for their verdict and four frames per port that wait for their delivery
+decision, with the engine's decisions for them. Once two of a port's lookups
+have no verdict or four of its frames are undecided, the queue takes no
+further word from that port, whose receive buffer then fills and holds
+``rx_tready`` low (see Receive). Until the buffer is full the port takes at
+most four more words, fewer than the five that a new frame needs up to its
+tag word, so no further lookup arrives, and no frame ends while the queue
+takes no word. The lookup lists keep one entry more than that as a margin.
+The port resumes when the oldest of them is settled, and the frames that
+were held back are forwarded and delivered later than usual. No list can
+overflow, and no word or frame is lost.
+
+At or below line rate the two copies of one frame never reach these limits.
+A lookup gets its verdict within about 10 cycles, while the next tag word
+comes at least 20 cycles after the previous frame has ended, so at most one
+lookup of a port lacks its verdict and at most two of its frames are
+undecided. Only a pending copy that ends long before its first copy holds a
+port's lookups back for longer, at most the 1548 cycles of a maximum frame
+at line rate. A copy that arrives faster than line rate can do that. For
+example, B receives a 1000-byte first copy at line rate and A its copy at
+one word a cycle, so A's copy ends about 650 cycles before B's. The 64-byte
+frames that follow on A at one word a cycle are paced from the third on. A
+frame that reuses the source and sequence number of a longer frame can do
+the same at line rate, and it is the only case in which a port at line rate
+is held off.
 
 In-flight records
 ~~~~~~~~~~~~~~~~~
