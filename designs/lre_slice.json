@@ -51,15 +51,15 @@
     "plusargs": [
       "+test=workload",
       "+test=prp +cases=prp_back_to_back,prp_trailers",
-      "+test=errors +cases=one_word_runts,lost_cut_through",
-      "+test=table +cases=reuse",
-      "+test=modes +cases=shares,s3",
+      "+test=errors +cases=one_word_runts,lost_cut_through,runts_while_delivering",
+      "+test=table +cases=reuse,frames_behind_pending_copy",
+      "+test=modes +cases=shares,s3,maximum_frames_both_ports",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reboot +cases=queues,skip,skip_step",
-      "+test=returning +cases=interlink,insert,interlink_sizes,one_word_interlink",
+      "+test=returning +cases=interlink,insert,interlink_sizes,one_word_interlink,prp_interlink_gap,lsdu_after_mode_switch",
       "+test=simultaneous +cases=records,fast,long_cut,cut_stalls",
       "+test=abort +cases=ring,order,mode_switch,queued_mode,ring_after_pick",
-      "+test=xcheck +cases=rate",
+      "+test=xcheck +cases=rate,interlink_behind_forwards,cut_through_behind_interlink,il_up_behind_fast_writes,random_port_load",
       "+test=models"
     ]
   },
