@@ -249,25 +249,26 @@ no fixed relation to the launch.
 each level. In ``func`` it reaches only the synchronizers' first two stages.
 In ``shift`` the synchronizers are bypassed and it reaches every reset pin
 directly. Its paths are bounded to one core period (8.0 ns) in every mode,
-without a removal check. The period is shared between the levels: the top
-bounds the wire from its ``rst_n`` port to each slice's ``rst_n`` pin to 2.0 ns,
-and the slice bounds its own paths from that pin to 6.0 ns. In ``shift`` the
-slice's reset fan-out to about 7,100 registers takes about 5.4 ns at the slow
-corner, and the top's wire across the die needs buffering to stay under 2.0 ns.
-With both at 8.0 ns, the flat check of the top with four slices read a
-``shift`` recovery slack of -0.192 ns on this path (run r09).
+without a removal check. The period is shared between the levels in the
+plan: 2.0 ns for the top's wire from its ``rst_n`` port to each slice's
+``rst_n`` pin, and 6.0 ns for the slice's own paths from that pin, which the
+slice's constraints bound. In ``shift`` the slice's reset fan-out to about
+7,100 registers takes about 5.4 ns at the slow corner. With both levels at
+8.0 ns, the flat check of the top with four slices read a ``shift`` recovery
+slack of -0.192 ns on this path (run r09).
 
-The top's 2.0 ns bound names both the port and the slice pins, since a bound
-from the port alone would outrank a bound to the pins alone. Where the slices
-are blocks, as in the layout and at sign-off, each slice pin is the setup check
-that the slice's timing view gives ``rst_n``, and the timer takes that setup
-time (the slice's own part in ``func``, about 2.9 ns at the slow corner and
-1.1 ns at the fast one) off the bound. The top's check is then the wire and the
-slice's part together against 2.0 ns, which is tighter than the split, and the
-wire alone is not reported. Disabling the view's check does not help, because
-the sign-off timer then leaves the slice pins without a constraint. The flat
-check reads the slices as netlists, where the slice pins are no endpoints, and
-holds the whole path from the port to every reset pin to 8.0 ns.
+The top bounds every path from its ``rst_n`` port to 8.0 ns. Where the slices
+are blocks, as in the layout and at sign-off, that bound ends at the setup
+check that each slice's timing view gives its ``rst_n`` pin, and the view's
+setup time carries the slice's own part (about 2.9 ns at the slow corner and
+1.1 ns at the fast one in ``func``). So the top checks the wire and the
+slice's part together against 8.0 ns, and the flat check holds the whole
+path from the port to every reset pin to 8.0 ns in both modes. The wire's
+2.0 ns share is not checked on its own. A bound of 2.0 ns that names the
+slice pins also keeps the view's setup time in it (-2.9 ns of slack at the
+slow corner on release 1.2's layout, whose wire took 1.97 ns), and with the
+view's check disabled the sign-off timer leaves the slice pins without a
+constraint. It is listed as a miss in ``signoff/pending`` (``reset-split``).
 
 ``hresetn`` is released on an ``hclk`` edge by the system, so it is timed as an
 ``hclk`` input with the AHB-Lite budget, including removal and recovery at the

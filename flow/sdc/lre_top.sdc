@@ -142,13 +142,11 @@ if {$mode eq "synthesis"} {
 } else {
     set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
-    # Each slice synchronizes rst_n itself. The slice spends up to 6.0 ns of the
-    # core period from that pin to its registers in shift mode, so the top bounds
-    # the wire to the pin to the rest. The bound names both ends, because a bound
-    # from the port alone outranks one to the pins alone. Where the slices are
-    # blocks, the timer takes the setup time of the slice view's check at rst_n off
-    # this bound, so the check holds the wire and the slice's own part together.
-    set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
+    # Each slice synchronizes rst_n itself and bounds its own part to 6.0 ns. Where
+    # the slices are blocks, the bound above ends at each slice pin's setup check,
+    # which carries the slice's own part from its timing view, so it holds the wire
+    # and that part together to the period. The wire's 2.0 ns share is not timed on
+    # its own: a bound that names the slice pins keeps the view's setup in it.
 }
 
 # Clock domain crossings
