@@ -148,7 +148,7 @@ Second review
        space.
      - ``lre_slice:modes``, case ``s3`` (two 1,528-byte copies starting together
        with a 1,522-byte interlink frame at five offsets, no drop, one copy
-       delivered byte for byte) and ``lre_top:directed`` (12 + 12 + 8 pages
+       delivered byte for byte) and ``lre_top:directed`` (12 + 12 + 6 pages
        on every pair, twice)
    * - S4
      - After ``rst_n`` the pair reuses sequence numbers that its peers
@@ -190,10 +190,10 @@ Review of the changes
      - pipeline model (``make model``), ``lre_slice:models`` (cases P1,
        P3, M1 to M7)
    * - C2
-     - In HSR the three shares add up to 36 of 32 pages, so a receive frame
-       can find no page.
+     - The shares add up to more than the 32 pages, 44 in HSR (16 + 16 +
+       12) and 38 in PRP (16 + 16 + 6), so a receive frame can find no page.
      - minor
-     - Such a frame is handled as bad: no commit, so its other copy is
+     - Such a frame is lost: no commit, so its other copy is
        accepted; a cut-through copy ends with ``tuser`` set.
      - ``lre_slice:prp``, ``lre_slice:errors`` and ``lre_slice:modes``, case ``shares``
    * - C3
