@@ -65,7 +65,9 @@ scan_out                   out  36      both   as scan_in
 Stream conventions, frame formats, the good and bad frame rule and the
 class mapping are in the specification (section Streams and frames). A
 receive port holds ``tready`` low while the core is not ready after a
-reset. Up to line rate it is never held off otherwise. Driven faster, up to
+reset. Up to line rate it is never held off otherwise, except behind a
+pending copy that ends long before its first copy (specification,
+Operations). Driven faster, up to
 one word a cycle, it holds ``tready`` low whenever the frame queue cannot
 take the words, and loses none of them (specification, sections Receive and
 Frame queue). A transmit port keeps ``tvalid`` high from the first word of

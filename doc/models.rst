@@ -301,8 +301,10 @@ The models had to fix these points, which the specification must state.
 5. End reports are taken in the order of a port's frames. A frame that has
    already ended, such as a pending copy that waits, never takes another end
    report, which then waits for its own frame's verdict (M5).
-6. Each parser has one end report register and raises no new lookup while
-   it is full (M6).
+6. The model gives each parser one end report register and raises no new
+   lookup while it is full (M6). The RTL keeps up to four end reports a port
+   in order and paces the port before a fifth could arrive (specification,
+   Operations), so the order that the model checks is kept.
 7. An interlink frame in HSR starts on the ring only after its insert has
    been written (P2). Without this, the returning copies are safe only
    because the ring round trip is longer than the insert's wait behind

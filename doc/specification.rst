@@ -337,8 +337,8 @@ reported in one cycle (a frame that ends on its tag word); the engine always
 handles the end after the lookup's verdict.
 
 A receive frame that runs out of queue space (see Frame queue) reports one
-bad end, so the other copy of the frame is still accepted. A frame that runs
-out of space before its tag raises no lookup.
+bad end, so the other copy of the frame is still accepted. In HSR such a
+frame still raises its lookup at the tag word; in PRP it raises none.
 
 An HSR interlink frame starts on the ring only after its insert has been
 written, so a copy that returns round the ring always finds it.
