@@ -378,30 +378,57 @@ interlink-down input otherwise never drops for lack of space: it holds
 ``il_dn_tready`` low instead. An interlink frame that is lost is still
 picked and takes a sequence number, and both transmit units skip it.
 
-SRAM port schedule. One 64-bit access per cycle, by priority:
+SRAM port schedule. One 64-bit access per cycle. Head reads, receive writes
+with credit, transmit reads and interlink-up reads carry a deadline and are
+served earliest deadline first. Each of them holds its slack, the number of
+cycles that it can still wait, in a register.
 
-1. the head read of a pass-through frame (the first word, read ahead),
-2. the ring streams (receive A and B write, transmit A and B read), each
-   needing one access in eight cycles at line rate, each behind a small
-   register buffer,
-3. interlink up (one read every two cycles during a burst),
-4. the other transmit reads, the scheduler's reads of an interlink frame's
-   source address, and interlink-down writes,
-5. receive writes without credit.
+=================  ===========================================================
+request            slack
+=================  ===========================================================
+head read          1 when raised, less 1 for each cycle that it waits
+receive write      3 when raised, less 1 for each cycle that it waits
+transmit read      3 when raised, less 1 for each cycle that it waits
+interlink up       2L - 4, within 0 to 7, where L is the number of words that
+                   it holds or has on their way; 7 until its frame has started
+=================  ===========================================================
 
-A transmit read is urgent (step 2) only while its unit's buffer is empty.
+The request with the least slack is granted. On equal slack the head reads
+come first (transmit A before B), then interlink up, receive A, receive B,
+transmit A and transmit B. A slot that none of them wants goes to the
+scheduler's reads of an interlink frame's source address, then to
+interlink-down writes, then to receive writes without credit (A before B).
 
-Receive credit. A receive write is a ring stream (step 2) only while its port
-has credit. Each receive port earns one credit every 8 cycles, which is one
-queue word at line rate, holds at most 2 and spends one on each write of
-step 2. A port at or below line rate therefore always has credit, and its
-words are written as before. A port driven faster writes its further words
-at step 5, so the ring streams never take more than their line-rate share
-and interlink-out keeps its read every two cycles. For example, with one
-word a cycle on receive A and the uplink ready, receive A writes one queue
-word in 8 cycles at step 2 and one more only in a cycle that nothing else
-wants. Its buffer fills and ``rx_tready`` paces the port, while
-``il_up_tvalid`` stays high from the first word of each frame to ``tlast``.
+The schedule is sized for an interlink-up burst while both ring ports
+receive and both transmit units send at line rate. Interlink up raises
+``il_up_tvalid`` with 8 queue words in hand, which last 16 cycles, and then
+needs one read every two cycles, 4 slots in 8. Each ring stream needs 1 slot
+in 8, so the port is fully used. A receive port must write each queue word
+within 5 cycles of offering it, or its buffer fills and ``rx_tready`` falls.
+A cut-through transmit unit needs a queue word at its buffer about 11 cycles
+after the receive side offered it (word 2 of a fast start is the tightest),
+and the read takes 4 cycles after its grant, so the receive write and the
+transmit read can wait 7 cycles together against their slacks of 3 and 3.
+Head reads take no slots of their own over a frame: the first word is read
+ahead only for an idle transmit unit, and a frame started fast skips words 0
+and 1 at the transmit reader. Over any window the ring streams run ahead of
+their share only by the words buffered at a start, one word for each receive
+port (its credit) and two for each transmit unit, 6 in all, and interlink up
+holds 8. Once it holds 3 words or fewer its slack is below that of any new
+ring request, so it is served first.
+
+Receive credit. A receive write carries a deadline only while its port has
+credit. A port holds at most one credit and gets it back 8 cycles after its
+previous write with credit was first requested. A port at line rate offers
+a queue word exactly every 8 cycles, so each of its writes has credit and
+it is never held off. A port driven faster writes its further words in slots
+that nothing else wants, so the ring streams never take more than their
+line-rate share and interlink-out keeps its read every two cycles. For
+example, with one word a cycle on receive A and the uplink ready, receive A
+writes one queue word in 8 cycles with credit and one more only in a cycle
+that nothing else wants. Its buffer fills and ``rx_tready`` paces the port,
+while ``il_up_tvalid`` stays high from the first word of each frame to
+``tlast``.
 
 Pages. Each page has a hold bit (delivery decision pending), one reference
 bit per reader, an owner (its frame's first page) and a link to the next
@@ -426,11 +453,16 @@ An HSR pass-through frame is queued at the other port's transmit unit when
 its verdict is new or pending. Its first queue word is read ahead into the
 transmit unit's head register while the lookup runs (at line rate about 10
 cycles before the tag word), so the transmit unit can raise ``tx_tvalid`` in
-the cycle after the verdict. A fast start needs only that first word and a
-transmit unit that is idle with nothing queued; the first word is read ahead
-only while that transmit unit is idle. The second word is read as soon as it
-has been written and reaches the transmit buffer ahead of every later word
-of the frame. Each later word is read only after it has been written; a
+the cycle after the verdict. A fast start needs that first word in the head
+register, the head read of the second word granted at least two cycles
+before the verdict, and a transmit unit that is idle with nothing queued.
+The first word is read ahead only while that transmit unit is idle, and the
+second as soon as it has been written. The transmit unit asks for the later
+words only after the start, so the second word reaches its buffer ahead of
+them, by the cycle after the start, in time for the MAC's third take (bytes
+8 to 11). A frame whose second word has not been read by then, for example
+because its writes waited without credit, takes the ordinary pass-through
+start. Each later word is read only after it has been written; a
 queue word becomes readable one cycle after its write, and a frame's record
 is complete one cycle after its last write. If the frame then ends bad, the
 copy on the ring ends with ``tuser`` set; a cut-through frame aborted for
@@ -580,9 +612,11 @@ cycle  event
 Two things can add to this without contention for the output: the other
 port's lookup served first (2 cycles) and a request that arrives on a write
 slot (1 cycle). The worst case is therefore 8 cycles, within the bound of 9.
-The first queue word must be in the head register by cycle 4. At line rate
-the first queue word is complete 12 cycles before the tag word, so its write
-and head read fit well ahead.
+The first queue word must be in the head register by cycle 4, and the head
+read of the second must be granted by cycle 2. At line rate the first queue
+word is complete 12 cycles before the tag word and the second 4 cycles
+before it, so without contention both writes and head reads are done in
+time.
 
 
 Top

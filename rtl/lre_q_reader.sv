@@ -8,7 +8,8 @@ module lre_q_reader #(
   input  logic       rst_n,
 
   // Start of a frame; a fast start skips words 0 and 1, which are in the
-  // head register, and one of them takes a place in the unit's buffer
+  // head register or on their way, and word 1 takes a place in the unit's
+  // buffer
   input  logic       start,
   input  logic       start_fast,
   input  logic [4:0] start_page,
@@ -23,11 +24,12 @@ module lre_q_reader #(
   output logic [1:0] source,
 
   // SRAM slot. available and cancel come from the writer and the frame
-  // record; last marks the granted word as the frame's last.
+  // record, last marks the granted word as the frame's last, and space is
+  // the unit's free room less the words on their way.
   input  logic       available,
   input  logic       cancel,
   output logic       request,
-  output logic       urgent,
+  output logic [3:0] space,
   input  logic       grant,
   input  logic       last,
   input  logic [4:0] next_page,
@@ -51,7 +53,7 @@ module lre_q_reader #(
   assign page_now = page_change ? next_page : page;
   assign address = {page_now, word};
   assign request = active && room != '0 && (available || cancel);
-  assign urgent = room == ROOM_BITS'(ROOM);
+  assign space = 4'(room);
   assign finish = grant && (last || cancel);
   assign leave = grant && !cancel && page_change && page != first;
   assign leave_page = page;

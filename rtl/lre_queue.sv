@@ -1,9 +1,9 @@
 // Frame queue of one pair: 32 pages of 16 words in one 512x64 SRAM, three
 // writers (receive A and B, interlink-in) and three readers (transmit A and
-// B, interlink-out). The SRAM port is granted one access a cycle by
-// priority: head reads of pass-through frames, the ring streams in turn,
-// interlink-out, then transmit reads that are not urgent, the scheduler's
-// address reads, interlink-in writes and receive writes above line rate.
+// B, interlink-out). The SRAM port is granted one access a cycle, earliest
+// deadline first among head reads, receive writes at line rate, transmit
+// reads and interlink-out, then to the scheduler's address reads,
+// interlink-in writes and receive writes above line rate.
 // Verdicts send pass-through frames to the other transmit unit,
 // cut-through, and delivery decisions send receive frames to interlink-out
 // once they are complete.
@@ -220,7 +220,7 @@ module lre_queue (
   logic        r_available [3];
   logic        r_cancel [3];
   logic        r_request [3];
-  logic        r_urgent [3];
+  logic [3:0]  r_space [3];
   logic        r_grant [3];
   logic        r_last [3];
   logic [8:0]  r_address [3];
@@ -353,19 +353,27 @@ module lre_queue (
   logic        il_start [2];
 
   // SRAM port
-  logic [1:0]  ring_turn;
-  logic [3:0]  ring_request;
-  logic [3:0]  ring_grant;
-  logic [1:0]  spare_request;
-  logic [1:0]  spare_grant;
-  logic [2:0]  credit_tick;
-  logic [1:0]  rx_credit [2];
-  logic [1:0]  rx_credit_left [2];
-  logic [1:0]  extra_request;
-  logic [1:0]  extra_grant;
-  logic        up_grant;
+  localparam logic [2:0] RX_SLACK = 3'd3;
+  localparam logic [2:0] TX_SLACK = 3'd3;
+  localparam logic [2:0] HEAD_SLACK = 3'd1;
+  localparam logic [2:0] IDLE_SLACK = 3'd7;
+  logic [2:0]  rx_spacing [2];
+  logic        rx_timed [2];
+  logic        rx_due [2];
+  logic [2:0]  rx_slack [2];
+  logic [2:0]  tx_slack [2];
+  logic [2:0]  head_slack [2];
+  logic        up_started;
+  logic [3:0]  up_behind;
+  logic [2:0]  up_slack;
+  logic [6:0]  due_request;
+  logic [2:0]  due_slack [7];
+  logic [6:0]  due_grant;
+  logic        any_due;
   logic        any_head;
-  logic        any_ring;
+  logic        extra_request [2];
+  logic        extra_grant [2];
+  logic        up_grant;
   logic        access;
   logic        access_write;
   logic [8:0]  access_address;
@@ -634,8 +642,10 @@ module lre_queue (
     assign stash_apply[p] = w_start[p] && lk_pending[p] && !lk_bound[p]
                          && (stash_valid[p] || verdict_stash[p]);
 
-    // Fast start: the unit is idle, nothing else waits for it and its head
-    // register holds word 0 of this very frame
+    // Fast start: the unit is idle, nothing else waits for it, its head
+    // register holds word 0 of this very frame and word 1 has been read.
+    // Word 1 then reaches the unit by the cycle after the start, in time for
+    // the MAC's third take.
     assign fast[p] = verdict_apply[p] && verdict_forward[p] && !lk_no_page[p] && fast_ready[p];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -643,7 +653,7 @@ module lre_queue (
         fast_ready[p] <= 1'b0;
       end else begin
         fast_ready[p] <= lk_pending[p] && lk_bound[p] && !lk_no_page[p]
-                      && head_loaded[1 - p] && head_page[1 - p] == lk_page[p]
+                      && head_loaded[1 - p] && head_second[1 - p] && head_page[1 - p] == lk_page[p]
                       && !r_active[1 - p] && !r_start[1 - p] && !pt_valid[1 - p]
                       && !pick_waiting[1 - p] && tx_idle[1 - p] && !in_flight[1 - p];
       end
@@ -748,12 +758,11 @@ module lre_queue (
   end
 
   // Head register of each transmit unit, words 0 and 1 of the other port's
-  // latest frame, each read once it is written. A fast start needs word 0
-  // only. Word 1 follows it into the unit's buffer ahead of every later word
-  // of the frame, because head reads rank first at the SRAM port.
+  // latest frame, each read once it is written. A fast start waits for the
+  // grant of word 1, so word 1 enters the unit's buffer ahead of every later
+  // word of the frame, which the reader asks for only after the start.
   for (genvar t = 0; t < 2; t++) begin : g_head
-    // Word 1 is read even when its frame has ended, so a fast start that
-    // waits for it always gets it
+    // Word 1 is read even when its frame has ended
     assign head_writing[t] = w_active[1 - t] && w_first_valid[1 - t] && w_first[1 - t] == head_page[t];
     assign head_want[t] = !head_inflight[t]
                        && ((!head_first[t] && cfg_hsr && w_active[1 - t] && w_first_valid[1 - t] && !w_lost[1 - t]
@@ -1122,7 +1131,7 @@ module lre_queue (
       .available    (r_available[r]),
       .cancel       (r_cancel[r]),
       .request      (r_request[r]),
-      .urgent       (r_urgent[r]),
+      .space        (r_space[r]),
       .grant        (r_grant[r]),
       .last         (r_last[r]),
       .next_page    (next_page),
@@ -1136,85 +1145,117 @@ module lre_queue (
 
   // ------------------------------------------------------------ SRAM port
 
-  // A transmit read is urgent only while its unit has nothing buffered,
-  // and a receive write only while its port has credit; otherwise they wait
-  // behind interlink-out, which must keep one word a cycle during a burst
-  assign ring_request = {r_request[1] && r_urgent[1], r_request[0] && r_urgent[0],
-                         w_request[1] && rx_credit[1] != 2'd0, w_request[0] && rx_credit[0] != 2'd0};
-  assign any_head = head_request[0] || head_request[1];
-  assign any_ring = ring_request != 4'd0;
-  assign spare_request = {r_request[1] && !r_urgent[1], r_request[0] && !r_urgent[0]};
-  assign extra_request = {w_request[1] && rx_credit[1] == 2'd0, w_request[0] && rx_credit[0] == 2'd0};
+  // Head reads, receive writes at line rate, transmit reads and
+  // interlink-out reads carry a deadline and are served earliest deadline
+  // first. Each holds its slack, the cycles that it can still wait, in a
+  // register. A head read, a receive write or a transmit read starts at a
+  // fixed slack and counts it down while it waits. Interlink-out takes its
+  // slack from the words that it has in hand once its frame has started.
+  // The scheduler's reads, interlink-in writes and receive writes above
+  // line rate take the slots that no deadline wants.
+  function automatic logic [2:0] countdown(input logic [2:0] slack);
+    return slack == 3'd0 ? 3'd0 : slack - 3'd1;
+  endfunction
 
-  // Receive credit: one queue word every 8 cycles, which is line rate, and
-  // two in hand. A port that delivers faster writes the rest in slots that
-  // nothing else wants, so its parser buffer fills and rx_tready paces it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      credit_tick <= 3'd0;
-    end else begin
-      credit_tick <= credit_tick + 3'd1;
-    end
-  end
-
-  for (genvar p = 0; p < 2; p++) begin : g_credit
-    assign rx_credit_left[p] = rx_credit[p] - 2'(ring_grant[p]);
+  // Receive pacing: a port's write carries a deadline only once 8 cycles
+  // have passed since its previous such write was first requested. A port
+  // at line rate offers a queue word exactly every 8 cycles, so each of its
+  // writes has one. A faster port writes its further words in free slots.
+  for (genvar p = 0; p < 2; p++) begin : g_pace
+    assign rx_due[p] = w_request[p] && (rx_timed[p] || rx_spacing[p] == 3'd7);
+    assign extra_request[p] = w_request[p] && !rx_due[p];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        rx_credit[p] <= 2'd2;
-      end else if (credit_tick == 3'd7 && rx_credit_left[p] != 2'd2) begin
-        rx_credit[p] <= rx_credit_left[p] + 2'd1;
+        rx_spacing[p] <= 3'd7;
+        rx_timed[p] <= 1'b0;
       end else begin
-        rx_credit[p] <= rx_credit_left[p];
+        if (rx_due[p] && !rx_timed[p]) begin
+          rx_spacing[p] <= 3'd0;
+        end else if (rx_spacing[p] != 3'd7) begin
+          rx_spacing[p] <= rx_spacing[p] + 3'd1;
+        end
+        rx_timed[p] <= rx_due[p] && !w_grant[p];
       end
     end
   end
 
-  // Ring streams in turn, from the one after the last served
-  always_comb begin
-    ring_grant = 4'd0;
-    for (int k = 3; k >= 0; k--) begin
-      if (ring_request[2'(ring_turn + 2'(k))]) begin
-        ring_grant = 4'd0;
-        ring_grant[2'(ring_turn + 2'(k))] = 1'b1;
-      end
-    end
-    if (any_head) begin
-      ring_grant = 4'd0;
-    end
-  end
-
-  assign head_grant[0] = head_request[0];
-  assign head_grant[1] = head_request[1] && !head_request[0];
-  assign w_grant[0] = ring_grant[0] || extra_grant[0];
-  assign w_grant[1] = ring_grant[1] || extra_grant[1];
-  assign up_grant = r_request[UP] && !any_head && !any_ring;
-  assign spare_grant[0] = spare_request[0] && !any_head && !any_ring && !r_request[UP];
-  assign spare_grant[1] = spare_request[1] && !spare_request[0] && !any_head && !any_ring && !r_request[UP];
-  assign r_grant[0] = ring_grant[2] || spare_grant[0];
-  assign r_grant[1] = ring_grant[3] || spare_grant[1];
-  assign r_grant[UP] = up_grant;
-  assign pick_read_grant = pick_read_request && !any_head && !any_ring && !r_request[UP]
-                        && spare_request == 2'b00;
-  assign w_grant[DOWN] = w_request[DOWN] && !any_head && !any_ring && !r_request[UP]
-                      && spare_request == 2'b00 && !pick_read_request;
-  assign extra_grant[0] = extra_request[0] && !any_head && !any_ring && !r_request[UP]
-                       && spare_request == 2'b00 && !pick_read_request && !w_request[DOWN];
-  assign extra_grant[1] = extra_request[1] && !extra_request[0] && !any_head && !any_ring && !r_request[UP]
-                       && spare_request == 2'b00 && !pick_read_request && !w_request[DOWN];
-
+  // Slack counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_turn <= 2'd0;
+      rx_slack <= '{RX_SLACK, RX_SLACK};
+      tx_slack <= '{TX_SLACK, TX_SLACK};
+      head_slack <= '{HEAD_SLACK, HEAD_SLACK};
+      up_started <= 1'b0;
+      up_behind <= 4'd0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (ring_grant[k]) begin
-          ring_turn <= 2'(k + 1);
+      for (int k = 0; k < 2; k++) begin
+        rx_slack[k] <= (rx_due[k] && !w_grant[k]) ? countdown(rx_slack[k]) : RX_SLACK;
+        tx_slack[k] <= (r_request[k] && !r_grant[k]) ? countdown(tx_slack[k]) : TX_SLACK;
+        head_slack[k] <= (head_request[k] && !head_grant[k]) ? countdown(head_slack[k]) : HEAD_SLACK;
+      end
+      if (r_start[UP]) begin
+        up_started <= 1'b0;
+        up_behind <= 4'(UP_BUFFER_WORDS) - r_space[UP] - 4'(r_take[UP]);
+      end else if (r_take[UP] && up_behind != 4'd0) begin
+        up_behind <= up_behind - 4'd1;
+      end else if (r_take[UP]) begin
+        up_started <= 1'b1;
+      end
+    end
+  end
+
+  // Interlink-out takes a queue word every two cycles once it streams, and
+  // a read reaches its buffer four cycles after the grant. With L words in
+  // hand or on their way its slack is 2L - 4 cycles. Its frame has started
+  // with the first take after the words of the previous frame have gone,
+  // and until then a read can wait.
+  always_comb begin
+    case (r_space[UP])
+      4'd0, 4'd1, 4'd2: up_slack = 3'd7;
+      4'd3:             up_slack = 3'd6;
+      4'd4:             up_slack = 3'd4;
+      4'd5:             up_slack = 3'd2;
+      default:          up_slack = 3'd0;
+    endcase
+    if (!up_started) begin
+      up_slack = IDLE_SLACK;
+    end
+  end
+
+  // Least slack first, ties in this order
+  assign due_request = {r_request[1], r_request[0], rx_due[1], rx_due[0],
+                        r_request[UP], head_request[1], head_request[0]};
+  assign due_slack = '{head_slack[0], head_slack[1], up_slack, rx_slack[0], rx_slack[1],
+                       tx_slack[0], tx_slack[1]};
+  assign any_due = due_request != 7'd0;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      due_grant[i] = due_request[i];
+      for (int j = 0; j < 7; j++) begin
+        if (j != i && due_request[j]
+            && (due_slack[j] < due_slack[i] || (due_slack[j] == due_slack[i] && j < i))) begin
+          due_grant[i] = 1'b0;
         end
       end
     end
   end
+
+  assign head_grant[0] = due_grant[0];
+  assign head_grant[1] = due_grant[1];
+  assign any_head = head_grant[0] || head_grant[1];
+  assign up_grant = due_grant[2];
+  assign w_grant[0] = due_grant[3] || extra_grant[0];
+  assign w_grant[1] = due_grant[4] || extra_grant[1];
+  assign r_grant[0] = due_grant[5];
+  assign r_grant[1] = due_grant[6];
+  assign r_grant[UP] = up_grant;
+  assign pick_read_grant = pick_read_request && !any_due;
+  assign w_grant[DOWN] = w_request[DOWN] && !any_due && !pick_read_request;
+  assign extra_grant[0] = extra_request[0] && !any_due && !pick_read_request && !w_request[DOWN];
+  assign extra_grant[1] = extra_request[1] && !extra_request[0] && !any_due && !pick_read_request
+                       && !w_request[DOWN];
 
   // Granted reader, for the chain and record reads
   always_comb begin
