@@ -411,11 +411,12 @@ and the read takes 4 cycles after its grant, so the receive write and the
 transmit read can wait 7 cycles together against their slacks of 3 and 3.
 Head reads take no slots of their own over a frame: the first word is read
 ahead only for an idle transmit unit, and a frame started fast skips words 0
-and 1 at the transmit reader. Over any window the ring streams run ahead of
-their share only by the words buffered at a start, one word for each receive
-port (its credit) and two for each transmit unit, 6 in all, and interlink up
-holds 8. Once it holds 3 words or fewer its slack is below that of any new
-ring request, so it is served first.
+and 1 at the transmit reader. The ring streams run ahead of their share only
+at a start, a receive port by one word (its credit) and a transmit unit by
+the words that fill its buffer and output stages, which leave it slack for
+its later reads. Interlink up absorbs this with its 8 words. Once it holds 3
+words or fewer its slack is below that of any new ring request, and on equal
+slack it goes first.
 
 Receive credit. A receive write carries a deadline only while its port has
 credit. A port holds at most one credit and gets it back 8 cycles after its
