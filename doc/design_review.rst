@@ -299,9 +299,9 @@ Release 1.2 findings
 Release 1.2 made no change to the architecture. Its proofs of release 1.1's
 RTL against release 1.0, its tests for the surviving mutants, the spare
 cells and the ECO stage left the findings below. The RTL is release 1.1's.
-One directed case, written after release 1.2's sign-off run, shows a fault
-at the slice's ports that release 1.0 already had (E9), and it is not fixed
-yet.
+One directed case, written after release 1.2's sign-off run, showed a fault
+at the slice's ports that release 1.0 already had (E9). It is mended with the
+faults below (Findings after release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +381,101 @@ yet.
        in 8 of 16 rounds, though the specification (Receive) forwards paced
        frames like any other. Release 1.0's RTL does the same.
      - serious
-     - Not fixed in release 1.2. The case stays in and fails, listed in
-       ``signoff/pending``; the cause is not yet traced.
-     - slice case ``one_word_runts`` (run ``errors``), r21
+     - The runts spend the port's credit, so word 1 is written after the
+       tag word, and a fast start needed only word 0. A fast start now also
+       needs the head read of word 1 granted two cycles before the verdict
+       (specification, Frame queue); otherwise the frame starts as usual.
+     - slice case ``one_word_runts`` (run ``errors``), r21, r29
+
+Findings after release 1.2
+--------------------------
+
+Directed cases on release 1.2's RTL showed six faults in legal traffic, and
+three of the flow's checks were weaker than the documents said. The RTL, the
+constraints and the checks were mended in one new layout (r29). Each case
+below fails on release 1.2's RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - HSR, both transmit units forward line-rate copies while il_up
+       streams, then start a waiting interlink frame: one unit ends it with
+       ``tuser`` after 104 of 107 bytes. A pass-through frame is cut the same
+       way, and il_up drops ``il_up_tvalid`` before ``tlast`` when head reads
+       and banked receive credits take its slots. A transmit read was urgent
+       only with an empty buffer, and head reads ranked above every budget.
+     - serious
+     - The SRAM port is granted by least slack: head reads, credited receive
+       writes, transmit reads and interlink-out reads each carry a deadline
+       (specification, Frame queue, SRAM port schedule). A receive port holds
+       one credit instead of two.
+     - slice cases ``interlink_behind_forwards``,
+       ``cut_through_behind_interlink``, ``il_up_behind_fast_writes``,
+       ``random_port_load`` (run ``xcheck``); top case
+       ``il_up_behind_fast_writes``
+   * - F2
+     - Both ring ports with back-to-back 1528-byte frames at line rate: 10
+       of 40 frames lost for want of share, since the second port's frame
+       waits 382 cycles for the uplink while the next one grows.
+     - serious
+     - Receive shares of 16 pages, a PRP interlink-down share of 6, derived
+       for both ports at once (specification, Frame queue).
+     - slice case ``maximum_frames_both_ports`` (run ``modes``)
+   * - F3
+     - A paced ring frame behind two runts starts fast and is aborted after
+       12 bytes (E9).
+     - serious
+     - As E9.
+     - slice case ``one_word_runts``
+   * - F4
+     - A pending copy that ends long before its first copy, with 3 to 8 new
+       frames behind it: the engine port's two-entry end queue and the
+       queue's decision list overflow, an assertion fires, and frames are
+       never forwarded or delivered.
+     - serious
+     - Lists of waiting lookups, frame ends and decisions sized to a bound
+       that pacing holds: the queue takes no word from a port with two
+       lookups lacking a verdict or four undecided frames (specification,
+       Operations). Past a class queue's four waiting frames the frames
+       behind are dropped and counted, as for any burst into a busy output.
+     - slice and top case ``frames_behind_pending_copy``
+   * - F5
+     - A PRP frame pushed at 48 words whose last word opens a page leaves a
+       stale done flag, so the next interlink frame is picked at its first
+       word (PRP: aborted after 36 bytes; after a switch to HSR: sent with
+       the previous frame's LSDU size).
+     - serious
+     - Only the allocation of a frame's first page marks an untracked frame
+       done.
+     - slice cases ``prp_interlink_gap``, ``lsdu_after_mode_switch`` (run
+       ``returning``)
+   * - F6
+     - A SEQ load in the ``clk`` cycle of a ``seq_take`` is lost: the
+       registered take adds 1 to the loaded value.
+     - minor
+     - A take that meets a load adds nothing.
+     - top case ``seq_load_at_take``
+   * - F7
+     - The 2.0 ns bound on the top's ``rst_n`` wire to the slices was
+       outranked by the 8.0 ns bound from the port; naming both ends keeps
+       the slice view's setup time in the bound (-2.9 ns).
+     - minor
+     - The 8.0 ns bound stands alone; the wire's share is listed in
+       ``signoff/pending`` (constraints document, Crossings and resets).
+     - r29
+   * - F8
+     - The cell list check passed a drive-1 buffer on a flop's clock, and
+       the floorplan check never tested a routed wire's layers.
+     - minor
+     - The list check traces every clock net from its root and fails a
+       buffer or inverter outside the clock-tree list; the floorplan check
+       reads each wire's shapes. Both have new bad cases.
+     - ``make check-cell-list-cases``, ``make check-floorplan-cases``
+

@@ -1242,8 +1242,9 @@ committed set      ``lre_cdc_config`` keeps a committed copy of each pair's   to
                    carried the registers as they stood, writes that software
                    had not committed included, and could carry an armed
                    sequence set (see Configuration transfer).
-receive credit     ``lre_queue`` gives each receive port a credit of one      slice bench case ``rate``: no gap in
-                   queue word in 8 cycles and writes words above it last.     ``il_up_tvalid`` inside a frame
+receive credit     ``lre_queue`` gives each receive port one credit, regained slice bench case ``rate``: no gap in
+                   8 cycles after its previous credited write was requested,  ``il_up_tvalid`` inside a frame
+                   and writes words without credit last.
                    Before, receive words in every cycle took every slot of
                    the queue port, interlink-out ran dry and
                    ``il_up_tvalid`` fell inside a frame. The port is now
