@@ -503,8 +503,9 @@ status, VLAN, tag, trailer and mode.
 
 Output queues. Each output keeps four class queues of frame descriptors,
 served in strict priority (class 3 first). A class queue holds at most 4
-frames waiting to start; the frame being sent is not counted. A frame whose class queue is full when it is queued is not taken by
-that output and is counted as a drop (``evt_drop``).
+frames waiting to start; the frame being sent is not counted. A frame whose
+class queue is full when it is queued is not taken by that output and is
+counted as a drop (``evt_drop``).
 
 =============  ======================================================  =========================
 output         frames                                                  start
