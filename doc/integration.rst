@@ -12,6 +12,12 @@ release 1.1 and adds spare cells at both levels and an ECO stage (sections
 Spare cells and ECO stage). The section Release 1.0 gives the figures that
 differ for a chip that integrates release 1.0 (commit f59d895, run r13).
 
+Release 1.2 loses or corrupts frames in some legal traffic (design review,
+Findings after release 1.2). Main mends those faults in a new layout of
+both levels (run r29) with the same outlines, ports, pin order, supply
+scheme, spare-cell plan and scan protocol, and the timing figures below
+that name run r29 are read on it.
+
 Outline and placement
 ---------------------
 
@@ -385,9 +391,12 @@ core area                                          7.26 mm2 against 6.6 mm2 plan
                                                    measured cell area
 metal fill and density                             not checked, left to the chip
 IR drop with the chip's bumps or pads              not run
-paced ring frame behind two one-word runts         aborted on the other ring port in 8 of 16
-                                                   rounds of slice case ``one_word_runts``, a
-                                                   fault since release 1.0, not yet fixed
+top's ``rst_n`` wire to each slice                 held with the slice's own part to 8.0 ns,
+                                                   not on its own to its 2.0 ns share
+                                                   (constraints document)
+PRP lookups behind an HSR pending copy             after a mode change in traffic the queue
+                                                   could match a verdict to the wrong lookup;
+                                                   found by reading the RTL, no case written
 =================================================  ===========================================
 
 Spare cells
@@ -491,4 +500,7 @@ The revision drill (``eco/drill_revision``, configuration
 ``signoff/lre_top_drill.toml``) is such a change on the routed top: it
 takes the ID register's revision byte from 0x01 to 0x02 through three spare
 cells, as each metal revision of the core would. It is a build variant that
-is never released, and the released RTL keeps its ID.
+is never released, and the released RTL keeps its ID. Its script names
+release 1.2's spare cells and nets, so it is left out of the build since
+the new layout (``ECO_RETIRED`` in ``flow/eco.mk``) and runs at release
+1.2's commit 1d9e510.

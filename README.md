@@ -11,26 +11,20 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Release 1.2 is commit 1d9e510. It keeps release 1.1's RTL and outlines and
-makes the core ready for late changes: spare cells at both levels, a
-scripted ECO stage that wires them on metal and via layers alone, proofs of
-release 1.1's RTL changes against release 1.0, and tests for the mutants
-that survived release 1.1's benches (section Release 1.2 below). One `make
-signoff RELEASE=1` from a clean clone of it (run r27) gave **SIGNOFF PASS
-lre_slice** and **SIGNOFF PASS lre_top** against the release bars, with
-every own check passing (flat timing across the hierarchy, scan shift
-through every chain, the four-state reset check, hold-buffer share,
-utilization and channels, spare-cell reach, the approved cell list and
-TopMetal2 spacing), and `make handoff` from another clean clone rebuilt both
-levels' views and read them back (r27). Releases 1.1 (commit 90f25be, run
-r20) and 1.0 (commit f59d895, run r13) stay buildable from their commits.
-The core area misses the requirements in all three. A directed case
-written after the release run (`one_word_runts`, r21) shows a fault at the
-slice's ports that release 1.0 already had: a paced ring frame behind two
-runts can leave transmit B aborted. It is not fixed, and the case fails on
-main, listed in `signoff/pending` (section Release 1.2). The table gives each
-target against release 1.2's figure of run r27 unless it names another run;
-`runs/runs.rst` lists the runs.
+Main holds release 1.2 with six faults in legal traffic mended, and three
+of the flow's checks made as strict as the documents say, in one new layout
+on release 1.2's outlines, pins, channels and slice origins (section After
+release 1.2). One `make signoff` from a clean clone of commit 504e7de (run
+r29) gave **SIGNOFF_SLICE** and **SIGNOFF_TOP**, and every own check
+passed (flat timing across the hierarchy, scan shift through every chain,
+the four-state reset check, hold-buffer share, utilization and channels,
+spare-cell reach, the approved cell list with its clock-tree trace and
+TopMetal2 spacing). Releases 1.2 (commit 1d9e510, run r27), 1.1 (commit
+90f25be, run r20) and 1.0 (commit f59d895, run r13) stay buildable from
+their commits. The core area misses the requirements in all of them, and
+the top's reset wire is not checked on its own against its 2.0 ns share
+(both in `signoff/pending`). The table gives each target against run r29's
+figures unless it names another run; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,6 +58,45 @@ The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
 the first estimate of 28,000 cells, and two ways came nearest (r01). The
 specification (Sizes) states the planned sizes that follow: 41,000 cells a
 slice, 16,000 at the top and 16 SRAMs in the core.
+
+## After release 1.2: faults mended in one new layout
+
+Directed cases on release 1.2's RTL showed six faults in legal traffic, and
+three of the flow's checks were weaker than the documents said. The RTL,
+the constraints and the checks are mended on main, laid out again at both
+levels on the same outlines, pins, channels and slice origins, and signed
+off by one `make signoff` from a clean clone (run r29). Each new case fails
+on release 1.2's RTL and passes on main (design review, Findings after
+release 1.2).
+
+- The queue's SRAM port is granted by least slack. Head reads, receive
+  writes with credit, transmit reads and interlink-out reads each carry a
+  deadline, and a receive port holds one credit instead of two
+  (specification, Frame queue, SRAM port schedule). Interlink frames and
+  pass-through frames are no longer cut short with `tuser`, and
+  `il_up_tvalid` (`up_tx_tvalid` at the top) no longer falls inside a frame.
+- A fast start also needs the head read of word 1 granted two cycles before
+  the verdict, so the paced frame of case `one_word_runts` is sent whole.
+- Receive shares of 16 pages and a PRP interlink-down share of 6, derived
+  for both ring ports at line rate with maximum frames (specification, Frame
+  queue). No frame of case `maximum_frames_both_ports` is lost.
+- Lookups, frame ends and delivery decisions that wait behind a pending
+  copy are kept in lists sized to a bound that pacing holds (specification,
+  Operations). A port is then held off by `rx_tready`, also at line rate
+  when a frame reuses the source and sequence number of a longer frame.
+- A stale "frame done" flag of interlink-in no longer makes the next
+  interlink frame eligible at its first word.
+- A `SEQ` load in the cycle of a `seq_take` is kept.
+- The approved-list check traces every clock net and fails a buffer or
+  inverter below drive 4 on it, in every final netlist and an ECO's. The
+  floorplan check reads each routed wire's layers. Both have bad cases.
+- The top's reset constraint: the 8.0 ns bound from `rst_n` stands alone.
+  The wire's 2.0 ns share of the plan is not checked on its own, because a
+  bound that ends at a slice pin keeps the slice view's setup time in it; it
+  is listed in `signoff/pending` (`reset-split`).
+- The revision drill (`eco/drill_revision`, `signoff/lre_top_drill.toml`)
+  names release 1.2's spare cells and nets, so it is out of the build and CI
+  and runs at release 1.2's commit 1d9e510 (r28).
 
 ## Release 1.2: ready for late changes
 
@@ -104,8 +137,9 @@ What changed:
   interlink frames alone. Interlink-out, the engine and the whole slice gave
   no answer in their budgets, and the transmit units differ alone only where
   their own assertion fires. No difference between the two releases reached
-  a port of the slice in any case, and the RTL is unchanged. Nine directed slice cases stand in for the steps that no proof settled
-  (r21, Directed cases). Eight pass on both releases' RTL, and
+  a port of the slice in any case, and the RTL is unchanged. Nine directed
+  slice cases stand in for the steps that no proof settled (r21, Directed
+  cases). Eight pass on both releases' RTL, and
   `one_word_runts` fails on both (below).
 - Tests for the survivors (r23): slice cases `long_cut` and `mode_switch`
   and top runs `drop_count` and `age_limit` catch slice survivors 20 and 110
@@ -115,21 +149,13 @@ What changed:
   answer, and they stay listed with their readings in `signoff/pending`.
 - A fault found after the release run. Case `one_word_runts` (step 13 of
   r17) sends two one-word runts on port A while the queue port is full,
-  then a good ring frame. In the 8 of 16 rounds whose frame has no VLAN tag,
-  that frame, paced by the receive credit, starts cut-through on transmit B
-  and is aborted after 12 bytes, although the specification (Receive)
-  forwards paced frames like any other. Release 1.0's RTL does the same, so
-  step 13 did not cause it. The cause is not traced and the RTL is not
-  fixed. The case stays in the slice bench's run `errors`, which fails, so
-  the slice's bench, coverage, mutant and gate-simulation checks on main are
-  open in `signoff/pending` until the fix. Release 1.2's release run (r27)
-  ran before the case came in. A fix on the released layouts would be a
-  metal-only ECO of the slice through its spares, which this release has
-  not made.
+  then a good ring frame, which starts cut-through on transmit B and is
+  aborted after 12 bytes in 8 of 16 rounds. Release 1.0's RTL does the
+  same. It is mended on main (section After release 1.2).
 
 Open at this release:
 
-- the fault of case `one_word_runts` above;
+- the fault of case `one_word_runts` above, mended after the release;
 - core area, 7.26 mm2 against 6.6 mm2, as release 1.1 left it;
 - the unit proofs that gave no answer or differ on unused fields, and the
   six slice survivors, each listed in `signoff/pending` with its figures;
@@ -277,7 +303,8 @@ command whole on the slice and then on the top (`-j 8`, on `PNR_CPUS`), and
 then the own checks on those layouts and the four-state reset check. Outside
 a release it then builds each ECO under `eco/` on its level's routed
 database, proves it equal to its patched RTL and signs it off with its own
-configuration. It fails unless every verdict is `SIGNOFF PASS` and every own
+configuration. An ECO made on an earlier layout is left out
+(`ECO_RETIRED` in `flow/eco.mk`): the revision drill runs at commit 1d9e510. It fails unless every verdict is `SIGNOFF PASS` and every own
 check passes. It took 1 h 57 min in run r26, on a shared machine and before
 the ECO parts came in. `build/signoff/` holds each level's `report.json`, a
 log of each part and `summary.txt` with each part's start and end. The
