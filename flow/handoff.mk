@@ -253,7 +253,7 @@ final-hold-$(1): $(BUILD)/$(1)/final.def
 final-floorplan-$(1): $(BUILD)/$(1)/final.def
 	$$(call check_run,floorplan,$(1),$$(checked) $(PNR_VIEWER) -python -no_init -no_splash -exit tests/check_floorplan.py \
 		--level $(1) --def $$< --lef $$($(1)_LEFS) --settings $(call pnr_stamp,$(1),final.inputs).listing \
-		--scan $(call pnr_results,$(1))/$(1).scandef)
+		--scan $(call pnr_results,$(1))/$(1).scandef --pending signoff/pending)
 
 # Approved cell list on the final netlist, fill cells included
 final-cells-$(1): $(call handoff_dir,$(1))/$(1).v
@@ -315,6 +315,18 @@ check-floorplan-fill-cases:
 		! grep -q "^FAIL utilization" $(BUILD)/tests/floorplan_filled_good.log || \
 		{ echo "check_floorplan: the filled good case was not judged at 66 %"; exit 1; }
 	@echo "check_floorplan: fill is left out of the utilization, and the filled bad case fails"
+	@for case in bad good; do \
+		$(PNR_VIEWER) -python -no_init -no_splash -exit tests/check_floorplan.py --level lre_slice \
+			--def tests/cases/floorplan_filled_$$case.def --lef $(lre_slice_LEFS) \
+			--settings tests/cases/floorplan_bad_slice.settings --scan tests/cases/floorplan_bad_slice.scandef \
+			--pending tests/cases/floorplan_pending_utilization > $(BUILD)/tests/floorplan_pending_$$case.log 2>&1 || true; \
+	done
+	@grep -q "^OPEN utilization 74.0 %" $(BUILD)/tests/floorplan_pending_bad.log && \
+		! grep -q "^FAIL utilization" $(BUILD)/tests/floorplan_pending_bad.log || \
+		{ echo "check_floorplan: a listed utilization miss was not held open"; exit 1; }
+	@grep -q "^FAIL the pending row utilization-lre_slice has nothing under it" $(BUILD)/tests/floorplan_pending_good.log || \
+		{ echo "check_floorplan: a pending utilization row with nothing under it passed"; exit 1; }
+	@echo "check_floorplan: a pending row holds the utilization open, and fails once nothing is under it"
 
 # The scan shift must fail on the final slice netlist with one chain cut
 .PHONY: check-scan-cases

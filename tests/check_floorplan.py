@@ -100,7 +100,17 @@ def is_free_spare(inst):
     return SPARE.match(inst.getName()) is not None and all(iterm.getNet() is None for iterm in outputs)
 
 
-def check_utilization(block, target, check):
+def read_pending(path):
+    keys = set()
+    if path:
+        with open(path) as rows:
+            for row in rows:
+                if row.strip():
+                    keys.add(row.split()[0])
+    return keys
+
+
+def check_utilization(block, target, check, open_key=None):
     core = box(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = cell_area = fill_area = spare_area = 0.0
@@ -123,9 +133,17 @@ def check_utilization(block, target, check):
           f"{fill_area:.0f} um2 of fill left out)")
     print(f"utilization without spare cells {100.0 * (cell_area - spare_area) / (core_area - macro_area):.1f} % "
           f"({spares} spare cells, {spare_area:.0f} um2)")
-    if target:
-        check.expect(target[0] <= utilization <= target[1],
-                     f"utilization {utilization:.1f} % is outside {target[0]} to {target[1]} %")
+    if not target:
+        return
+    inside = target[0] <= utilization <= target[1]
+    # A listed miss is reported as open, and its row must go once the figure is back inside
+    if open_key:
+        if inside:
+            check.expect(False, f"the pending row {open_key} has nothing under it and must be removed")
+        else:
+            print(f"OPEN utilization {utilization:.1f} % is outside {target[0]} to {target[1]} % (pending row {open_key})")
+        return
+    check.expect(inside, f"utilization {utilization:.1f} % is outside {target[0]} to {target[1]} %")
 
 
 def check_keepouts(block, halo_x, halo_y, check):
@@ -503,6 +521,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="the placement stage's NAME=value listing")
     parser.add_argument("--scan", required=True, help="chain definitions in the scan section syntax of DEF")
+    parser.add_argument("--pending", help="the pending list; a row utilization-LEVEL holds that figure open")
     arguments = parser.parse_args()
 
     tech = Tech()
@@ -515,7 +534,9 @@ def main():
     target = TARGETS[arguments.level]
 
     check = Check()
-    check_utilization(block, target["utilization"], check)
+    open_key = f"utilization-{arguments.level}"
+    check_utilization(block, target["utilization"], check,
+                      open_key if open_key in read_pending(arguments.pending) else None)
     check_keepouts(block, float(settings["LRE_HALO_X"]), float(settings["LRE_HALO_Y"]), check)
     check_macros(block, arguments.level, check)
     check_supplies(block, check)
