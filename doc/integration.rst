@@ -394,6 +394,10 @@ IR drop with the chip's bumps or pads              not run
 top's ``rst_n`` wire to each slice                 held with the slice's own part to 8.0 ns,
                                                    not on its own to its 2.0 ns share
                                                    (constraints document)
+slice utilization                                  69.7% of the final slice (run r29) against
+                                                   the floorplan check's 69%
+mutants in control logic, slice                    13 of 20 caught against 14 (run r29), so
+                                                   main is not signed off
 PRP lookups behind an HSR pending copy             after a mode change in traffic the queue
                                                    could match a verdict to the wrong lookup;
                                                    found by reading the RTL, no case written

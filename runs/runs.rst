@@ -67,4 +67,6 @@ r26    cea40af     top        sign-off           +1.157    0         +0.090     
 r27    1d9e510     slice      release            +0.439    0         +0.052     --        0      747,224     release 1.2: make signoff RELEASE=1, SIGNOFF PASS; record 18/18; mutants 28/30, 16/20
 r27    1d9e510     top        release            +1.157    0         +0.090     --        0      494,538     release 1.2: SIGNOFF PASS; record 20/20; mutants 30/30, 20/20; make handoff read back
 r28    543fda6     top        ECO sign-off       +1.157    0         +0.090     --        0      494,538     revision drill on release 1.2's top: SIGNOFF PASS lre_top_drill, frozen base layers, pins, outline; 7 nets rerouted
+r29    0df193f     slice      sign-off           +0.393    0         +0.061     --        0      778,515     six faults mended, new layout: SIGNOFF FAIL on control mutants 13/20 (bar 14); 69.7% final utilization, over 69%
+r29    0df193f     top        sign-off           +0.631    0         +0.081     --        0      494,801     SIGNOFF FAIL on levels only (the slice's report), 28 checks pass; mutants 26/30, 19/20
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

@@ -14,45 +14,49 @@ file on its own clock.
 Main holds release 1.2 with six faults in legal traffic mended, and three
 of the flow's checks made as strict as the documents say, in one new layout
 on release 1.2's outlines, pins, channels and slice origins (section After
-release 1.2). One `make signoff` from a clean clone of commit 504e7de (run
-r29) gave **SIGNOFF_SLICE** and **SIGNOFF_TOP**, and every own check
-passed (flat timing across the hierarchy, scan shift through every chain,
-the four-state reset check, hold-buffer share, utilization and channels,
-spare-cell reach, the approved cell list with its clock-tree trace and
-TopMetal2 spacing). Releases 1.2 (commit 1d9e510, run r27), 1.1 (commit
-90f25be, run r20) and 1.0 (commit f59d895, run r13) stay buildable from
-their commits. The core area misses the requirements in all of them, and
-the top's reset wire is not checked on its own against its 2.0 ns share
-(both in `signoff/pending`). The table gives each target against run r29's
-figures unless it names another run; `runs/runs.rst` lists the runs.
+release 1.2). It is **not signed off**. One `make signoff` from a clean clone
+of commit 504e7de, moved to 0df193f (a slice bench case) before its sign-off
+parts began (run r29), gave **SIGNOFF FAIL lre_slice** on one check alone:
+the benches caught 13 of 20 mutants in control logic, one short of the bar
+of 14 (27 of 30 over all modules). **SIGNOFF FAIL lre_top** follows from it
+alone (its check `levels` reads the slice's report); the top's 28 other
+checks passed. Timing, DRC, LVS, equivalence, IR drop, coverage, the benches
+and the gate-level runs passed at both levels. Of the own checks, the
+slice's final floorplan check read a utilization of 69.7%, over its 69%
+bound. Both misses are listed in `signoff/pending` and below. Releases 1.2
+(commit 1d9e510, run r27), 1.1 (commit 90f25be, run r20) and 1.0 (commit
+f59d895, run r13) stay buildable from their commits. The core area misses
+the requirements in all of them, and the top's reset wire is not checked on
+its own against its 2.0 ns share. The table gives each target against run
+r29's figures unless it names another run; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.439 ns (func), +1.929 ns (shift); top +1.157 ns (func), +1.378 ns (shift); TNS 0 | r27 |
-| hold, all corners | >= 0 | slice +0.052 ns, top +0.090 ns (worst, at the fast corner) | r27 |
-| fabric clock | 10.0 ns | in the top's figures above | r27 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.393 ns (func), +2.013 ns (shift); top +0.631 ns (func), +2.181 ns (shift); TNS 0 | r29 |
+| hold, all corners | >= 0 | slice +0.061 ns, top +0.081 ns (worst, at the fast corner) | r29 |
+| fabric clock | 10.0 ns | in the top's figures above | r29 |
 | placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns before the spare cells (the top's view without `scan_en` setup, see the constraints document) | r18, `make report-LEVEL` |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r27 |
-| ring pass-through | at most 9 cycles | 8 cycles | r27 |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r29 |
+| ring pass-through | at most 9 cycles | 8 cycles | r29 |
 | receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate); an idle queue takes 386% of line rate (top bench, run fast_receive) | r11, r13 |
-| slice utilization | 66% | 66.9% routed on 1583.04 x 990.36 um, 66.3% without the spare cells | r27 |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r27 |
-| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 31,586 / 13,969 at synthesis (WAYS 2) | r27 |
-| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r27 |
-| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r27 |
-| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r27 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r27 |
-| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 492 (1.3%) in 41 groups, top 462 (2.2%) in 52 groups; farthest cell 144.6 um (slice) and 146.2 um (top) | r24, r27 |
-| cells outside the approved list | none | none in the final netlists of both levels | r27 |
-| hold buffers | under 2% of cell area | slice 0.86%, top 0.90% | r27 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.067%, top 0.037% (each level's own top-layer pins as ideal supplies) | r27 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r27 |
-| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not on release 1.2's | r27, r20 |
-| flat timing, top with four slices | slack >= 0 | func setup +0.353 ns (slow), hold +0.055 ns (fast); shift +1.313 / +0.055 ns | r27 |
-| coverage, lines and branches | 90% | slice 98.8% / 97.6%, top 98.1% / 96.8% (the slice's before case `one_word_runts` came in) | r27 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 80% (16 of 20), top 100% (30 of 30) / 100% (20 of 20); six slice survivors listed (r23) | r27 |
-| power, workload at 8 ns | -- | slice 27.7 mW, top 122.8 mW with four slices | r27 |
-| metal-only ECO | base layers, pins and outline frozen | revision drill on the routed top through three spare cells, 7 nets routed again, no cell added, moved or removed: SIGNOFF PASS lre_top_drill | r28 |
+| slice utilization | 66% | **69.7%** of the final layout on 1583.04 x 990.36 um (69.1% without the spare cells), over the floorplan check's 69%, a listed miss; 67.1% placed | r29 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r29 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 32,143 / 13,961 at synthesis (WAYS 2) | r29 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r29 |
+| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r29 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r29 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r29 |
+| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 516 (1.3%) in 43 groups, top 462 (2.2%) in 52 groups; farthest cell 144.8 um (slice) and 147.1 um (top) | r29 |
+| cells outside the approved list | none, clock tree of drive 4 and up | none in the final netlists of both levels, every clock net traced from its root | r29 |
+| hold buffers | under 2% of cell area | slice 0.84%, top 1.36% | r29 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.052%, top 0.035% (each level's own top-layer pins as ideal supplies) | r29 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r29 |
+| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not since | r29, r20 |
+| flat timing, top with four slices | slack >= 0 | func setup +0.386 ns (slow), hold +0.060 ns (fast); shift +1.310 / +0.060 ns | r29 |
+| coverage, lines and branches | 90% | slice 99.2% / 98.2%, top 98.7% / 97.5% | r29 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / **65% (13 of 20), a miss**; top 87% (26 of 30) / 95% (19 of 20); survivors listed in `signoff/pending` | r29 |
+| power, workload at 8 ns | -- | slice 28.1 mW, top 124.1 mW with four slices | r29 |
+| metal-only ECO | base layers, pins and outline frozen | revision drill on release 1.2's routed top through three spare cells, 7 nets routed again, no cell added, moved or removed: SIGNOFF PASS lre_top_drill; it runs at commit 1d9e510 | r28 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
 the first estimate of 28,000 cells, and two ways came nearest (r01). The
@@ -64,8 +68,9 @@ slice, 16,000 at the top and 16 SRAMs in the core.
 Directed cases on release 1.2's RTL showed six faults in legal traffic, and
 three of the flow's checks were weaker than the documents said. The RTL,
 the constraints and the checks are mended on main, laid out again at both
-levels on the same outlines, pins, channels and slice origins, and signed
-off by one `make signoff` from a clean clone (run r29). Each new case fails
+levels on the same outlines, pins, channels and slice origins, and judged
+by one `make signoff` from a clean clone (run r29), which did not pass (see
+Open on main). Each new case fails
 on release 1.2's RTL and passes on main (design review, Findings after
 release 1.2).
 
@@ -89,7 +94,8 @@ release 1.2).
 - A `SEQ` load in the cycle of a `seq_take` is kept.
 - The approved-list check traces every clock net and fails a buffer or
   inverter below drive 4 on it, in every final netlist and an ECO's. The
-  floorplan check reads each routed wire's layers. Both have bad cases.
+  floorplan check reads each routed wire's layers, and takes a listed
+  utilization miss from `signoff/pending` as open. Each has bad cases.
 - The top's reset constraint: the 8.0 ns bound from `rst_n` stands alone.
   The wire's 2.0 ns share of the plan is not checked on its own, because a
   bound that ends at a slice pin keeps the slice view's setup time in it; it
@@ -97,6 +103,28 @@ release 1.2).
 - The revision drill (`eco/drill_revision`, `signoff/lre_top_drill.toml`)
   names release 1.2's spare cells and nets, so it is out of the build and CI
   and runs at release 1.2's commit 1d9e510 (r28).
+
+Open on main:
+
+- the slice's mutants in control logic, 13 of 20 caught against the bar of
+  14 (r29), so neither level is signed off; the seven survivors are listed
+  in `signoff/pending` and each needs a better test;
+- the slice's final utilization, 69.7% (69.1% without spares) against the
+  floorplan check's 69% and the requirements' 66%, from 334 registers more
+  (`utilization-lre_slice` in `signoff/pending`);
+- the top's reset wire against its 2.0 ns share (`reset-split`) and the core
+  area, 7.26 mm2 against 6.6 mm2;
+- found by reading the RTL and not tested: after a mode change in traffic,
+  a PRP lookup that waits behind an HSR pending copy could meet another
+  lookup's verdict in the queue;
+- a random HSR run with repeated source and sequence pairs, made while the
+  SRAM port was mended, showed one cut-through frame ended with `tuser`
+  (1284 of 1335 bytes), which was not judged; the bench's random run, with
+  unique sources, shows none;
+- the top's layout does not repeat exactly between runs on this machine,
+  while the slice's does (r29), not traced;
+- not run on main: `make signoff RELEASE=1`, `make handoff`, the stricter
+  antenna deck, metal fill and density, IR drop with the chip's bumps.
 
 ## Release 1.2: ready for late changes
 
