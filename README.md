@@ -332,10 +332,11 @@ then the own checks on those layouts and the four-state reset check. Outside
 a release it then builds each ECO under `eco/` on its level's routed
 database, proves it equal to its patched RTL and signs it off with its own
 configuration. An ECO made on an earlier layout is left out
-(`ECO_RETIRED` in `flow/eco.mk`): the revision drill runs at commit 1d9e510. It fails unless every verdict is `SIGNOFF PASS` and every own
+(`ECO_RETIRED` in `flow/eco.mk`): the revision drill runs at commit
+1d9e510. It fails unless every verdict is `SIGNOFF PASS` and every own
 check passes. It took 2 h 11 min in run r29, with the sign-off runs at
-seven jobs on 15 cores and no ECO part. `build/signoff/` holds each level's `report.json`, a
-log of each part and `summary.txt` with each part's start and end. The
+seven jobs on 15 cores and no ECO part. `build/signoff/` holds each
+level's `report.json`, a log of each part and `summary.txt` with each part's start and end. The
 sign-off runs write their figures to `runs/signoff.csv`, which is committed
 after a run that passes. The build folder must lie inside the checkout,
 because the top's run finds the slice's report only for a GDS inside it.
