@@ -186,5 +186,10 @@ commit made an hour earlier in another folder (12de6aadc52fb91d), and a
 rebuild of release 1.2's top on this machine differed from r27's, while the
 slice repeats exactly. This is not traced.
 
+A dry run of CI (``make ci``) from a clean clone of commit 1f98989, which
+holds the floorplan check's pending support and the listed misses, passed
+in 1,765 s: the slice's mutants OPEN under their pending row, its final
+floorplan check OPEN on the utilization, every other part PASS.
+
 Not run: ``make signoff RELEASE=1``, ``make handoff``, the stricter antenna
 deck, and a second whole run after a test for the control survivors.
