@@ -268,7 +268,7 @@ Request fields are valid in the cycle of the request pulse only; the engine
 captures them then.
 
 Frames keep arriving on a port while its lookup waits, so their lookups and
-ends wait too. The engine keeps up to three waiting lookups and four frame
+ends wait too. The engine keeps up to two waiting lookups and four frame
 ends per port. The frame queue keeps up to three lookups per port that wait
 for their verdict and four frames per port that wait for their delivery
 decision, with the engine's decisions for them. Once two of a port's lookups
@@ -277,7 +277,10 @@ further word from that port, whose receive buffer then fills and holds
 ``rx_tready`` low (see Receive). Until the buffer is full the port takes at
 most four more words, fewer than the five that a new frame needs up to its
 tag word, so no further lookup arrives, and no frame ends while the queue
-takes no word. The lookup lists keep one entry more than that as a margin.
+takes no word. A lookup waits in the engine only while it has no verdict, so
+the engine's list never holds more than those two. The queue's lookup list
+keeps one entry more as a margin, and both lists assert that they never
+overflow.
 The port resumes when the oldest of them is settled, and the frames that
 were held back are forwarded and delivered later than usual. No list can
 overflow, and no word or frame is lost.

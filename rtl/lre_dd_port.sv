@@ -5,7 +5,8 @@
 // its frames wait in two small queues until the frame before them has settled; the
 // frame queue paces the port before they can overflow.
 module lre_dd_port #(
-  parameter int LOOKUPS = 3
+  parameter int LOOKUPS = 2,
+  parameter int ENDS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -71,7 +72,6 @@ module lre_dd_port #(
     COMMIT_WRITE
   } state_t;
 
-  localparam int ENDS = LOOKUPS + 1;
   localparam int LOOKUP_BITS = $clog2(LOOKUPS + 1);
   localparam int END_BITS = $clog2(ENDS + 1);
 
