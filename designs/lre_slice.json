@@ -57,7 +57,7 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reboot +cases=queues,skip,skip_step",
       "+test=returning +cases=interlink,insert,interlink_sizes,one_word_interlink,prp_interlink_gap,lsdu_after_mode_switch",
-      "+test=simultaneous +cases=records,fast,long_cut,cut_stalls",
+      "+test=simultaneous +cases=records,fast,long_cut,cut_stalls,fast_second_word",
       "+test=abort +cases=ring,order,mode_switch,queued_mode,ring_after_pick",
       "+test=xcheck +cases=rate,interlink_behind_forwards,cut_through_behind_interlink,il_up_behind_fast_writes,random_port_load",
       "+test=models"
