@@ -392,8 +392,9 @@ Findings after release 1.2
 
 Directed cases on release 1.2's RTL showed six faults in legal traffic, and
 three of the flow's checks were weaker than the documents said. The RTL, the
-constraints and the checks were mended in one new layout (r29). Each case
-below fails on release 1.2's RTL and passes on the mended one.
+constraints and the checks were mended in one new layout (r29, signed off in
+r30). Each case below fails on release 1.2's RTL and passes on the mended
+one.
 
 .. list-table::
    :header-rows: 1

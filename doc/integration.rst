@@ -14,9 +14,8 @@ differ for a chip that integrates release 1.0 (commit f59d895, run r13).
 
 Release 1.2 loses or corrupts frames in some legal traffic (design review,
 Findings after release 1.2). Main mends those faults in a new layout of
-both levels (run r29) with the same outlines, ports, pin order, supply
-scheme, spare-cell plan and scan protocol, and the timing figures below
-that name run r29 are read on it.
+both levels with the same outlines, ports, pin order, supply scheme,
+spare-cell plan and scan protocol, signed off at both levels in run r30.
 
 Outline and placement
 ---------------------
@@ -394,10 +393,6 @@ IR drop with the chip's bumps or pads              not run
 top's ``rst_n`` wire to each slice                 held with the slice's own part to 8.0 ns,
                                                    not on its own to its 2.0 ns share
                                                    (constraints document)
-slice utilization                                  69.7% of the final slice (run r29) against
-                                                   the floorplan check's 69%
-mutants in control logic, slice                    13 of 20 caught against 14 (run r29), so
-                                                   main is not signed off
 PRP lookups behind an HSR pending copy             after a mode change in traffic the queue
                                                    could match a verdict to the wrong lookup;
                                                    found by reading the RTL, no case written

@@ -69,4 +69,6 @@ r27    1d9e510     top        release            +1.157    0         +0.090     
 r28    543fda6     top        ECO sign-off       +1.157    0         +0.090     --        0      494,538     revision drill on release 1.2's top: SIGNOFF PASS lre_top_drill, frozen base layers, pins, outline; 7 nets rerouted
 r29    0df193f     slice      sign-off           +0.393    0         +0.061     --        0      778,515     six faults mended, new layout: SIGNOFF FAIL on control mutants 13/20 (bar 14); 69.7% final utilization, over 69%
 r29    0df193f     top        sign-off           +0.631    0         +0.081     --        0      494,801     SIGNOFF FAIL on levels only (the slice's report), 28 checks pass; mutants 26/30, 19/20
+r30    12fbe96     slice      sign-off           +1.042    0         +0.062     --        0      767,738     engine lookup lists cut to two, case fast_second_word: SIGNOFF PASS; control mutants 14/20; 68.7% final utilization
+r30    12fbe96     top        sign-off           +0.749    0         +0.069     --        0      493,829     SIGNOFF PASS, 30 checks; mutants 26/30, 19/20; own checks and flat timing pass
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

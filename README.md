@@ -14,48 +14,44 @@ file on its own clock.
 Main holds release 1.2 with six faults in legal traffic mended, and three
 of the flow's checks made as strict as the documents say, in one new layout
 on release 1.2's outlines, pins, channels and slice origins (section After
-release 1.2). It is **not signed off**. One `make signoff` from a clean clone
-of commit 504e7de, moved to 0df193f (a slice bench case) before its sign-off
-parts began (run r29), gave **SIGNOFF FAIL lre_slice** on one check alone:
-the benches caught 13 of 20 mutants in control logic, one short of the bar
-of 14 (27 of 30 over all modules). **SIGNOFF FAIL lre_top** follows from it
-alone (its check `levels` reads the slice's report); the top's 28 other
-checks passed. Timing, DRC, LVS, equivalence, IR drop, coverage, the benches
-and the gate-level runs passed at both levels. Of the own checks, the
-slice's final floorplan check read a utilization of 69.7%, over its 69%
-bound. Both misses are listed in `signoff/pending` and below. Releases 1.2
-(commit 1d9e510, run r27), 1.1 (commit 90f25be, run r20) and 1.0 (commit
-f59d895, run r13) stay buildable from their commits. The core area misses
-the requirements in all of them, and the top's reset wire is not checked on
-its own against its 2.0 ns share. The table gives each target against run
-r29's figures unless it names another run; `runs/runs.rst` lists the runs.
+release 1.2). One `make signoff` from a clean clone of commit 12fbe96 (run
+r30) gave **SIGNOFF PASS lre_slice** and **SIGNOFF PASS lre_top**, and every
+own check on the final layouts passed. The run before it (r29) had failed
+on the slice's mutants in control logic (13 of 20 against the bar of 14) and
+on the slice's final utilization (69.7% against the floorplan check's 69%);
+both are mended (run record r30). Releases 1.2 (commit 1d9e510, run r27), 1.1
+(commit 90f25be, run r20) and 1.0 (commit f59d895, run r13) stay buildable
+from their commits. The core area misses the requirements in all of them,
+and the top's reset wire is not checked on its own against its 2.0 ns share.
+The table gives each target against run r30's figures unless it names
+another run; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.393 ns (func), +2.013 ns (shift); top +0.631 ns (func), +2.181 ns (shift); TNS 0 | r29 |
-| hold, all corners | >= 0 | slice +0.061 ns, top +0.081 ns (worst, at the fast corner) | r29 |
-| fabric clock | 10.0 ns | in the top's figures above | r29 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +1.042 ns (func), +3.661 ns (shift); top +0.749 ns (func), +1.608 ns (shift); TNS 0 | r30 |
+| hold, all corners | >= 0 | slice +0.062 ns, top +0.069 ns (worst, at the fast corner) | r30 |
+| fabric clock | 10.0 ns | in the top's figures above | r30 |
 | placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns before the spare cells (the top's view without `scan_en` setup, see the constraints document) | r18, `make report-LEVEL` |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r29 |
-| ring pass-through | at most 9 cycles | 8 cycles | r29 |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r30 |
+| ring pass-through | at most 9 cycles | 8 cycles | r30 |
 | receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate); an idle queue takes 386% of line rate (top bench, run fast_receive) | r11, r13 |
-| slice utilization | 66% | **69.7%** of the final layout on 1583.04 x 990.36 um (69.1% without the spare cells), over the floorplan check's 69%, a listed miss; 67.1% placed | r29 |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r29 |
-| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 32,143 / 13,961 at synthesis (WAYS 2) | r29 |
-| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r29 |
-| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r29 |
-| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r29 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r29 |
-| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 516 (1.3%) in 43 groups, top 462 (2.2%) in 52 groups; farthest cell 144.8 um (slice) and 147.1 um (top) | r29 |
-| cells outside the approved list | none, clock tree of drive 4 and up | none in the final netlists of both levels, every clock net traced from its root | r29 |
-| hold buffers | under 2% of cell area | slice 0.84%, top 1.36% | r29 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.052%, top 0.035% (each level's own top-layer pins as ideal supplies) | r29 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r29 |
-| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not since | r29, r20 |
-| flat timing, top with four slices | slack >= 0 | func setup +0.386 ns (slow), hold +0.060 ns (fast); shift +1.310 / +0.060 ns | r29 |
-| coverage, lines and branches | 90% | slice 99.2% / 98.2%, top 98.7% / 97.5% | r29 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / **65% (13 of 20), a miss**; top 87% (26 of 30) / 95% (19 of 20); survivors listed in `signoff/pending` | r29 |
-| power, workload at 8 ns | -- | slice 28.1 mW, top 124.1 mW with four slices | r29 |
+| slice utilization | 66% | 68.7% of the final layout on 1583.04 x 990.36 um (68.1% without the spare cells), inside the floorplan check's 63 to 69%; 66.3% placed | r30 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r30 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 32,143 / 13,970 at synthesis (WAYS 2) | r30 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r30 |
+| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r30 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r30 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r30 |
+| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 492 (1.3%) in 41 groups, top 462 (2.2%) in 52 groups; farthest cell 141.8 um (slice) and 147.1 um (top) | r30 |
+| cells outside the approved list | none, clock tree of drive 4 and up | none in the final netlists of both levels, every clock net traced from its root | r30 |
+| hold buffers | under 2% of cell area | slice 0.73%, top 1.03% | r30 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.071%, top 0.035% (each level's own top-layer pins as ideal supplies) | r30 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r30 |
+| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not since | r30, r20 |
+| flat timing, top with four slices | slack >= 0 | func setup +0.516 ns (slow), hold +0.064 ns (fast); shift +0.992 / +0.064 ns | r30 |
+| coverage, lines and branches | 90% | slice 99.2% / 98.2%, top 98.7% / 97.5% | r30 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 70% (14 of 20); top 87% (26 of 30) / 95% (19 of 20); survivors and their readings listed in `signoff/pending` (`mutant-survivors`) | r30 |
+| power, workload at 8 ns | -- | slice 27.8 mW, top 123.3 mW with four slices | r30 |
 | metal-only ECO | base layers, pins and outline frozen | revision drill on release 1.2's routed top through three spare cells, 7 nets routed again, no cell added, moved or removed: SIGNOFF PASS lre_top_drill; it runs at commit 1d9e510 | r28 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
@@ -69,8 +65,8 @@ Directed cases on release 1.2's RTL showed six faults in legal traffic, and
 three of the flow's checks were weaker than the documents said. The RTL,
 the constraints and the checks are mended on main, laid out again at both
 levels on the same outlines, pins, channels and slice origins, and judged
-by one `make signoff` from a clean clone (run r29), which did not pass (see
-Open on main). Each new case fails
+by `make signoff` from a clean clone: run r29 failed on two misses, run r30
+passed at both levels. Each new case fails
 on release 1.2's RTL and passes on main (design review, Findings after
 release 1.2).
 
@@ -104,16 +100,20 @@ release 1.2).
   names release 1.2's spare cells and nets, so it is out of the build and CI
   and runs at release 1.2's commit 1d9e510 (r28).
 
+After run r29 the slice's waiting-lookup lists in the engine were cut to
+the two entries that pacing allows, which took 130 registers and brought
+the slice's final utilization from 69.7% to 68.7%, and the slice case
+`fast_second_word` catches a control mutant that no case reached (run
+record r30).
+
 Open on main:
 
-- the slice's mutants in control logic, 13 of 20 caught against the bar of
-  14 (r29), so neither level is signed off; the seven survivors are listed
-  in `signoff/pending` and each needs a better test;
-- the slice's final utilization, 69.7% (69.1% without spares) against the
-  floorplan check's 69% and the requirements' 66%, from 334 registers more
-  (`utilization-lre_slice` in `signoff/pending`);
 - the top's reset wire against its 2.0 ns share (`reset-split`) and the core
   area, 7.26 mm2 against 6.6 mm2;
+- nine slice survivors and five top survivors within the mutant bars, with
+  no test that catches them; the readings of the slice's survivors, two of
+  which (99 and 29) are not shown to be uncatchable, are in
+  `signoff/pending` (`mutant-survivors`);
 - found by reading the RTL and not tested: after a mode change in traffic,
   a PRP lookup that waits behind an HSR pending copy could meet another
   lookup's verdict in the queue;
@@ -121,8 +121,9 @@ Open on main:
   SRAM port was mended, showed one cut-through frame ended with `tuser`
   (1284 of 1335 bytes), which was not judged; the bench's random run, with
   unique sources, shows none;
-- the top's layout does not repeat exactly between runs on this machine,
-  while the slice's does (r29), not traced;
+- the top's layout did not repeat exactly between two runs of r29's commit;
+  in r30 it did (the same final DEF from a layout at four threads and the
+  sign-off run's at eight), so the cause is not traced;
 - not run on main: `make signoff RELEASE=1`, `make handoff`, the stricter
   antenna deck, metal fill and density, IR drop with the chip's bumps.
 
@@ -334,7 +335,7 @@ database, proves it equal to its patched RTL and signs it off with its own
 configuration. An ECO made on an earlier layout is left out
 (`ECO_RETIRED` in `flow/eco.mk`): the revision drill runs at commit
 1d9e510. It fails unless every verdict is `SIGNOFF PASS` and every own
-check passes. It took 2 h 11 min in run r29, with the sign-off runs at
+check passes. It took 2 h 3 min in run r30, with the sign-off runs at
 seven jobs on 15 cores and no ECO part. `build/signoff/` holds each
 level's `report.json`, a log of each part and `summary.txt` with each part's start and end. The
 sign-off runs write their figures to `runs/signoff.csv`, which is committed
