@@ -17,6 +17,32 @@ proc emit_captured {prefix text} {
   }
 }
 
+# A net is tied when a tie cell drives it, directly or through a few buffers or
+# inverters, which timing repair may put on a spare group's tie net
+proc tied_net {net depth} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {$depth > 0 && [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          return [tied_net [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 emit "begin $view $::env(LRE_ODB)"
 
 # Views of every corner
@@ -75,15 +101,7 @@ if {$view ne "flow"} {
             }
           }
           set net [[$inst findITerm $pin_name] getNet]
-          set tied 0
-          if {$net ne "NULL"} {
-            foreach iterm [$net getITerms] {
-              if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                set tied 1
-              }
-            }
-          }
-          if {$free && $tied} {
+          if {$free && [tied_net $net 3]} {
             emit "spare-clock $name"
           }
         }
