@@ -143,5 +143,20 @@ that.
 ``runs/signoff.csv`` holds this run's figures of both levels, written by
 the run itself.
 
-Not run: ``make signoff RELEASE=1``, ``make handoff``, ``make ci``, the
-stricter antenna deck.
+A dry run of CI (``make ci``) from a clean clone of commit 7e8fb15 failed
+in the slice's routed check, which is not part of ``make signoff``::
+
+    FAIL  unconstrained: func: 41 unclocked register/latch pins (spare_g000_sdfrbpq/CLK, ...)
+
+In this layout timing repair put a buffer (``rebuffer*``) between each
+group's tie cell and its spare flop's five inputs, and the check excused a
+free spare flop's clock pin only where a tie cell drove it directly. It now
+follows the net back through up to three buffers or inverters to a tie
+cell. On the r30 slice that excuses the 41 spare flops, while no register's
+clock or data pin and no buffer fed by logic reads as tied, and the check
+passes. The layout is unchanged. A dry
+run of CI from a clean clone of commit 9641a3e, which holds this change,
+then passed in 1,832 s, every part PASS and nothing open.
+
+Not run: ``make signoff RELEASE=1``, ``make handoff``, the stricter antenna
+deck.
