@@ -124,6 +124,10 @@ Open on main:
 - the top's layout did not repeat exactly between two runs of r29's commit;
   in r30 it did (the same final DEF from a layout at four threads and the
   sign-off run's at eight), so the cause is not traced;
+- in the slice of r30, timing repair put a buffer between each spare
+  group's tie cell and its spare flop (41 buffers); the flops stay free and
+  tied, and the routed check follows the buffers, but the flow does not yet
+  keep repair off those nets;
 - not run on main: `make signoff RELEASE=1`, `make handoff`, the stricter
   antenna deck, metal fill and density, IR drop with the chip's bumps.
 
