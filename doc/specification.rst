@@ -271,7 +271,12 @@ Frames keep arriving on a port while its lookup waits, so their lookups and
 ends wait too. The engine keeps up to two waiting lookups and four frame
 ends per port. The frame queue keeps up to three lookups per port that wait
 for their verdict and four frames per port that wait for their delivery
-decision, with the engine's decisions for them. Once two of a port's lookups
+decision, with the engine's decisions for them. A port's HSR lookups and PRP
+lookups-and-commits stand in one list in the order in which they were made,
+because the engine answers them in that order whatever their kind, and each
+verdict of the port belongs to the oldest entry. This matters after a mode
+change, when a PRP lookup can wait behind an HSR lookup of the same port.
+Once two of a port's lookups
 have no verdict or four of its frames are undecided, the queue takes no
 further word from that port, whose receive buffer then fills and holds
 ``rx_tready`` low (see Receive). Until the buffer is full the port takes at

@@ -263,6 +263,8 @@ module lre_queue (
   logic [1:0]  lk_count [2];
   logic        lk_push [2];
   logic        lk_pop [2];
+  logic        lk_answer [2];
+  logic        lk_prp [2];
   logic        lk_bind [2];
   logic [1:0]  lk_slot [2];
   logic [1:0]  lk_newest [2];
@@ -270,8 +272,8 @@ module lre_queue (
   logic [4:0]  lk_list_page [2][LOOKUPS];
   logic        lk_list_no_page [2][LOOKUPS];
   logic [1:0]  lk_list_class [2][LOOKUPS];
+  logic        lk_list_prp [2][LOOKUPS];
   logic        rx_hold [2];
-  logic [1:0]  prp_lookups [2];
   logic        stash_valid [2];
   logic        stash_forward [2];
   logic        verdict_here [2];
@@ -651,8 +653,11 @@ module lre_queue (
   // ------------------------------------------------ verdicts and pass-through
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    // A verdict of port p belongs to its PRP lookup while one is out
-    assign verdict_here[p] = vd_valid && vd_port == 1'(p) && prp_lookups[p] == 2'd0 && lk_pending[p];
+    // The engine answers a port's lookups in the order they were made, so a
+    // verdict belongs to the oldest lookup of either kind. A PRP verdict only
+    // retires its entry.
+    assign lk_answer[p] = vd_valid && vd_port == 1'(p);
+    assign verdict_here[p] = lk_answer[p] && lk_pending[p] && !lk_prp[p];
     assign verdict_forward[p] = vd_code != DUPLICATE;
     assign verdict_apply[p] = verdict_here[p] && lk_bound[p];
     assign verdict_stash[p] = verdict_here[p] && !lk_bound[p];
@@ -694,14 +699,16 @@ module lre_queue (
     assign forward_now[p] = frame_forward[p] || (stash_pass[p] && pass_push[p]);
 
     // Lookup list. Only the newest lookup can still wait for its frame's first
-    // word, since a later tag word comes after every word of that frame.
+    // word, since a later tag word comes after every word of that frame. A PRP
+    // lookup leaves after its frame's last word and enters bound, without a page.
     assign lk_pending[p] = lk_count[p] != 2'd0;
     assign lk_bound[p] = lk_list_bound[p][0];
     assign lk_page[p] = lk_list_page[p][0];
     assign lk_no_page[p] = lk_list_no_page[p][0];
     assign lk_frame_class[p] = lk_list_class[p][0];
-    assign lk_push[p] = lk_valid[p] && !lk_commit[p];
-    assign lk_pop[p] = verdict_here[p] || stash_apply[p];
+    assign lk_prp[p] = lk_list_prp[p][0];
+    assign lk_push[p] = lk_valid[p];
+    assign lk_pop[p] = (lk_answer[p] && lk_pending[p]) || stash_apply[p];
     assign lk_slot[p] = lk_count[p] - 2'(lk_pop[p]);
     assign lk_newest[p] = lk_slot[p] - 2'd1;
     assign lk_bind[p] = w_start[p] && lk_pending[p] && !stash_apply[p]
@@ -710,16 +717,12 @@ module lre_queue (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lk_count[p] <= 2'd0;
-        prp_lookups[p] <= 2'd0;
         stash_valid[p] <= 1'b0;
         stash_forward[p] <= 1'b0;
         frame_forward[p] <= 1'b0;
       end else begin
-        prp_lookups[p] <= prp_lookups[p] + 2'(lk_valid[p] && lk_commit[p])
-                        - 2'(vd_valid && vd_port == 1'(p) && prp_lookups[p] != 2'd0);
-
         lk_count[p] <= lk_count[p] + 2'(lk_push[p]) - 2'(lk_pop[p]);
-        if (lk_push[p] || lk_pop[p]) begin
+        if ((lk_push[p] && !lk_commit[p]) || lk_pop[p]) begin
           stash_valid[p] <= 1'b0;
         end else if (verdict_stash[p]) begin
           stash_valid[p] <= 1'b1;
@@ -745,6 +748,7 @@ module lre_queue (
           lk_list_page[p][i] <= lk_list_page[p][i + 1];
           lk_list_no_page[p][i] <= lk_list_no_page[p][i + 1];
           lk_list_class[p][i] <= lk_list_class[p][i + 1];
+          lk_list_prp[p][i] <= lk_list_prp[p][i + 1];
         end
       end
       for (int i = 0; i < LOOKUPS; i++) begin
@@ -754,10 +758,11 @@ module lre_queue (
           lk_list_no_page[p][i] <= !w_write[p];
         end
         if (lk_push[p] && lk_slot[p] == 2'(i)) begin
-          lk_list_bound[p][i] <= w_active[p] || w_start[p];
+          lk_list_bound[p][i] <= w_active[p] || w_start[p] || lk_commit[p];
           lk_list_page[p][i] <= w_page_now[p];
-          lk_list_no_page[p][i] <= w_no_page_now[p];
+          lk_list_no_page[p][i] <= w_no_page_now[p] || lk_commit[p];
           lk_list_class[p][i] <= lk_class[p];
+          lk_list_prp[p][i] <= lk_commit[p];
         end
       end
     end
@@ -765,6 +770,7 @@ module lre_queue (
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(lk_push[p] && lk_count[p] == 2'(LOOKUPS) && !lk_pop[p]));
+        assert (!(lk_answer[p] && !lk_pending[p]));
       end
     end
 
@@ -866,7 +872,7 @@ module lre_queue (
     // Pacing: the writer takes no word of the port while its lookups or
     // undecided frames are at their limit, so no list overflows
     assign rx_hold[p] = dq_count[p] == 3'(DECISIONS)
-                     || 3'(lk_count[p]) + 3'(prp_lookups[p]) >= 3'(HOLD_LOOKUPS);
+                     || lk_count[p] >= 2'(HOLD_LOOKUPS);
 
     assign dq_push[p] = w_finish[p];
     assign dq_write[p] = dq_read[p] + dq_count[p][1:0];
