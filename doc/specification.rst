@@ -409,24 +409,36 @@ from the free pool only while the input is below its share.
 ===============  ===========  ===========
 input            PRP share    HSR share
 ===============  ===========  ===========
-receive A        16           16
-receive B        16           16
+receive A        22           22
+receive B        22           22
 interlink down   6            12
 ===============  ===========  ===========
 
 A frame of the maximum size takes 12 pages, and a port at line rate fills a
-page every 128 cycles. The receive shares are set by both ring ports
-carrying back-to-back maximum frames (1528 bytes, one every 1548 cycles)
-that complete in the same cycle. The uplink sends one of them after the
-other, 382 cycles each, and a frame's first page is freed last, so the
-second port's frame keeps all 12 pages until interlink-out has read two
-pages of it, about 450 cycles after it completed. That port's next frame
-starts 20 cycles after the previous one completed and takes its fourth page
-at 404 cycles, so the port needs 16 pages. Its fifth page comes at 532
-cycles, when three pages of the waiting frame have been freed. With
-1400-byte frames (11 pages) the peak is 15. The port that the uplink serves
-first holds at most 13 pages, and both ports together hold at most 26,
-shortly after their frames complete.
+page every 128 cycles. Every frame begins a page of its own, so short
+frames take pages faster: a 129-byte frame takes 2 pages in 149 cycles, a
+64-byte frame 1 page in 84. A frame keeps its pages until interlink-out
+has read them, and its first page is freed last.
+
+The receive shares are set by the longest wait of a port's frame for the
+uplink. The uplink takes frames once they are complete, in strict priority
+by class and in order within a class, and sends them at four times a
+port's line rate (382 cycles for a maximum frame). When both ring ports
+complete a maximum frame in the same cycle, the uplink sends one after the
+other. Before the second, it also sends the higher-class frames that the
+first port completes in the meantime. Frames of 65 bytes bring it the most
+work, 22 cycles in every 85, so the second maximum frame starts at most
+about 540 cycles after it completed, and it frees its second page about 50
+cycles after that. In those 590 cycles its port can begin at most 8 more
+pages, with three 129-byte frames and then 64-byte ones, so the port needs
+20 pages. Its class queue gives the same bound: next to the maximum frame,
+at most three frames of that class wait, and a frame that finds the queue
+full is dropped and its pages freed (see Output queues). From then on the
+uplink frees a page every 32 cycles, faster than the port can take them.
+The receive shares are 22, two pages above that need. The port that the
+uplink serves first holds at most 13 pages. Both ports together hold at
+most 26, shortly after their maximum frames complete, because from then on
+the first port's frame is freed faster than the two ports take pages.
 
 The 6 pages that line-rate receive traffic leaves free form the PRP
 interlink share. In PRP the interlink-down frame is sent cut-through once
@@ -436,7 +448,7 @@ with the uplink ready, receive at line rate and interlink down never find
 the pool empty. In HSR an interlink frame must be stored whole before its
 tag (which carries its size) can be sent, so its share is 12.
 
-The shares add up to 38 pages in PRP and 44 in HSR, more than the 32 pages
+The shares add up to 50 pages in PRP and 56 in HSR, more than the 32 pages
 of the pool, so a share limits an input but reserves nothing for it. The
 pool can run out for a receive frame in HSR while an interlink frame holds
 more than 6 pages, and in both modes while the uplink is held, because the
@@ -550,6 +562,10 @@ wait in their class queue; once it holds 4 frames, each further frame of
 that class is dropped and counted in ``evt_drop``. For example, ten
 back-to-back class-1 interlink frames on a pair that also carries class-0
 ring traffic at line rate make the class-0 pass-through queue overflow.
+The uplink's class queues can overflow at line rate too. When both ring
+ports complete a maximum frame together and then receive short frames of
+one class (64 to 129 bytes), more than four of those complete while the
+two maximum frames are sent, and the later ones are dropped.
 
 ``tx_tready`` drives only the transmit unit's output and skid registers,
 through one gate, so the AXI4-Stream rule (the source changes its output at
@@ -591,7 +607,11 @@ four cycles), and without gaps of more than 200 cycles. The transmit MAC
 must take exactly one word every four cycles once a frame has started, as a
 1 Gb/s MAC does; a transmit unit that runs out of words
 ends the frame at once with ``tuser`` set. In PRP cut-through the readers
-stay one queue word behind the writer.
+stay one queue word behind the writer. The 48 words do not cover two
+bursts in a row. When both ring ports deliver maximum frames that complete
+together, interlink-down writes can wait through most of both bursts, the
+transmit units run out of words, and the interlink frame ends with
+``tuser`` on both ports.
 
 The receive parser hands the queue at most two queue words ahead of the
 SRAM. The frame's end record travels with its last word, and the end report

@@ -459,11 +459,11 @@ module lre_queue (
 
   // ---------------------------------------------------------------- writers
 
-  // Shares: 16 pages for each receive port, a maximum frame that waits for
-  // the other port's at the uplink and the first four pages of the next;
+  // Shares: 22 pages for each receive port, a maximum frame that waits at
+  // the uplink, the 8 pages that the port can begin meanwhile and 2 spare;
   // 12 (HSR) or 6 (PRP) for interlink-in
-  assign share[0] = 6'd16;
-  assign share[1] = 6'd16;
+  assign share[0] = 6'd22;
+  assign share[1] = 6'd22;
   assign share[DOWN] = cfg_hsr ? 6'd12 : 6'd6;
 
   // Interlink-in starts no frame while the previous one waits for its class queue
