@@ -426,8 +426,9 @@ one.
        of 40 frames lost for want of share, since the second port's frame
        waits 382 cycles for the uplink while the next one grows.
      - serious
-     - Receive shares of 16 pages, a PRP interlink-down share of 6, derived
-       for both ports at once (specification, Frame queue).
+     - Receive shares derived for both ports at once, a PRP interlink-down
+       share of 6 (specification, Frame queue). G1 sizes the receive shares
+       again.
      - slice case ``maximum_frames_both_ports`` (run ``modes``)
    * - F3
      - A paced ring frame behind two runts starts fast and is aborted after
@@ -479,4 +480,43 @@ one.
        buffer or inverter outside the clock-tree list; the floorplan check
        reads each wire's shapes. Both have new bad cases.
      - ``make check-cell-list-cases``, ``make check-floorplan-cases``
+
+Findings on main after run r30
+------------------------------
+
+Two faults in legal traffic remained in the frame queue after r30. Both are
+mended in the RTL and laid out again at both levels (r31). Each case fails
+on the RTL of r30 and passes on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - HSR, both ring ports at line rate with 1528-, 264- and 990-byte
+       frames: B's 990-byte frame is refused its second page at B's share
+       of 16, transmit A ends its forward after 132 bytes with ``tuser``,
+       and it is not delivered. The shares were derived for back-to-back
+       maximum frames only, while a shorter frame behind a maximum frame
+       keeps its pages until the uplink has sent both maximum frames.
+     - serious
+     - Receive shares of 22 pages, derived from the longest wait of a
+       port's frame at the uplink with any mix of lengths (specification,
+       Frame queue). The need is 20 pages.
+     - slice cases ``short_frames_after_maximum`` and ``shares`` (run
+       ``modes``)
+   * - G2
+     - After a switch from HSR to PRP, A's new HSR frame X waits behind a
+       pending copy and a PRP copy Y waits behind X. The queue gives Y's
+       verdict to X, so X is delivered but never forwarded; with the
+       verdicts the other way round a duplicate is forwarded.
+     - serious
+     - A port's HSR and PRP lookups share one list in the order in which
+       the engine answers them (specification, Operations).
+     - slice case ``verdicts_across_mode_change`` (run ``table``)
 

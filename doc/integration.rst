@@ -393,9 +393,15 @@ IR drop with the chip's bumps or pads              not run
 top's ``rst_n`` wire to each slice                 held with the slice's own part to 8.0 ns,
                                                    not on its own to its 2.0 ns share
                                                    (constraints document)
-PRP lookups behind an HSR pending copy             after a mode change in traffic the queue
-                                                   could match a verdict to the wrong lookup;
-                                                   found by reading the RTL, no case written
+uplink class queue behind two maximum frames      at line rate on both ring ports, short
+                                                   frames of one class that follow two maximum
+                                                   frames completing together fill the class
+                                                   queue of four, and the later ones are
+                                                   dropped and counted in ``evt_drop``
+PRP interlink-down behind two uplink bursts        in PRP, with both ring ports delivering
+                                                   maximum frames that complete together, a
+                                                   cut-through interlink frame can run dry and
+                                                   end with ``tuser`` on both ports
 =================================================  ===========================================
 
 Spare cells
