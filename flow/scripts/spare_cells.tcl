@@ -26,11 +26,11 @@ if {[info exists ::env(LRE_TOP_PLAN)]} {
   set strip_north [expr {round(max([dict get $slices 0 ury], [dict get $slices 1 ury]) * $dbu)}]
   set edge_kinds $::env(LRE_SPARE_EDGE_KINDS)
   set regions [list \
-    [list spine [$core xMin] $spine_south [$core xMax] $spine_north $full_kinds] \
-    [list south [$core xMin] [$core yMin] [$core xMax] $strip_south $edge_kinds] \
-    [list north [$core xMin] $strip_north [$core xMax] [$core yMax] $edge_kinds]]
+    [list spine [$core xMin] $spine_south [$core xMax] $spine_north $full_kinds every] \
+    [list south [$core xMin] [$core yMin] [$core xMax] $strip_south $edge_kinds occupied] \
+    [list north [$core xMin] $strip_north [$core xMax] [$core yMax] $edge_kinds occupied]]
 } else {
-  set regions [list [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax] $full_kinds]]
+  set regions [list [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax] $full_kinds occupied]]
 }
 
 # Kinds from the approved list alone
@@ -242,10 +242,11 @@ proc spare_group {x y kinds region} {
 }
 
 # Grid of each region. A box without cells (the strips away from the ring ports)
-# takes no group.
+# takes no group, except in the top's spine: the diodes at the slice edges and
+# the repair buffers come after this step and can fill a box that is empty now.
 set planned {}
 foreach region $regions {
-  lassign $region name x0 y0 x1 y1 kinds
+  lassign $region name x0 y0 x1 y1 kinds boxes
   lassign [spare_grid [expr {$x1 - $x0}] [expr {$y1 - $y0}] $radius] rows columns
   set box_width [expr {($x1 - $x0) / double($columns)}]
   set box_height [expr {($y1 - $y0) / double($rows)}]
@@ -259,7 +260,7 @@ foreach region $regions {
   set made 0
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-      if {[dict exists $occupied $row,$column]} {
+      if {$boxes eq "every" || [dict exists $occupied $row,$column]} {
         spare_group [expr {round($x0 + ($column + 0.5) * $box_width)}] [expr {round($y0 + ($row + 0.5) * $box_height)}] \
           $kinds [list $y0 $y1]
         incr made
