@@ -71,4 +71,7 @@ r29    0df193f     slice      sign-off           +0.393    0         +0.061     
 r29    0df193f     top        sign-off           +0.631    0         +0.081     --        0      494,801     SIGNOFF FAIL on levels only (the slice's report), 28 checks pass; mutants 26/30, 19/20
 r30    12fbe96     slice      sign-off           +1.042    0         +0.062     --        0      767,738     engine lookup lists cut to two, case fast_second_word: SIGNOFF PASS; control mutants 14/20; 68.7% final utilization
 r30    12fbe96     top        sign-off           +0.749    0         +0.069     --        0      493,829     SIGNOFF PASS, 30 checks; mutants 26/30, 19/20; own checks and flat timing pass
+r31    e1b8f9a     slice      sign-off           +0.603    0         +0.064     --        0      766,775     receive shares 22, one lookup list a port: SIGNOFF PASS; mutants 26/30, 15/20; own checks pass
+r31    e1b8f9a     top        sign-off           +1.072    0         +0.038     --        0      490,128     SIGNOFF PASS, 30 checks; own floorplan check FAIL: 23 diodes 175.8 um from a spare group
+r31    67cac7f     top        layout             --        --        --         --        --     --          every spine box takes a spare group: floorplan check PASS (147.4 um); sign-off not finished; CI dry run PASS
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

@@ -11,47 +11,49 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Main holds release 1.2 with six faults in legal traffic mended, and three
-of the flow's checks made as strict as the documents say, in one new layout
-on release 1.2's outlines, pins, channels and slice origins (section After
-release 1.2). One `make signoff` from a clean clone of commit 12fbe96 (run
-r30) gave **SIGNOFF PASS lre_slice** and **SIGNOFF PASS lre_top**, and every
-own check on the final layouts passed. The run before it (r29) had failed
-on the slice's mutants in control logic (13 of 20 against the bar of 14) and
-on the slice's final utilization (69.7% against the floorplan check's 69%);
-both are mended (run record r30). Releases 1.2 (commit 1d9e510, run r27), 1.1
-(commit 90f25be, run r20) and 1.0 (commit f59d895, run r13) stay buildable
-from their commits. The core area misses the requirements in all of them,
-and the top's reset wire is not checked on its own against its 2.0 ns share.
-The table gives each target against run r30's figures unless it names
-another run; `runs/runs.rst` lists the runs.
+Main holds release 1.2 with eight faults in legal traffic mended, and three
+of the flow's checks made as strict as the documents say, on release 1.2's
+outlines, pins, channels and slice origins (section Main after release 1.2).
+One `make signoff` from a clean clone of commit e1b8f9a (run r31) gave
+**SIGNOFF PASS lre_slice** and **SIGNOFF PASS lre_top**. The slice's own
+checks passed; the top's floorplan check failed, because 23 antenna diodes
+stood 175.8 um from every spare group (limit 150 um). Commit 67cac7f gives
+every box of the top's spine a spare group; its layout from a clean clone
+passed the floorplan check (147.4 um) with the slice unchanged byte for
+byte, but the top's sign-off on that layout did not finish, so the top of
+main is **not signed off** (run record r31). Releases 1.2 (commit 1d9e510,
+run r27), 1.1 (commit 90f25be, run r20) and 1.0 (commit f59d895, run r13)
+stay buildable from their commits. The core area misses the requirements in
+all of them, and the top's reset wire is not checked on its own against its
+2.0 ns share. The table gives each target against run r31's figures unless
+it names another run; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +1.042 ns (func), +3.661 ns (shift); top +0.749 ns (func), +1.608 ns (shift); TNS 0 | r30 |
-| hold, all corners | >= 0 | slice +0.062 ns, top +0.069 ns (worst, at the fast corner) | r30 |
-| fabric clock | 10.0 ns | in the top's figures above | r30 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.603 ns (func), +1.095 ns (shift); top +1.072 ns (func), +1.521 ns (shift); TNS 0 | r31 |
+| hold, all corners | >= 0 | slice +0.064 ns, top +0.038 ns (worst, at the fast corner) | r31 |
+| fabric clock | 10.0 ns | in the top's figures above | r31 |
 | placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns before the spare cells (the top's view without `scan_en` setup, see the constraints document) | r18, `make report-LEVEL` |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r30 |
-| ring pass-through | at most 9 cycles | 8 cycles | r30 |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r31 |
+| ring pass-through | at most 9 cycles | 8 cycles | r31 |
 | receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate); an idle queue takes 386% of line rate (top bench, run fast_receive) | r11, r13 |
-| slice utilization | 66% | 68.7% of the final layout on 1583.04 x 990.36 um (68.1% without the spare cells), inside the floorplan check's 63 to 69%; 66.3% placed | r30 |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r30 |
-| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 32,143 / 13,970 at synthesis (WAYS 2) | r30 |
-| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r30 |
-| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r30 |
-| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r30 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r30 |
-| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 492 (1.3%) in 41 groups, top 462 (2.2%) in 52 groups; farthest cell 141.8 um (slice) and 147.1 um (top) | r30 |
-| cells outside the approved list | none, clock tree of drive 4 and up | none in the final netlists of both levels, every clock net traced from its root | r30 |
-| hold buffers | under 2% of cell area | slice 0.73%, top 1.03% | r30 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.071%, top 0.035% (each level's own top-layer pins as ideal supplies) | r30 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r30 |
-| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not since | r30, r20 |
-| flat timing, top with four slices | slack >= 0 | func setup +0.516 ns (slow), hold +0.064 ns (fast); shift +0.992 / +0.064 ns | r30 |
-| coverage, lines and branches | 90% | slice 99.2% / 98.2%, top 98.7% / 97.5% | r30 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 70% (14 of 20); top 87% (26 of 30) / 95% (19 of 20); survivors and their readings listed in `signoff/pending` (`mutant-survivors`) | r30 |
-| power, workload at 8 ns | -- | slice 27.8 mW, top 123.3 mW with four slices | r30 |
+| slice utilization | 66% | 68.7% of the final layout on 1583.04 x 990.36 um (68.1% without the spare cells), inside the floorplan check's 63 to 69%; 66.3% placed | r31, r30 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r31 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 31,886 / 13,972 at synthesis (WAYS 2) | r31 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r31 |
+| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r31 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r31 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r31 |
+| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 492 (1.3%) in 41 groups, farthest cell 139.1 um (r31); top 450 in 51 groups, farthest 175.8 um, a miss (r31), and 462 (2.2%) in 52 groups, farthest 147.4 um, on the layout of 67cac7f, which is not signed off | r31 |
+| cells outside the approved list | none, clock tree of drive 4 and up | none in the final netlists of both levels, every clock net traced from its root | r31 |
+| hold buffers | under 2% of cell area | slice 0.71%, top 0.49% | r31 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.054%, top 0.061% (each level's own top-layer pins as ideal supplies) | r31 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r31 |
+| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not since | r31, r20 |
+| flat timing, top with four slices | slack >= 0 | func setup +0.559 ns (slow), hold +0.038 ns (fast); shift +0.271 / +0.038 ns | r31 |
+| coverage, lines and branches | 90% | slice 99.2% / 98.2%, top 98.8% / 97.6% | r31 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 87% (26 of 30) / 75% (15 of 20); top 87% (26 of 30) / 95% (19 of 20); survivors and their readings listed in `signoff/pending` (`mutant-survivors`) | r31 |
+| power, workload at 8 ns | -- | slice 27.7 mW, top 122.4 mW with four slices | r31 |
 | metal-only ECO | base layers, pins and outline frozen | revision drill on release 1.2's routed top through three spare cells, 7 nets routed again, no cell added, moved or removed: SIGNOFF PASS lre_top_drill; it runs at commit 1d9e510 | r28 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
@@ -59,52 +61,51 @@ the first estimate of 28,000 cells, and two ways came nearest (r01). The
 specification (Sizes) states the planned sizes that follow: 41,000 cells a
 slice, 16,000 at the top and 16 SRAMs in the core.
 
-## After release 1.2: faults mended in one new layout
+## Main after release 1.2
 
-Directed cases on release 1.2's RTL showed six faults in legal traffic, and
-three of the flow's checks were weaker than the documents said. The RTL,
-the constraints and the checks are mended on main, laid out again at both
-levels on the same outlines, pins, channels and slice origins, and judged
-by `make signoff` from a clean clone: run r29 failed on two misses, run r30
-passed at both levels. Each new case fails
-on release 1.2's RTL and passes on main (design review, Findings after
-release 1.2).
+Main keeps release 1.2's outlines, pins, channels and slice origins. Its RTL
+differs from release 1.2 where eight faults in legal traffic are mended, and
+three of the flow's checks are as strict as the documents say. Each fault
+has a case that fails on the RTL before its mend and passes on main (design
+review, Findings after release 1.2 and Findings on main after run r30).
 
 - The queue's SRAM port is granted by least slack. Head reads, receive
   writes with credit, transmit reads and interlink-out reads each carry a
-  deadline, and a receive port holds one credit instead of two
-  (specification, Frame queue, SRAM port schedule). Interlink frames and
-  pass-through frames are no longer cut short with `tuser`, and
-  `il_up_tvalid` (`up_tx_tvalid` at the top) no longer falls inside a frame.
+  deadline, and a receive port holds one credit (specification, Frame
+  queue, SRAM port schedule), so interlink and pass-through frames keep
+  their words and `il_up_tvalid` (`up_tx_tvalid` at the top) stays high
+  through a frame.
 - A fast start also needs the head read of word 1 granted two cycles before
-  the verdict, so the paced frame of case `one_word_runts` is sent whole.
-- Receive shares of 16 pages and a PRP interlink-down share of 6, derived
-  for both ring ports at line rate with maximum frames (specification, Frame
-  queue). No frame of case `maximum_frames_both_ports` is lost.
+  the verdict (case `one_word_runts`).
+- Receive shares of 22 pages, derived for any mix of frame lengths at line
+  rate on both ring ports, and a PRP interlink-down share of 6
+  (specification, Frame queue; cases `maximum_frames_both_ports`,
+  `short_frames_after_maximum` and `shares`).
+- A port's HSR lookups and PRP lookups-and-commits wait for their verdicts
+  in one list, in the order in which the engine answers them, also across a
+  mode change (specification, Operations; case
+  `verdicts_across_mode_change`).
 - Lookups, frame ends and delivery decisions that wait behind a pending
-  copy are kept in lists sized to a bound that pacing holds (specification,
-  Operations). A port is then held off by `rx_tready`, also at line rate
-  when a frame reuses the source and sequence number of a longer frame.
-- A stale "frame done" flag of interlink-in no longer makes the next
-  interlink frame eligible at its first word.
-- A `SEQ` load in the cycle of a `seq_take` is kept.
+  copy are kept in lists sized to a bound that pacing holds, two waiting
+  lookups a port in the engine (specification, Operations). A port is then
+  held off by `rx_tready`, also at line rate when a frame reuses the source
+  and sequence number of a longer frame.
+- Only the allocation of a frame's first page marks an untracked
+  interlink-in frame done, and a `SEQ` load in the cycle of a `seq_take` is
+  kept.
 - The approved-list check traces every clock net and fails a buffer or
   inverter below drive 4 on it, in every final netlist and an ECO's. The
   floorplan check reads each routed wire's layers, and takes a listed
-  utilization miss from `signoff/pending` as open. Each has bad cases.
-- The top's reset constraint: the 8.0 ns bound from `rst_n` stands alone.
-  The wire's 2.0 ns share of the plan is not checked on its own, because a
-  bound that ends at a slice pin keeps the slice view's setup time in it; it
-  is listed in `signoff/pending` (`reset-split`).
+  utilization miss from `signoff/pending` as open. The routed check counts a
+  spare flop's pins as tied through buffers on its tie net. Each has bad
+  cases.
+- The top's reset constraint is the 8.0 ns bound from `rst_n`. The wire's
+  2.0 ns share of the plan is not checked on its own, because a bound that
+  ends at a slice pin keeps the slice view's setup time in it; it is listed
+  in `signoff/pending` (`reset-split`).
 - The revision drill (`eco/drill_revision`, `signoff/lre_top_drill.toml`)
   names release 1.2's spare cells and nets, so it is out of the build and CI
   and runs at release 1.2's commit 1d9e510 (r28).
-
-After run r29 the slice's waiting-lookup lists in the engine were cut to
-the two entries that pacing allows, which took 130 registers and brought
-the slice's final utilization from 69.7% to 68.7%, and the slice case
-`fast_second_word` catches a control mutant that no case reached (run
-record r30).
 
 Open on main:
 
@@ -112,22 +113,25 @@ Open on main:
   area, 7.26 mm2 against 6.6 mm2;
 - nine slice survivors and five top survivors within the mutant bars, with
   no test that catches them; the readings of the slice's survivors, two of
-  which (99 and 29) are not shown to be uncatchable, are in
+  which (100 and 30) are not shown to be uncatchable, are in
   `signoff/pending` (`mutant-survivors`);
-- found by reading the RTL and not tested: after a mode change in traffic,
-  a PRP lookup that waits behind an HSR pending copy could meet another
-  lookup's verdict in the queue;
-- a random HSR run with repeated source and sequence pairs, made while the
-  SRAM port was mended, showed one cut-through frame ended with `tuser`
-  (1284 of 1335 bytes), which was not judged; the bench's random run, with
-  unique sources, shows none;
-- the top's layout did not repeat exactly between two runs of r29's commit;
-  in r30 it did (the same final DEF from a layout at four threads and the
-  sign-off run's at eight), so the cause is not traced;
-- in the slice of r30, timing repair put a buffer between each spare
-  group's tie cell and its spare flop (41 buffers); the flops stay free and
-  tied, and the routed check follows the buffers, but the flow does not yet
-  keep repair off those nets;
+- the top's sign-off on the layout of commit 67cac7f, whose spare groups
+  were mended after r31;
+- two limits of the frame queue met while sizing the shares, stated in the
+  specification and not mended: at line rate on both ring ports, short
+  frames of one class that follow two maximum frames completing together
+  fill the uplink's class queue of four, and the later ones are dropped; in
+  PRP, two uplink bursts in a row can stall interlink-down writes until a
+  cut-through interlink frame runs dry and ends with `tuser`;
+- a random HSR run with repeated source and sequence pairs showed one
+  cut-through frame ended with `tuser` (1284 of 1335 bytes), which was not
+  judged; the bench's random run, with unique sources, shows none;
+- the top's layout once did not repeat between two runs of one commit
+  (r29), and the cause is not traced;
+- timing repair puts a buffer between a spare group's tie cell and its
+  spare flop (41 in the slice of r30); the flops stay free and tied, and
+  the routed check follows the buffers, but the flow does not keep repair
+  off those nets;
 - not run on main: `make signoff RELEASE=1`, `make handoff`, the stricter
   antenna deck, metal fill and density, IR drop with the chip's bumps.
 
@@ -339,7 +343,7 @@ database, proves it equal to its patched RTL and signs it off with its own
 configuration. An ECO made on an earlier layout is left out
 (`ECO_RETIRED` in `flow/eco.mk`): the revision drill runs at commit
 1d9e510. It fails unless every verdict is `SIGNOFF PASS` and every own
-check passes. It took 2 h 3 min in run r30, with the sign-off runs at
+check passes. It took 2 h 50 min in run r31, with the sign-off runs at
 seven jobs on 15 cores and no ECO part. `build/signoff/` holds each
 level's `report.json`, a log of each part and `summary.txt` with each part's start and end. The
 sign-off runs write their figures to `runs/signoff.csv`, which is committed
