@@ -393,7 +393,7 @@ IR drop with the chip's bumps or pads              not run
 top's ``rst_n`` wire to each slice                 held with the slice's own part to 8.0 ns,
                                                    not on its own to its 2.0 ns share
                                                    (constraints document)
-uplink class queue behind two maximum frames      at line rate on both ring ports, short
+uplink class queue behind two maximum frames       at line rate on both ring ports, short
                                                    frames of one class that follow two maximum
                                                    frames completing together fill the class
                                                    queue of four, and the later ones are
