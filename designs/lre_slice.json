@@ -13,6 +13,7 @@
     "rtl/lre_rx_parser.sv",
     "rtl/lre_q_pages.sv",
     "rtl/lre_q_class.sv",
+    "rtl/lre_q_list.sv",
     "rtl/lre_q_pick.sv",
     "rtl/lre_q_reader.sv",
     "rtl/lre_q_writer.sv",

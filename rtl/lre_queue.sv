@@ -25,6 +25,7 @@ module lre_queue (
   input  logic        a_qw_vlan,
   input  logic        a_qw_tag,
   input  logic        a_qw_trailer,
+  input  logic        a_qw_hsr,
   input  logic        a_lk_valid,
   input  logic        a_lk_commit,
   input  logic [1:0]  a_lk_class,
@@ -41,6 +42,7 @@ module lre_queue (
   input  logic        b_qw_vlan,
   input  logic        b_qw_tag,
   input  logic        b_qw_trailer,
+  input  logic        b_qw_hsr,
   input  logic        b_lk_valid,
   input  logic        b_lk_commit,
   input  logic [1:0]  b_lk_class,
@@ -136,6 +138,8 @@ module lre_queue (
   logic        rx_vlan [2];
   logic        rx_tag [2];
   logic        rx_trailer [2];
+  logic        rx_hsr [2];
+  logic        rx_frame_hsr [2];
   logic        lk_valid [2];
   logic        lk_commit [2];
   logic [1:0]  lk_class [2];
@@ -340,8 +344,6 @@ module lre_queue (
   logic        head_engine;
   logic        head_deliver;
   logic        up_push;
-  logic        up_drop;
-  logic [3:0]  up_full;
   logic        up_pop;
   logic        up_valid;
   logic [1:0]  up_class;
@@ -360,6 +362,12 @@ module lre_queue (
   logic [4:0]  dn_top_page;
   logic        dn_top_hsr;
   logic        dn_pop;
+  logic        dn_cut;
+  logic [7:0]  dn_read;
+  logic        dn_short;
+  logic [1:0]  dn_recent;
+  logic [5:0]  up_need;
+  logic        up_hold;
 
   // Interlink scheduler
   logic [4:0]  pick_page;
@@ -443,7 +451,7 @@ module lre_queue (
   // Events
   logic [2:0]  drop_pending;
   logic [2:0]  drop_new;
-  logic [5:0]  drop_seen;
+  logic [4:0]  drop_seen;
 
   assign rx_length = '{a_qw_length, b_qw_length};
   assign rx_good = '{a_qw_good, b_qw_good};
@@ -452,6 +460,7 @@ module lre_queue (
   assign rx_vlan = '{a_qw_vlan, b_qw_vlan};
   assign rx_tag = '{a_qw_tag, b_qw_tag};
   assign rx_trailer = '{a_qw_trailer, b_qw_trailer};
+  assign rx_hsr = '{a_qw_hsr, b_qw_hsr};
   assign lk_valid = '{a_lk_valid, b_lk_valid};
   assign lk_commit = '{a_lk_commit, b_lk_commit};
   assign lk_class = '{a_lk_class, b_lk_class};
@@ -459,11 +468,11 @@ module lre_queue (
 
   // ---------------------------------------------------------------- writers
 
-  // Shares: 22 pages for each receive port, a maximum frame that waits at
-  // the uplink, the 8 pages that the port can begin meanwhile and 2 spare;
-  // 12 (HSR) or 6 (PRP) for interlink-in
-  assign share[0] = 6'd22;
-  assign share[1] = 6'd22;
+  // Shares: 24 pages for each receive port, a maximum frame that waits at
+  // the uplink and the 11 pages that the port can begin meanwhile; 12 (HSR)
+  // or 6 (PRP) for interlink-in
+  assign share[0] = 6'd24;
+  assign share[1] = 6'd24;
   assign share[DOWN] = cfg_hsr ? 6'd12 : 6'd6;
 
   // Interlink-in starts no frame while the previous one waits for its class queue
@@ -814,10 +823,17 @@ module lre_queue (
   // grant of word 1, so word 1 enters the unit's buffer ahead of every later
   // word of the frame, which the reader asks for only after the start.
   for (genvar t = 0; t < 2; t++) begin : g_head
+    // Mode of the other port's frame, sampled by the parser at its first word
+    always_ff @(posedge clk) begin
+      if (w_start[1 - t]) begin
+        rx_frame_hsr[1 - t] <= rx_hsr[1 - t];
+      end
+    end
+
     // Word 1 is read even when its frame has ended
     assign head_writing[t] = w_active[1 - t] && w_first_valid[1 - t] && w_first[1 - t] == head_page[t];
     assign head_want[t] = !head_inflight[t]
-                       && ((!head_first[t] && cfg_hsr && w_active[1 - t] && w_first_valid[1 - t] && !w_lost[1 - t]
+                       && ((!head_first[t] && rx_frame_hsr[1 - t] && w_active[1 - t] && w_first_valid[1 - t] && !w_lost[1 - t]
                             && w_words[1 - t] != 8'd0 && !r_active[t])
                            || (head_first[t] && !head_second[t] && (!head_writing[t] || w_words[1 - t] >= 8'd2)));
     assign head_inflight[t] = (p1_valid && p1_head && p1_reader == 2'(t))
@@ -939,8 +955,7 @@ module lre_queue (
   assign head_deliver = !dq_no_page[decide_port][head_index] && !dq_lost[decide_port][head_index]
                      && (head_engine ? dl_list[decide_port][0]
                                      : dq_kind[decide_port][head_index] == DECIDE_DELIVER);
-  assign up_push = decide && head_deliver && !up_full[dq_class[decide_port][head_index]];
-  assign up_drop = decide && head_deliver && up_full[dq_class[decide_port][head_index]];
+  assign up_push = decide && head_deliver;
   assign decide_owner = dq_page[decide_port][head_index];
   assign decide_deliver = up_push;
 
@@ -962,13 +977,12 @@ module lre_queue (
     end
   end
 
-  lre_q_class u_up_queue (
+  lre_q_list u_up_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (up_push),
     .push_class (dq_class[decide_port][head_index]),
     .push_page  (decide_owner),
-    .full       (up_full),
     .pop        (up_pop),
     .top_valid  (up_valid),
     .top_class  (up_class),
@@ -1088,7 +1102,48 @@ module lre_queue (
     end
   end
 
-  assign r_start[UP] = !r_active[UP] && up_valid;
+  // Interlink-out starts no frame while interlink-in catches up behind a PRP
+  // frame that is sent cut-through, until the transmit units have the words
+  // that they send during the burst in hand, two of them in their buffers.
+  // A burst takes every slot that interlink-in could use, one queue word
+  // for each 32 bytes of the uplink frame. A writer that asked for a slot
+  // within the last four cycles is catching up, since at line rate it asks
+  // every eight. A push may change the frame at the head, so it holds the
+  // start for a cycle while interlink-in is behind.
+  always_comb begin
+    dn_read = 8'd0;
+    for (int t = 0; t < 2; t++) begin
+      if (r_active[t] && r_interlink[t] && r_first[t] == w_first[DOWN] && r_count[t] > dn_read) begin
+        dn_read = r_count[t];
+      end
+    end
+  end
+
+  assign up_need = 6'((record_length[up_page] + 11'd31) >> 5);
+  assign dn_short = dn_cut && (w_request[DOWN] || dn_recent != 2'd0)
+                 && (w_words[DOWN] + 8'(TX_BUFFER_WORDS) < dn_read + 8'(up_need) || up_push);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dn_cut <= 1'b0;
+      dn_recent <= 2'd0;
+      up_hold <= 1'b0;
+    end else begin
+      if (w_request[DOWN]) begin
+        dn_recent <= 2'd3;
+      end else if (dn_recent != 2'd0) begin
+        dn_recent <= dn_recent - 2'd1;
+      end
+      if (w_finish[DOWN] || w_lose[DOWN]) begin
+        dn_cut <= 1'b0;
+      end else if (dn_push && !dn_done && !w_lost[DOWN]) begin
+        dn_cut <= 1'b1;
+      end
+      up_hold <= dn_short;
+    end
+  end
+
+  assign r_start[UP] = !r_active[UP] && up_valid && !up_hold;
   assign r_start_fast[UP] = 1'b0;
   assign r_start_page[UP] = up_page;
   assign r_start_source[UP] = NO_SOURCE;
@@ -1497,15 +1552,15 @@ module lre_queue (
   // Drops are registered where they happen and counted a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_seen <= 6'd0;
+      drop_seen <= 5'd0;
     end else begin
-      drop_seen <= {up_drop, pass_drop[1], pass_drop[0], w_lose[2], w_lose[1], w_lose[0]};
+      drop_seen <= {pass_drop[1], pass_drop[0], w_lose[2], w_lose[1], w_lose[0]};
     end
   end
 
   always_comb begin
     drop_new = 3'd0;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 5; k++) begin
       drop_new = drop_new + 3'(drop_seen[k]);
     end
   end

@@ -33,6 +33,7 @@ module lre_rx_parser #(
   output logic        qw_vlan,
   output logic        qw_tag,
   output logic        qw_trailer,
+  output logic        qw_hsr,
 
   output logic        lk_valid,
   output logic        lk_commit,
@@ -125,6 +126,7 @@ module lre_rx_parser #(
   logic [63:0] buffer_data [2];
   logic        buffer_last [2];
   logic [1:0]  buffer_decision [2];
+  logic        buffer_hsr [2];
 
   // End record of the frame whose last word waits. A second last word in the
   // buffer belongs to a runt, which is dropped and keeps only its decision.
@@ -339,6 +341,7 @@ module lre_rx_parser #(
     if (write) begin
       buffer_data[buffer_slot] <= word_data;
       buffer_last[buffer_slot] <= rx_last;
+      buffer_hsr[buffer_slot] <= hsr_now;
     end
     if (closing_written) begin
       buffer_decision[closing_slot] <= decision;
@@ -372,6 +375,7 @@ module lre_rx_parser #(
   assign qw_vlan = record_vlan;
   assign qw_tag = record_tag;
   assign qw_trailer = record_trailer;
+  assign qw_hsr = buffer_hsr[buffer_read];
 
   // Room for the two words that can still arrive after rx_room falls
   assign half_next = rx_valid ? (!rx_last && !half_valid) : half_valid;

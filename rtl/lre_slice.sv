@@ -122,6 +122,7 @@ module lre_slice #(
   logic        a_qw_vlan;
   logic        a_qw_tag;
   logic        a_qw_trailer;
+  logic        a_qw_hsr;
   logic        a_lk_valid;
   logic        a_lk_commit;
   logic [7:0]  a_lk_bucket;
@@ -145,6 +146,7 @@ module lre_slice #(
   logic        b_qw_vlan;
   logic        b_qw_tag;
   logic        b_qw_trailer;
+  logic        b_qw_hsr;
   logic        b_lk_valid;
   logic        b_lk_commit;
   logic [7:0]  b_lk_bucket;
@@ -313,6 +315,7 @@ module lre_slice #(
     .qw_vlan       (a_qw_vlan),
     .qw_tag        (a_qw_tag),
     .qw_trailer    (a_qw_trailer),
+    .qw_hsr        (a_qw_hsr),
     .lk_valid      (a_lk_valid),
     .lk_commit     (a_lk_commit),
     .lk_bucket     (a_lk_bucket),
@@ -351,6 +354,7 @@ module lre_slice #(
     .qw_vlan       (b_qw_vlan),
     .qw_tag        (b_qw_tag),
     .qw_trailer    (b_qw_trailer),
+    .qw_hsr        (b_qw_hsr),
     .lk_valid      (b_lk_valid),
     .lk_commit     (b_lk_commit),
     .lk_bucket     (b_lk_bucket),
@@ -443,6 +447,7 @@ module lre_slice #(
     .a_qw_vlan       (a_qw_vlan),
     .a_qw_tag        (a_qw_tag),
     .a_qw_trailer    (a_qw_trailer),
+    .a_qw_hsr        (a_qw_hsr),
     .a_lk_valid      (a_lk_valid),
     .a_lk_commit     (a_lk_commit),
     .a_lk_class      (a_lk_class),
@@ -458,6 +463,7 @@ module lre_slice #(
     .b_qw_vlan       (b_qw_vlan),
     .b_qw_tag        (b_qw_tag),
     .b_qw_trailer    (b_qw_trailer),
+    .b_qw_hsr        (b_qw_hsr),
     .b_lk_valid      (b_lk_valid),
     .b_lk_commit     (b_lk_commit),
     .b_lk_class      (b_lk_class),

@@ -15,7 +15,7 @@ endmodule
 module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE);
 endmodule
 EOT
-read_slang --top lre_slice --single-unit --ignore-timing --ignore-assertions -Irtl rtl/lre_pkg.sv rtl/lre_sram_256x64.sv rtl/lre_sram_512x64.sv rtl/lre_clock_gate.sv rtl/lre_sync.sv rtl/lre_reset_sync.sv rtl/lre_dd_way.sv rtl/lre_dd_port.sv rtl/lre_dd_engine.sv rtl/lre_rx_parser.sv rtl/lre_q_pages.sv rtl/lre_q_class.sv rtl/lre_q_pick.sv rtl/lre_q_reader.sv rtl/lre_q_writer.sv rtl/lre_queue.sv rtl/lre_tx.sv rtl/lre_il_up.sv rtl/lre_il_dn.sv rtl/lre_slice.sv
+read_slang --top lre_slice --single-unit --ignore-timing --ignore-assertions -Irtl rtl/lre_pkg.sv rtl/lre_sram_256x64.sv rtl/lre_sram_512x64.sv rtl/lre_clock_gate.sv rtl/lre_sync.sv rtl/lre_reset_sync.sv rtl/lre_dd_way.sv rtl/lre_dd_port.sv rtl/lre_dd_engine.sv rtl/lre_rx_parser.sv rtl/lre_q_pages.sv rtl/lre_q_class.sv rtl/lre_q_list.sv rtl/lre_q_pick.sv rtl/lre_q_reader.sv rtl/lre_q_writer.sv rtl/lre_queue.sv rtl/lre_tx.sv rtl/lre_il_up.sv rtl/lre_il_dn.sv rtl/lre_slice.sv
 proc
 flatten
 opt_clean
