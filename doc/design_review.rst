@@ -505,9 +505,8 @@ on the RTL of r30 and passes on main.
        maximum frames only, while a shorter frame behind a maximum frame
        keeps its pages until the uplink has sent both maximum frames.
      - serious
-     - Receive shares of 22 pages, derived from the longest wait of a
-       port's frame at the uplink with any mix of lengths (specification,
-       Frame queue). The need is 20 pages.
+     - Receive shares derived from the longest wait of a port's frame at
+       the uplink with any mix of lengths (specification, Frame queue).
      - slice cases ``short_frames_after_maximum`` and ``shares`` (run
        ``modes``)
    * - G2
@@ -520,3 +519,55 @@ on the RTL of r30 and passes on main.
        the engine answers them (specification, Operations).
      - slice case ``verdicts_across_mode_change`` (run ``table``)
 
+Findings on main after run r31
+------------------------------
+
+Three faults in legal traffic remained in the frame queue after r31. All
+three are mended in the RTL and laid out again at both levels (r32). Each
+case fails on the RTL of r31 and passes on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - HSR, both ring ports at line rate with a maximum frame and then
+       eleven short frames of one class: while the uplink sends the two
+       maximum frames, more than four short frames complete, and 8 of the
+       24 are dropped at the uplink's class queue of four frames.
+     - serious
+     - Interlink-out's class queues are lists linked through each frame's
+       first page, so they hold every frame that has pages. The receive
+       shares are derived again without drops there (specification, Frame
+       queue and Output queues).
+     - slice cases ``short_frames_behind_maximum`` and ``shares`` (run
+       ``modes``); probe runs r32
+   * - H2
+     - PRP, back-to-back maximum frames on both ring ports and a 1040-byte
+       interlink frame at line rate: the uplink sends the two ring frames
+       in a row, interlink-down writes get no slot through both bursts, and
+       the cut-through interlink frame ends with ``tuser`` on both ports.
+     - serious
+     - While a PRP interlink frame is sent cut-through, interlink-out starts
+       a frame only when the transmit units have the words for its burst in
+       hand or interlink-in is not behind (specification, Output queues).
+     - slice case ``interlink_behind_two_bursts`` (run ``modes``)
+   * - H3
+     - A new HSR frame on A with the pair switched to PRP between its first
+       word and its first queue write: its first word is not read ahead,
+       and transmit B starts it 17 cycles after the tag word.
+     - serious
+     - The read-ahead follows the frame's own mode, which the parser samples
+       at the first word and passes on with each queue word (specification,
+       Output queues).
+     - slice case ``pass_through_at_mode_switch`` (run ``modes``)
+
+The hold of H2 lets the uplink's frames wait longer, and in PRP the pool
+can then run out behind maximum frames followed by 129-byte frames on both
+ports. This limit is stated in the specification (Frame queue) and listed
+in the integration notes' open items.

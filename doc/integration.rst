@@ -393,15 +393,12 @@ IR drop with the chip's bumps or pads              not run
 top's ``rst_n`` wire to each slice                 held with the slice's own part to 8.0 ns,
                                                    not on its own to its 2.0 ns share
                                                    (constraints document)
-uplink class queue behind two maximum frames       at line rate on both ring ports, short
-                                                   frames of one class that follow two maximum
-                                                   frames completing together fill the class
-                                                   queue of four, and the later ones are
-                                                   dropped and counted in ``evt_drop``
-PRP interlink-down behind two uplink bursts        in PRP, with both ring ports delivering
-                                                   maximum frames that complete together, a
-                                                   cut-through interlink frame can run dry and
-                                                   end with ``tuser`` on both ports
+frame queue pool in PRP                            while the uplink waits for a cut-through
+                                                   interlink frame to catch up, maximum frames
+                                                   completing together on both ring ports and
+                                                   then 129-byte frames back to back can leave
+                                                   no free page, and a ring frame is lost
+                                                   (specification, Frame queue)
 =================================================  ===========================================
 
 Spare cells

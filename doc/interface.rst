@@ -100,7 +100,7 @@ cfg_reboot_time     in   16     REBOOT_TIME
 evt_rx_a, evt_rx_b  out  1      good frame ended on A, B
 evt_err_a, _b       out  1      bad frame ended on A, B
 evt_dup             out  1      duplicate not delivered
-evt_drop            out  1      frame lost for space or a full class queue
+evt_drop            out  1      frame lost for space or a full pass-through class queue
 evt_up              out  1      frame ended on il_up
 evt_dn              out  1      frame accepted on il_dn
 scan_en, test_mode  in   1      as at the top

@@ -144,8 +144,8 @@ queue cannot take them, the parser's buffer fills and ``rx_tready`` falls
 until it can, so the stream is paced and no word is lost. Pacing never
 drops a frame and raises no event. Frames that are paced are forwarded and
 delivered like any other, and they are dropped only by the rules that hold
-at line rate too (a full class queue or no free page, both counted in
-``evt_drop``).
+at line rate too (a full pass-through class queue or no free page, both
+counted in ``evt_drop``).
 
 HSR mode. A tagged frame whose source address is the pair's node address is
 removed from the ring: it is neither forwarded nor delivered. The source
@@ -409,8 +409,8 @@ from the free pool only while the input is below its share.
 ===============  ===========  ===========
 input            PRP share    HSR share
 ===============  ===========  ===========
-receive A        22           22
-receive B        22           22
+receive A        24           24
+receive B        24           24
 interlink down   6            12
 ===============  ===========  ===========
 
@@ -431,28 +431,44 @@ work, 22 cycles in every 85, so the second maximum frame starts at most
 about 540 cycles after it completed, and it frees its second page about 50
 cycles after that. In those 590 cycles its port can begin at most 8 more
 pages, with three 129-byte frames and then 64-byte ones, so the port needs
-20 pages. Its class queue gives the same bound: next to the maximum frame,
-at most three frames of that class wait, and a frame that finds the queue
-full is dropped and its pages freed (see Output queues). From then on the
-uplink frees a page every 32 cycles, faster than the port can take them.
-The receive shares are 22, two pages above that need. The port that the
-uplink serves first holds at most 13 pages. Both ports together hold at
-most 26, shortly after their maximum frames complete, because from then on
-the first port's frame is freed faster than the two ports take pages.
+20 pages. In PRP, while an interlink frame is sent cut-through, the uplink
+can also wait before each burst until interlink-in has caught up (see
+Output queues), about 160 cycles after a maximum frame, so the port can
+begin 3 pages more and needs 23. The frames behind the maximum frame keep
+their pages until the uplink sends them, because the uplink's class queues
+refuse no frame. From the second page's release on the uplink frees a page
+every 32 cycles, faster than the port can take them. The receive shares
+are 24, one page above that need. The port that the uplink serves first
+holds at most 13 pages. Without a cut-through interlink frame both ports
+together hold at most 26, shortly after their maximum frames complete,
+because from then on the first port's frame is freed faster than the two
+ports take pages. With one, they can hold 29.
+
+We checked these figures with the slice testbench and the receive shares
+raised to 32 (runs r32): over 1,700 runs of maximum frames on both ports
+followed by frames of 64 to 1528 bytes in up to four classes, a port held
+20 pages at most and both ports 26 without a cut-through interlink frame,
+and a port 23 and both ports 29 with one.
 
 The 6 pages that line-rate receive traffic leaves free form the PRP
 interlink share. In PRP the interlink-down frame is sent cut-through once
 48 words are stored, and a share of 6 keeps the writer at least 64 queue
 words ahead of the transmit units whenever it waits for a page. So in PRP,
-with the uplink ready, receive at line rate and interlink down never find
-the pool empty. In HSR an interlink frame must be stored whole before its
+with the uplink ready, receive at line rate and interlink down find the
+pool empty only in the case given below. In HSR an interlink frame must be stored whole before its
 tag (which carries its size) can be sent, so its share is 12.
 
-The shares add up to 50 pages in PRP and 56 in HSR, more than the 32 pages
+The shares add up to 54 pages in PRP and 60 in HSR, more than the 32 pages
 of the pool, so a share limits an input but reserves nothing for it. The
 pool can run out for a receive frame in HSR while an interlink frame holds
 more than 6 pages, and in both modes while the uplink is held, because the
-receive ports then keep their frames and can ask for all 32 pages. A
+receive ports then keep their frames and can ask for all 32 pages. It can
+also run out in PRP while the uplink waits for a cut-through interlink
+frame to catch up. For example, when both ring ports complete maximum
+frames together and then receive 129-byte frames back to back, the two
+ports can hold 27 pages next to the interlink frame's 5, and the next page
+that a port asks for is missing. The SRAM port is then fully used, so we
+hold the uplink rather than let the interlink frame run dry. A
 receive frame that finds no free page is lost. It is neither delivered nor
 committed, so its other copy is accepted, and a cut-through copy on the
 other port ends with ``tuser`` set. A good frame lost so counts in
@@ -522,10 +538,13 @@ page of its frame, and a record per first page holds the frame's length,
 status, VLAN, tag, trailer and mode.
 
 Output queues. Each output keeps four class queues of frame descriptors,
-served in strict priority (class 3 first). A class queue holds at most 4
-frames waiting to start; the frame being sent is not counted. A frame whose
-class queue is full when it is queued is not taken by that output and is
-counted as a drop (``evt_drop``).
+served in strict priority (class 3 first). A transmit unit's class queue
+holds at most 4 frames waiting to start; the frame being sent is not
+counted. A frame whose pass-through class queue is full when it is queued
+is not taken by that transmit unit and is counted as a drop (``evt_drop``).
+Interlink-out's class queues are lists linked through the frames' first
+pages, so together they can hold every frame that has pages, and
+interlink-out takes every frame that it is given.
 
 =============  ======================================================  =========================
 output         frames                                                  start
@@ -539,7 +558,10 @@ An HSR pass-through frame is queued at the other port's transmit unit when
 its verdict is new or pending. Its first queue word is read ahead into the
 transmit unit's head register while the lookup runs (at line rate about 10
 cycles before the tag word), so the transmit unit can raise ``tx_tvalid`` in
-the cycle after the verdict. A fast start needs that first word in the head
+the cycle after the verdict. The read-ahead follows the frame's own mode,
+which the parser samples at the frame's first word and passes on with each
+queue word, so a frame that begins just before a switch to PRP is still
+read ahead and can start fast. A fast start needs that first word in the head
 register, the head read of the second word granted at least two cycles
 before the verdict, and a transmit unit that is idle with nothing queued.
 The first word is read ahead only while that transmit unit is idle, and the
@@ -562,10 +584,6 @@ wait in their class queue; once it holds 4 frames, each further frame of
 that class is dropped and counted in ``evt_drop``. For example, ten
 back-to-back class-1 interlink frames on a pair that also carries class-0
 ring traffic at line rate make the class-0 pass-through queue overflow.
-The uplink's class queues can overflow at line rate too. When both ring
-ports complete a maximum frame together and then receive short frames of
-one class (64 to 129 bytes), more than four of those complete while the
-two maximum frames are sent, and the later ones are dropped.
 
 ``tx_tready`` drives only the transmit unit's output and skid registers,
 through one gate, so the AXI4-Stream rule (the source changes its output at
@@ -607,11 +625,22 @@ four cycles), and without gaps of more than 200 cycles. The transmit MAC
 must take exactly one word every four cycles once a frame has started, as a
 1 Gb/s MAC does; a transmit unit that runs out of words
 ends the frame at once with ``tuser`` set. In PRP cut-through the readers
-stay one queue word behind the writer. The 48 words do not cover two
-bursts in a row. When both ring ports deliver maximum frames that complete
-together, interlink-down writes can wait through most of both bursts, the
-transmit units run out of words, and the interlink frame ends with
-``tuser`` on both ports.
+stay one queue word behind the writer.
+
+A burst of interlink-up takes every slot that interlink-down writes could
+use, and when both ring ports complete frames together the uplink sends
+two or more in a row. So while a PRP interlink frame is sent cut-through,
+interlink-out starts a frame only when the transmit units have in hand the
+words that they send during its burst, one queue word for every 32 bytes
+of the uplink frame (48 for a maximum frame), the two in each transmit
+buffer included, or when interlink-in is not behind. Interlink-in counts as
+behind while it has asked for a slot within the last four cycles, since at
+line rate it asks every eight. For example, after a burst of a maximum
+frame interlink-in is up to 46 words behind, and the next maximum frame
+waits about 130 cycles while interlink-in writes them at up to one word
+every two cycles. This relies on the count from the first word: a source
+that ``il_dn_tready`` held back must deliver the words that are due as soon
+as it is ready again.
 
 The receive parser hands the queue at most two queue words ahead of the
 SRAM. The frame's end record travels with its last word, and the end report
@@ -680,8 +709,8 @@ Events
 
 Each event output is a one-cycle pulse, at most one per cycle. Each counts
 frames, once per frame, except ``evt_drop``, which pulses once for each
-output whose full class queue refuses a frame and once for a frame lost for
-space. An interlink frame longer than 12 pages counts in both ``evt_dn`` and
+transmit unit whose full pass-through class queue refuses a frame and once
+for a frame lost for space. An interlink frame longer than 12 pages counts in both ``evt_dn`` and
 ``evt_drop``.
 
 =============  ===============================================================
@@ -690,7 +719,8 @@ event          counted when
 evt_rx_a/b     a good frame ends on receive A / B
 evt_err_a/b    a bad frame ends on receive A / B
 evt_dup        a good frame is not delivered because it is a duplicate
-evt_drop       a frame is lost for lack of queue space or a full class queue
+evt_drop       a frame is lost for lack of queue space or a full pass-through
+               class queue
 evt_up         a frame ends on ``il_up``
 evt_dn         a frame is accepted on ``il_dn``
 =============  ===============================================================
