@@ -433,7 +433,7 @@ cycles after that. In those 590 cycles its port can begin at most 8 more
 pages, with three 129-byte frames and then 64-byte ones, so the port needs
 20 pages. In PRP, while an interlink frame is sent cut-through, the uplink
 can also wait before each burst until interlink-in has caught up (see
-Output queues), about 160 cycles after a maximum frame, so the port can
+Output queues), about 170 cycles after a maximum frame, so the port can
 begin 3 pages more and needs 23. The frames behind the maximum frame keep
 their pages until the uplink sends them, because the uplink's class queues
 refuse no frame. From the second page's release on the uplink frees a page
@@ -445,10 +445,13 @@ because from then on the first port's frame is freed faster than the two
 ports take pages. With one, they can hold 29.
 
 We checked these figures with the slice testbench and the receive shares
-raised to 32 (runs r32): over 1,700 runs of maximum frames on both ports
-followed by frames of 64 to 1528 bytes in up to four classes, a port held
-20 pages at most and both ports 26 without a cut-through interlink frame,
-and a port 23 and both ports 29 with one.
+raised to 32 (run r32). Over 1,512 runs in both modes of maximum frames on
+both ports followed by frames of 64 to 1528 bytes in up to four classes, a
+port held 20 pages at most and both ports 26. Over 84 PRP runs with an
+interlink frame sent cut-through beside them, a port held 23 and both
+ports 28, and 5 runs lost a ring frame for lack of a free page (see
+below). With the shares at 24 the same 84 runs held 29 pages on both ports
+at most and one of them lost a frame.
 
 The 6 pages that line-rate receive traffic leaves free form the PRP
 interlink share. In PRP the interlink-down frame is sent cut-through once
@@ -627,7 +630,7 @@ must take exactly one word every four cycles once a frame has started, as a
 ends the frame at once with ``tuser`` set. In PRP cut-through the readers
 stay one queue word behind the writer.
 
-A burst of interlink-up takes every slot that interlink-down writes could
+A burst of interlink-out takes every slot that interlink-down writes could
 use, and when both ring ports complete frames together the uplink sends
 two or more in a row. So while a PRP interlink frame is sent cut-through,
 interlink-out starts a frame only when the transmit units have in hand the
@@ -637,7 +640,7 @@ buffer included, or when interlink-in is not behind. Interlink-in counts as
 behind while it has asked for a slot within the last four cycles, since at
 line rate it asks every eight. For example, after a burst of a maximum
 frame interlink-in is up to 46 words behind, and the next maximum frame
-waits about 130 cycles while interlink-in writes them at up to one word
+waits about 170 cycles while interlink-in writes them, at most one
 every two cycles. This relies on the count from the first word: a source
 that ``il_dn_tready`` held back must deliver the words that are due as soon
 as it is ready again.

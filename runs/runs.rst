@@ -74,4 +74,6 @@ r30    12fbe96     top        sign-off           +0.749    0         +0.069     
 r31    e1b8f9a     slice      sign-off           +0.603    0         +0.064     --        0      766,775     receive shares 22, one lookup list a port: SIGNOFF PASS; mutants 26/30, 15/20; own checks pass
 r31    e1b8f9a     top        sign-off           +1.072    0         +0.038     --        0      490,128     SIGNOFF PASS, 30 checks; own floorplan check FAIL: 23 diodes 175.8 um from a spare group
 r31    67cac7f     top        layout             --        --        --         --        --     --          every spine box takes a spare group: floorplan check PASS (147.4 um); sign-off not finished; CI dry run PASS
+r32    e89b2a1     slice      sign-off           +0.608    0         +0.045     --        0      783,329     uplink class lists, catch-up hold, frame-mode read-ahead, shares 24: SIGNOFF PASS; mutants 27/30, 14/20; own floorplan check FAIL: utilization 70.1%
+r32    e89b2a1     top        sign-off           +0.428    0         +0.072     --        0      495,643     SIGNOFF PASS, 30 checks; own checks, flat timing and reset check pass; hold buffers 1.59%
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================
