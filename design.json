@@ -71,7 +71,6 @@
       "+test=uncommitted",
       "+test=fast_receive",
       "+test=drop_count",
-      "+test=counter_bits",
       "+test=age_limit",
       "+test=xcheck +cases=il_up_behind_fast_writes,frames_behind_pending_copy",
       "+test=xcheck +cases=seq_load_at_take"
