@@ -196,8 +196,10 @@ after its last read, and the SRAM port takes one access a cycle.
 
 The top's survivors are 11, 12 and 28 of all and 95 of control. Survivor 12
 is bit 9 of one pair's event counter (read from the mutated netlist as
-ERR_B), which no run took past 511. Run ``counter_bits`` takes every pair's
-RX, ERR, DUP, UP and DN counters to 520 in 47,881 cycles and fails with bit
+ERR_B), which no run took past 511. Task ``run_counter_bits``, which run
+``drop_count`` now runs after its drops (the sign-off command allows 12
+runs a bench), takes every pair's RX, ERR, DUP, UP and DN counters to 520 in
+47,881 cycles and fails with bit
 9 forced to 0 in the ERR_A, ERR_B, DUP, UP or DN counter of one pair, for
 example::
 

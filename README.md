@@ -127,8 +127,8 @@ Open on main:
   bars, with no test that catches them; the readings of the slice's, two of
   which (101 and 30) are not shown to be uncatchable, are in
   `signoff/pending` (`mutant-survivors`). Slice survivor 92 and top
-  survivor 12 got cases after r32 (`uplink_lists_push_at_pop`, run
-  `counter_bits`), seen to fail with each change applied by hand; no
+  survivor 12 got cases after r32 (`uplink_lists_push_at_pop`, and
+  `run_counter_bits` in run `drop_count`), seen to fail with each change applied by hand; no
   sign-off run has counted them yet;
 - the slice's utilization, 70.1% of the final layout against the floorplan
   check's 63 to 69% and the target of 66% (`utilization-lre_slice`);
