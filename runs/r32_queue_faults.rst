@@ -206,7 +206,17 @@ example::
     counter bits: pair 2 ERR_B reads 8, expected 520
 
 Both cases were added after this run (commits ccf6f65 and 801a095), so its
-mutant figures do not count them.
+mutant figures do not count them. The sign-off command's function checks
+(``signoff run ... --only lock,design,bench,coverage,mutants``, own out
+folders) then counted them: the slice on commit 8209900 at 27 of 30 and 15
+of 20 (CI's dry run), the top on commit 7c3e069 at 28 of 30 and 19 of 20,
+with survivors 92 and 12 caught. The top's first try failed its design
+check, because run ``counter_bits`` made 13 runs where the command allows
+12, so the task now runs inside run ``drop_count``.
+
+CI's dry run (``make ci``) from a clean clone of 8209900 passed every part
+but the top's function part, which failed on the thirteenth run (3,099 s);
+the top's function checks passed on 7c3e069 as above.
 
 Not run: ``make signoff RELEASE=1``, ``make handoff``, the stricter antenna
-deck, and a sign-off run that counts the two new cases.
+deck, and a whole sign-off run on the commits with the two new cases.

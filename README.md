@@ -53,7 +53,7 @@ figures unless it names another run; `runs/runs.rst` lists the runs.
 | antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not since | r32, r20 |
 | flat timing, top with four slices | slack >= 0 | func setup +0.572 ns (slow), hold +0.070 ns (fast); shift +1.333 / +0.070 ns | r32 |
 | coverage, lines and branches | 90% | slice 99.2% / 98.2%, top 98.9% / 97.8% | r32 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 70% (14 of 20); top 90% (27 of 30) / 95% (19 of 20); two survivors got a test after the run, and the rest are listed with their readings in `signoff/pending` (`mutant-survivors`) | r32 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 70% (14 of 20); top 90% (27 of 30) / 95% (19 of 20); two survivors got a test after the run (then slice 15 of 20, top 28 of 30 in the function checks of commits 8209900 and 7c3e069), and the rest are listed with their readings in `signoff/pending` (`mutant-survivors`) | r32 |
 | power, workload at 8 ns | -- | slice 27.8 mW, top 122.8 mW with four slices | r32 |
 | metal-only ECO | base layers, pins and outline frozen | revision drill on release 1.2's routed top through three spare cells, 7 nets routed again, no cell added, moved or removed: SIGNOFF PASS lre_top_drill; it runs at commit 1d9e510 | r28 |
 
@@ -128,8 +128,11 @@ Open on main:
   which (101 and 30) are not shown to be uncatchable, are in
   `signoff/pending` (`mutant-survivors`). Slice survivor 92 and top
   survivor 12 got cases after r32 (`uplink_lists_push_at_pop`, and
-  `run_counter_bits` in run `drop_count`), seen to fail with each change applied by hand; no
-  sign-off run has counted them yet;
+  `run_counter_bits` in run `drop_count`), seen to fail with each change
+  applied by hand; the sign-off command's function checks
+  (`--only lock,design,bench,coverage,mutants`) then counted the slice at
+  27 of 30 and 15 of 20 (commit 8209900) and the top at 28 of 30 and 19 of
+  20 (commit 7c3e069), with both caught;
 - the slice's utilization, 70.1% of the final layout against the floorplan
   check's 63 to 69% and the target of 66% (`utilization-lre_slice`);
 - the top's hold buffers grew from 0.49% to 1.59% of its cell area between
