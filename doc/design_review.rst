@@ -569,5 +569,35 @@ case fails on the RTL of r31 and passes on main.
 
 The hold of H2 lets the uplink's frames wait longer, and in PRP the pool
 can then run out behind maximum frames followed by 129-byte frames on both
-ports. This limit is stated in the specification (Frame queue) and listed
-in the integration notes' open items.
+ports. That loss is finding I1 below.
+
+Findings on main after run r32
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - I1
+     - PRP, a maximum frame and then 129-byte frames back to back on both
+       ring ports, B 8 cycles behind A, and a 1254-byte interlink frame at
+       line rate sent cut-through: interlink-out waits about 190 cycles
+       after A's maximum frame for interlink-in to catch up (H2), the ring
+       ports keep their frames, all 32 pages are in use, and one of B's
+       129-byte frames is lost (``evt_drop``). Random rounds of such
+       traffic lose frames too.
+     - serious
+     - The two transmit units read a word of an interlink frame with one
+       read when they ask for it together, as they do in PRP once they
+       start a frame together. A burst of interlink-out then leaves
+       interlink-in its slot, and the uplink waits only for units that
+       read each on its own (specification, Frame queue and Output
+       queues). Units out of step after a switch from HSR still make it
+       wait; listed in the integration notes' open items.
+     - slice case ``pool_beside_cut_through`` (run ``modes``): fails on
+       the RTL of r32 (3 of 9 rounds drop a ring frame), passes on main

@@ -393,12 +393,15 @@ IR drop with the chip's bumps or pads              not run
 top's ``rst_n`` wire to each slice                 held with the slice's own part to 8.0 ns,
                                                    not on its own to its 2.0 ns share
                                                    (constraints document)
-frame queue pool in PRP                            while the uplink waits for a cut-through
-                                                   interlink frame to catch up, maximum frames
-                                                   completing together on both ring ports and
-                                                   then 129-byte frames back to back can leave
-                                                   no free page, and a ring frame is lost
-                                                   (specification, Frame queue)
+PRP transmit units out of step                     after a switch from HSR or a transmit MAC
+                                                   that held ``tx_tready`` low longer than the
+                                                   other, the two units read a cut-through
+                                                   interlink frame each on its own until both
+                                                   are idle when a frame is picked; the uplink
+                                                   then waits for interlink-in, and the pool
+                                                   can run out behind maximum frames on both
+                                                   ring ports (specification, Output queues);
+                                                   found by reasoning, not simulated
 =================================================  ===========================================
 
 Spare cells

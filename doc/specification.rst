@@ -431,48 +431,45 @@ work, 22 cycles in every 85, so the second maximum frame starts at most
 about 540 cycles after it completed, and it frees its second page about 50
 cycles after that. In those 590 cycles its port can begin at most 8 more
 pages, with three 129-byte frames and then 64-byte ones, so the port needs
-20 pages. In PRP, while an interlink frame is sent cut-through, the uplink
-can also wait before each burst until interlink-in has caught up (see
-Output queues), about 170 cycles after a maximum frame, so the port can
-begin 3 pages more and needs 23. The frames behind the maximum frame keep
-their pages until the uplink sends them, because the uplink's class queues
-refuse no frame. From the second page's release on the uplink frees a page
-every 32 cycles, faster than the port can take them. The receive shares
-are 24, one page above that need. The port that the uplink serves first
-holds at most 13 pages. Without a cut-through interlink frame both ports
-together hold at most 26, shortly after their maximum frames complete,
-because from then on the first port's frame is freed faster than the two
-ports take pages. With one, they can hold 29.
+20 pages. A PRP interlink frame sent cut-through beside them does not
+make the uplink wait, since the transmit units read it together (see
+Output queues). The frames behind the maximum frame keep their pages until
+the uplink sends them, because the uplink's class queues refuse no frame.
+From the second page's release on the uplink frees a page every 32 cycles,
+faster than the port can take them. The receive shares are 24, four pages
+above that need. The port that the uplink serves first holds at most 13
+pages. Both ports together hold at most 26, shortly after their maximum
+frames complete, because from then on the first port's frame is freed
+faster than the two ports take pages.
 
 We checked these figures with the slice testbench and the receive shares
 raised to 32 (run r32). Over 1,512 runs in both modes of maximum frames on
 both ports followed by frames of 64 to 1528 bytes in up to four classes, a
-port held 20 pages at most and both ports 26. Over 84 PRP runs with an
-interlink frame sent cut-through beside them, a port held 23 and both
-ports 28, and 5 runs lost a ring frame for lack of a free page (see
-below). With the shares at 24 the same 84 runs held 29 pages on both ports
-at most and one of them lost a frame.
+port held 20 pages at most and both ports 26. Those runs had no interlink
+frame beside them. With one sent cut-through in PRP, the slice case
+``pool_beside_cut_through`` (run ``modes``) delivers every ring frame and
+sends the interlink frame whole in nine rounds of maximum frames followed
+by 4 to 13 short frames on both ports; its page counts were not recorded.
 
 The 6 pages that line-rate receive traffic leaves free form the PRP
-interlink share. In PRP the interlink-down frame is sent cut-through once
-48 words are stored, and a share of 6 keeps the writer at least 64 queue
-words ahead of the transmit units whenever it waits for a page. So in PRP,
-with the uplink ready, receive at line rate and interlink down find the
-pool empty only in the case given below. In HSR an interlink frame must be stored whole before its
-tag (which carries its size) can be sent, so its share is 12.
+interlink share: 26 pages on the ring ports and 6 for interlink down fill
+the 32 pages of the pool and no more. In PRP the interlink-down frame is
+sent cut-through once 48 words are stored, and a share of 6 keeps the
+writer at least 64 queue words ahead of the transmit units whenever it
+waits for a page. So in PRP, with the uplink ready and the transmit units
+reading the interlink frame together, receive at line rate and interlink
+down never find the pool empty. In HSR an interlink frame must be stored
+whole before its tag (which carries its size) can be sent, so its share is
+12.
 
 The shares add up to 54 pages in PRP and 60 in HSR, more than the 32 pages
 of the pool, so a share limits an input but reserves nothing for it. The
 pool can run out for a receive frame in HSR while an interlink frame holds
 more than 6 pages, and in both modes while the uplink is held, because the
-receive ports then keep their frames and can ask for all 32 pages. It can
-also run out in PRP while the uplink waits for a cut-through interlink
-frame to catch up. For example, when both ring ports complete maximum
-frames together and then receive 129-byte frames back to back, the two
-ports can hold 27 pages next to the interlink frame's 5, and the next page
-that a port asks for is missing. The SRAM port is then fully used, so we
-hold the uplink rather than let the interlink frame run dry. A
-receive frame that finds no free page is lost. It is neither delivered nor
+receive ports then keep their frames and can ask for all 32 pages. In PRP
+it can also run out while the transmit units read a cut-through interlink
+frame each on its own, which they do only out of step (see Output queues).
+A receive frame that finds no free page is lost. It is neither delivered nor
 committed, so its other copy is accepted, and a cut-through copy on the
 other port ends with ``tuser`` set. A good frame lost so counts in
 ``evt_rx`` and ``evt_drop``, not in ``evt_err``. A frame longer than 12 pages is
@@ -630,20 +627,39 @@ must take exactly one word every four cycles once a frame has started, as a
 ends the frame at once with ``tuser`` set. In PRP cut-through the readers
 stay one queue word behind the writer.
 
-A burst of interlink-out takes every slot that interlink-down writes could
-use, and when both ring ports complete frames together the uplink sends
-two or more in a row. So while a PRP interlink frame is sent cut-through,
-interlink-out starts a frame only when the transmit units have in hand the
-words that they send during its burst, one queue word for every 32 bytes
-of the uplink frame (48 for a maximum frame), the two in each transmit
-buffer included, or when interlink-in is not behind. Interlink-in counts as
-behind while it has asked for a slot within the last four cycles, since at
-line rate it asks every eight. For example, after a burst of a maximum
-frame interlink-in is up to 46 words behind, and the next maximum frame
-waits about 170 cycles while interlink-in writes them, at most one
-every two cycles. This relies on the count from the first word: a source
-that ``il_dn_tready`` held back must deliver the words that are due as soon
-as it is ready again.
+Both transmit units read every interlink frame. When they ask for the same
+word of the same frame in the same cycle, one read serves both: its data
+goes to both buffers and both move on, as if each had been granted. In PRP
+the transmit units carry only interlink frames, the same frames in the
+order of the picks, and each MAC takes one word every four cycles. Units
+that start a frame in the same cycle therefore ask for each of its words
+together, and for the words of the frames after it. Both units start the
+frames that are picked while both are idle together, since both read its
+first two words in the same read. Each word of a cut-through interlink
+frame then takes one slot, and beside a burst of interlink-out (4 slots in
+8) and the two receive ports (1 each) interlink-in keeps the slot in 8 that
+it needs at line rate. The uplink does not wait for it.
+
+The units can be out of step, each a few cycles or more from the other,
+after a switch from HSR, where they also carry pass-through frames, or after
+one transmit MAC held ``tx_tready`` low longer than the other. They keep
+that offset while interlink frames follow each other without a pause, and
+each then reads every word itself. A burst of interlink-out then takes every
+slot that interlink-down writes could use, and when both ring ports complete
+frames together the uplink sends two or more in a row. So while a PRP
+interlink frame is sent cut-through by units out of step, interlink-out
+starts a frame only when the transmit units have in hand the words that
+they send during its burst, one queue word for every 32 bytes of the uplink
+frame (48 for a maximum frame), the two in each transmit buffer included, or
+when interlink-in is not behind. Interlink-in counts as behind while it has
+asked for a slot within the last four cycles, since at line rate it asks
+every eight. For example, after a burst of a maximum frame interlink-in is
+up to 46 words behind, and the next maximum frame waits about 170 cycles
+while interlink-in writes them, at most one every two cycles. In that wait
+the ring ports keep their frames, and the pool can run out (see Frame
+queue). This relies on the count from the first word: a source that
+``il_dn_tready`` held back must deliver the words that are due as soon as
+it is ready again.
 
 The receive parser hands the queue at most two queue words ahead of the
 SRAM. The frame's end record travels with its last word, and the end report

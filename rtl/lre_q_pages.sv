@@ -21,15 +21,16 @@ module lre_q_pages (
   input  logic       alloc_hold,
   input  logic [2:0] alloc_refs,
 
-  // A reader moved off a page that is not the first of its frame
+  // Readers moved off a page that is not the first of its frame, one bit
+  // a reader: both transmit readers leave a page together after a joint read
   input  logic       leave,
   input  logic [4:0] leave_page,
-  input  logic [1:0] leave_reader,
+  input  logic [2:0] leave_readers,
 
-  // A reader ended a frame
+  // Readers ended a frame, one bit a reader
   input  logic       finish,
   input  logic [4:0] finish_owner,
-  input  logic [1:0] finish_reader,
+  input  logic [2:0] finish_readers,
 
   // Delivery decision of a receive frame
   input  logic       decide,
@@ -76,10 +77,10 @@ module lre_q_pages (
   logic [2:0]  alloc_refs_q;
   logic        leave_q;
   logic [4:0]  leave_page_q;
-  logic [1:0]  leave_reader_q;
+  logic [2:0]  leave_readers_q;
   logic        finish_q;
   logic [4:0]  finish_owner_q;
-  logic [1:0]  finish_reader_q;
+  logic [2:0]  finish_readers_q;
   logic        decide_q;
   logic [4:0]  decide_owner_q;
   logic        decide_deliver_q;
@@ -141,9 +142,9 @@ module lre_q_pages (
     alloc_hold_q <= alloc_hold;
     alloc_refs_q <= alloc_refs;
     leave_page_q <= leave_page;
-    leave_reader_q <= leave_reader;
+    leave_readers_q <= leave_readers;
     finish_owner_q <= finish_owner;
-    finish_reader_q <= finish_reader;
+    finish_readers_q <= finish_readers;
     decide_owner_q <= decide_owner;
     decide_deliver_q <= decide_deliver;
     forward_owner_q <= forward_owner;
@@ -173,10 +174,10 @@ module lre_q_pages (
         refs_next[p][forward_reader_q] = 1'b1;
       end
       if (finish_q && member[p] && frame[p] == finish_owner_q) begin
-        refs_next[p][finish_reader_q] = 1'b0;
+        refs_next[p] = refs_next[p] & ~finish_readers_q;
       end
       if (leave_q && leave_page_q == 5'(p)) begin
-        refs_next[p][leave_reader_q] = 1'b0;
+        refs_next[p] = refs_next[p] & ~leave_readers_q;
       end
     end
   end

@@ -185,10 +185,10 @@ module lre_queue (
   logic [2:0]  alloc_refs;
   logic        leave;
   logic [4:0]  leave_page;
-  logic [1:0]  leave_reader;
+  logic [2:0]  leave_readers;
   logic        finish;
   logic [4:0]  finish_owner;
-  logic [1:0]  finish_reader;
+  logic [2:0]  finish_readers;
   logic        decide;
   logic        decide_pages;
   logic [4:0]  decide_owner;
@@ -368,6 +368,7 @@ module lre_queue (
   logic [1:0]  dn_recent;
   logic [5:0]  up_need;
   logic        up_hold;
+  logic        tx_together;
 
   // Interlink scheduler
   logic [4:0]  pick_page;
@@ -409,6 +410,9 @@ module lre_queue (
   logic [63:0] access_data;
   logic [1:0]  read_reader;
   logic        read_any;
+  logic        tx_joint;
+  logic [2:0]  tx_joint_slack;
+  logic        read_both;
   logic        sram_enable;
   logic        sram_write;
   logic [8:0]  sram_address;
@@ -420,6 +424,7 @@ module lre_queue (
   logic        p1_head;
   logic        p1_pick;
   logic [1:0]  p1_reader;
+  logic        p1_both;
   logic        p1_first;
   logic        p1_last;
   logic        p1_abort;
@@ -430,6 +435,7 @@ module lre_queue (
   logic        p2_head;
   logic        p2_pick;
   logic [1:0]  p2_reader;
+  logic        p2_both;
   logic        p2_first;
   logic        p2_last;
   logic        p2_abort;
@@ -447,6 +453,7 @@ module lre_queue (
   logic        rd_head;
   logic        rd_pick;
   logic [1:0]  rd_reader;
+  logic        rd_both;
 
   // Events
   logic [2:0]  drop_pending;
@@ -644,10 +651,10 @@ module lre_queue (
     .alloc_refs     (alloc_refs),
     .leave          (leave),
     .leave_page     (leave_page),
-    .leave_reader   (leave_reader),
+    .leave_readers  (leave_readers),
     .finish         (finish),
     .finish_owner   (finish_owner),
-    .finish_reader  (finish_reader),
+    .finish_readers (finish_readers),
     .decide         (decide_pages),
     .decide_owner   (decide_owner),
     .decide_deliver (decide_deliver),
@@ -1102,14 +1109,17 @@ module lre_queue (
     end
   end
 
-  // Interlink-out starts no frame while interlink-in catches up behind a PRP
-  // frame that is sent cut-through, until the transmit units have the words
-  // that they send during the burst in hand, two of them in their buffers.
-  // A burst takes every slot that interlink-in could use, one queue word
-  // for each 32 bytes of the uplink frame. A writer that asked for a slot
+  // While the transmit units read a PRP frame that is sent cut-through word
+  // by word each on its own, a burst of interlink-out takes every slot that
+  // interlink-in could use, one queue word for each 32 bytes of the uplink
+  // frame. Interlink-out then starts no frame while interlink-in catches up,
+  // until the transmit units have the words that they send during the burst
+  // in hand, two of them in their buffers. A writer that asked for a slot
   // within the last four cycles is catching up, since at line rate it asks
   // every eight. A push may change the frame at the head, so it holds the
-  // start for a cycle while interlink-in is behind.
+  // start for a cycle while interlink-in is behind. Units that read the
+  // frame together, at the same word, leave interlink-in its slot beside a
+  // burst, and interlink-out does not wait for them.
   always_comb begin
     dn_read = 8'd0;
     for (int t = 0; t < 2; t++) begin
@@ -1120,7 +1130,9 @@ module lre_queue (
   end
 
   assign up_need = 6'((record_length[up_page] + 11'd31) >> 5);
-  assign dn_short = dn_cut && (w_request[DOWN] || dn_recent != 2'd0)
+  assign tx_together = r_active[0] && r_active[1] && r_interlink[0] && r_interlink[1]
+                    && r_first[0] == r_first[1] && r_count[0] == r_count[1];
+  assign dn_short = dn_cut && !tx_together && (w_request[DOWN] || dn_recent != 2'd0)
                  && (w_words[DOWN] + 8'(TX_BUFFER_WORDS) < dn_read + 8'(up_need) || up_push);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1341,11 +1353,22 @@ module lre_queue (
     end
   end
 
-  // Least slack first, ties in this order
-  assign due_request = {r_request[1], r_request[0], rx_due[1], rx_due[0],
+  // Both transmit units read the same interlink frame, and when they ask
+  // for the same word in the same cycle one read serves both: its data goes
+  // to both buffers and both readers move on. In PRP the two units send the
+  // same frames at the same rate, so once they start a frame together every
+  // word is read once, and interlink-in keeps one slot in eight beside a
+  // burst of interlink-out (see the catch-up hold below).
+  assign tx_joint = r_request[0] && r_request[1] && r_interlink[0] && r_interlink[1]
+                 && r_first[0] == r_first[1] && r_count[0] == r_count[1]
+                 && r_last[0] == r_last[1] && r_cancel[0] == r_cancel[1] && r_complete[0] == r_complete[1];
+  assign tx_joint_slack = tx_slack[1] < tx_slack[0] ? tx_slack[1] : tx_slack[0];
+
+  // Least slack first, ties in this order; a joint read takes transmit A's place
+  assign due_request = {r_request[1] && !tx_joint, r_request[0], rx_due[1], rx_due[0],
                         r_request[UP], head_request[1], head_request[0]};
   assign due_slack = '{head_slack[0], head_slack[1], up_slack, rx_slack[0], rx_slack[1],
-                       tx_slack[0], tx_slack[1]};
+                       tx_joint ? tx_joint_slack : tx_slack[0], tx_slack[1]};
   assign any_due = due_request != 7'd0;
 
   always_comb begin
@@ -1367,7 +1390,8 @@ module lre_queue (
   assign w_grant[0] = due_grant[3] || extra_grant[0];
   assign w_grant[1] = due_grant[4] || extra_grant[1];
   assign r_grant[0] = due_grant[5];
-  assign r_grant[1] = due_grant[6];
+  assign r_grant[1] = due_grant[6] || (tx_joint && due_grant[5]);
+  assign read_both = r_grant[0] && r_grant[1];
   assign r_grant[UP] = up_grant;
   assign pick_read_grant = pick_read_request && !any_due;
   assign w_grant[DOWN] = w_request[DOWN] && !any_due && !pick_read_request;
@@ -1443,24 +1467,25 @@ module lre_queue (
     .dout (sram_dout)
   );
 
-  // Page table updates of the granted reader
+  // Page table updates of the granted reader, or of both transmit readers
+  // after a joint read, which leave the same page and end the same frame
   always_comb begin
     leave = 1'b0;
     leave_page = 5'd0;
-    leave_reader = 2'd0;
+    leave_readers = 3'd0;
     finish = 1'b0;
     finish_owner = 5'd0;
-    finish_reader = 2'd0;
+    finish_readers = 3'd0;
     for (int r = 0; r < 3; r++) begin
       if (r_leave[r]) begin
         leave = 1'b1;
         leave_page = r_leave_page[r];
-        leave_reader = 2'(r);
+        leave_readers[r] = 1'b1;
       end
       if (r_finish[r]) begin
         finish = 1'b1;
         finish_owner = r_first[r];
-        finish_reader = 2'(r);
+        finish_readers[r] = 1'b1;
       end
     end
   end
@@ -1483,6 +1508,7 @@ module lre_queue (
     p1_head <= any_head;
     p1_pick <= pick_read_grant;
     p1_reader <= any_head ? {1'b0, head_grant[1]} : read_reader;
+    p1_both <= read_both;
     p1_first <= any_head ? !(head_grant[0] ? head_address[0][0] : head_address[1][0])
                          : r_count[read_reader] == 8'd0;
     p1_last <= r_last[read_reader];
@@ -1493,6 +1519,7 @@ module lre_queue (
     p2_head <= p1_head;
     p2_pick <= p1_pick;
     p2_reader <= p1_reader;
+    p2_both <= p1_both;
     p2_first <= p1_first;
     p2_last <= p1_last;
     p2_abort <= p1_abort;
@@ -1530,6 +1557,7 @@ module lre_queue (
     rd_head <= p2_head;
     rd_pick <= p2_pick;
     rd_reader <= p2_reader;
+    rd_both <= p2_both;
   end
 
   assign pick_read_done = rd_valid && rd_pick;
@@ -1537,11 +1565,12 @@ module lre_queue (
 
   // Words on their way to a transmit unit, which is not idle yet
   for (genvar t = 0; t < 2; t++) begin : g_flight
-    assign in_flight[t] = (p1_valid && !p1_head && !p1_pick && p1_reader == 2'(t))
-                       || (p2_valid && !p2_head && !p2_pick && p2_reader == 2'(t))
-                       || (rd_valid && !rd_head && !rd_pick && rd_reader == 2'(t));
+    assign in_flight[t] = (p1_valid && !p1_head && !p1_pick && (p1_reader == 2'(t) || p1_both))
+                       || (p2_valid && !p2_head && !p2_pick && (p2_reader == 2'(t) || p2_both))
+                       || (rd_valid && !rd_head && !rd_pick && (rd_reader == 2'(t) || rd_both));
   end
-  assign txa_rd_valid = rd_valid && !rd_head && !rd_pick && rd_reader == 2'd0;
+  // A joint read is named by transmit B and goes to both units
+  assign txa_rd_valid = rd_valid && !rd_head && !rd_pick && (rd_reader == 2'd0 || rd_both);
   assign txb_rd_valid = rd_valid && !rd_head && !rd_pick && rd_reader == 2'd1;
   assign up_rd_valid = rd_valid && !rd_pick && rd_reader == 2'(UP);
   assign txa_rd_head = rd_valid && rd_head && rd_reader == 2'd0;
