@@ -54,7 +54,7 @@
       "+test=prp +cases=prp_back_to_back,prp_trailers",
       "+test=errors +cases=one_word_runts,lost_cut_through,runts_while_delivering",
       "+test=table +cases=reuse,frames_behind_pending_copy,verdicts_across_mode_change",
-      "+test=modes +cases=shares,s3,maximum_frames_both_ports,short_frames_after_maximum,short_frames_behind_maximum,interlink_behind_two_bursts,pass_through_at_mode_switch,uplink_lists_push_at_pop,pool_beside_cut_through",
+      "+test=modes +cases=shares,s3,maximum_frames_both_ports,short_frames_after_maximum,short_frames_behind_maximum,interlink_behind_two_bursts,pass_through_at_mode_switch,uplink_lists_push_at_pop,pool_beside_cut_through,interlink_out_of_step",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reboot +cases=queues,skip,skip_step",
       "+test=returning +cases=interlink,insert,interlink_sizes,one_word_interlink,prp_interlink_gap,lsdu_after_mode_switch",

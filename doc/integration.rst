@@ -401,7 +401,9 @@ PRP transmit units out of step                     after a switch from HSR or a 
                                                    then waits for interlink-in, and the pool
                                                    can run out behind maximum frames on both
                                                    ring ports (specification, Output queues);
-                                                   found by reasoning, not simulated
+                                                   found by reasoning; the wait is simulated
+                                                   (slice case ``interlink_out_of_step``), the
+                                                   loss of a frame in it is not
 =================================================  ===========================================
 
 Spare cells

@@ -655,9 +655,10 @@ when interlink-in is not behind. Interlink-in counts as behind while it has
 asked for a slot within the last four cycles, since at line rate it asks
 every eight. For example, after a burst of a maximum frame interlink-in is
 up to 46 words behind, and the next maximum frame waits about 170 cycles
-while interlink-in writes them, at most one every two cycles. In that wait
-the ring ports keep their frames, and the pool can run out (see Frame
-queue). This relies on the count from the first word: a source that
+while interlink-in writes them, at most one every two cycles (slice case
+``interlink_out_of_step``, run ``modes``, holds transmit B 2 to 37 cycles
+behind A). In that wait the ring ports keep their frames, and the pool can
+run out (see Frame queue). This relies on the count from the first word: a source that
 ``il_dn_tready`` held back must deliver the words that are due as soon as
 it is ready again.
 

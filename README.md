@@ -86,10 +86,17 @@ r30 and r31).
 - Interlink-out's class queues are lists linked through each frame's first
   page, so they take every frame that has pages (specification, Output
   queues; case `short_frames_behind_maximum`).
-- While a PRP interlink frame is sent cut-through, interlink-out starts a
-  frame only when the transmit units have the words for its burst in hand
-  or interlink-in is not behind (specification, Output queues; case
-  `interlink_behind_two_bursts`).
+- The two transmit units read a word of an interlink frame with one read
+  when they ask for it in the same cycle, as they do in PRP once they start
+  a frame together. A burst of interlink-out then leaves interlink-in its
+  slot, so the uplink does not wait and every ring frame finds a page
+  (specification, Frame queue and Output queues; case
+  `pool_beside_cut_through`).
+- While units out of step send a PRP interlink frame cut-through, each
+  reading every word, interlink-out starts a frame only when the transmit
+  units have the words for its burst in hand or interlink-in is not behind
+  (specification, Output queues; cases `interlink_behind_two_bursts` and
+  `interlink_out_of_step`).
 - A pass-through frame's first word is read ahead by the frame's own mode,
   sampled at its first word, not by the mode of the moment (case
   `pass_through_at_mode_switch`).
@@ -137,12 +144,14 @@ Open on main:
   check's 63 to 69% and the target of 66% (`utilization-lre_slice`);
 - the top's hold buffers grew from 0.49% to 1.59% of its cell area between
   r31 and r32 (limit 2%), and the cause is not traced;
-- a limit of the frame queue's pool, found in probe runs of r32 and stated
-  in the specification (Frame queue): in PRP, while the uplink waits for a
-  cut-through interlink frame to catch up, maximum frames completing
-  together on both ring ports followed by 129-byte frames back to back can
-  leave no free page, and a ring frame is lost (1 of 84 such runs at the
-  shares of 24);
+- PRP transmit units out of step, found by reasoning; the wait is
+  simulated (case `interlink_out_of_step`), a frame lost in it is not:
+  after a switch from HSR, or after one transmit MAC held `tx_tready` low
+  longer than the other, the two units read a cut-through interlink frame
+  each on its own until both are idle when a frame is picked. The uplink
+  then waits for interlink-in as before, and behind maximum frames on both
+  ring ports the pool can run out and a ring frame be lost (specification,
+  Output queues; integration notes, open items);
 - a random HSR run with repeated source and sequence pairs showed one
   cut-through frame ended with `tuser` (1284 of 1335 bytes), which was not
   judged; the bench's random run, with unique sources, shows none;
