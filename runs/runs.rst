@@ -76,4 +76,6 @@ r31    e1b8f9a     top        sign-off           +1.072    0         +0.038     
 r31    67cac7f     top        layout             --        --        --         --        --     --          every spine box takes a spare group: floorplan check PASS (147.4 um); sign-off not finished; CI dry run PASS
 r32    e89b2a1     slice      sign-off           +0.608    0         +0.045     --        0      783,329     uplink class lists, catch-up hold, frame-mode read-ahead, shares 24: SIGNOFF PASS; mutants 27/30, 14/20; own floorplan check FAIL: utilization 70.1%
 r32    e89b2a1     top        sign-off           +0.428    0         +0.072     --        0      495,643     SIGNOFF PASS, 30 checks; own checks, flat timing and reset check pass; hold buffers 1.59%
+r33    bf999f5     slice      sign-off           +0.557    0         +0.063     --        0      787,408     one read for both transmit units at one interlink word: SIGNOFF PASS; mutants 28/30, 15/20; utilization 70.5% (listed)
+r33    bf999f5     top        sign-off           +0.858    0         +0.077     --        0      494,634     SIGNOFF PASS, 30 checks; own checks, flat timing and reset check pass; hold buffers 0.78%
 =====  ==========  =========  =================  ========  ========  =========  ========  =====  ==========  ============================================

@@ -11,50 +11,49 @@ file on its own clock.
 
 ![Routed top: four slices around the spine](runs/lre_top_final.png)
 
-Main holds release 1.2 with eleven faults in legal traffic mended, and
+Main holds release 1.2 with twelve faults in legal traffic mended, and
 three of the flow's checks made as strict as the documents say, on release
 1.2's outlines, pins, channels and slice origins (section Main after release
-1.2). One `make signoff` from a clean clone of commit e89b2a1 (run r32) gave
-**SIGNOFF PASS lre_slice** and **SIGNOFF PASS lre_top**. The top's own
-checks, flat timing and the reset check passed. The slice's own floorplan
-check failed on utilization, 70.1% against its window of 63 to 69%: the
-mends of r32 added 111 registers on the fixed outline. That miss is now
-listed in `signoff/pending` (`utilization-lre_slice`), and the check run
-again on the same layout reports it as open and passes the rest. The
-design on main is signed off at both levels by the sign-off command; its
-slice misses the utilization target (run record r32). Releases 1.2 (commit
+1.2). One `make signoff` from a clean clone of commit bf999f5 (run r33) gave
+**SIGNOFF PASS lre_slice** and **SIGNOFF PASS lre_top**, and every own
+check, flat timing and the reset check passed. The slice's utilization,
+70.5% against the floorplan check's window of 63 to 69%, is listed in
+`signoff/pending` (`utilization-lre_slice`), and the check reports it as
+open. The design on main is signed off at both levels by the sign-off
+command; its slice misses the utilization target (run record r33). Commit
+a431971 adds only a bench case after that run. Releases 1.2 (commit
 1d9e510, run r27), 1.1 (commit 90f25be, run r20) and 1.0 (commit f59d895,
 run r13) stay buildable from their commits. The core area misses the
 requirements in all of them, and the top's reset wire is not checked on its
-own against its 2.0 ns share. The table gives each target against run r32's
+own against its 2.0 ns share. The table gives each target against run r33's
 figures unless it names another run; `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.608 ns (func), +1.696 ns (shift); top +0.428 ns (func), +1.803 ns (shift); TNS 0 | r32 |
-| hold, all corners | >= 0 | slice +0.045 ns, top +0.072 ns (worst, at the fast corner) | r32 |
-| fabric clock | 10.0 ns | in the top's figures above | r32 |
+| core clock, slow corner | 8.0 ns, setup slack >= 0 | slice +0.557 ns (func), +3.443 ns (shift); top +0.858 ns (func), +1.924 ns (shift); TNS 0 | r33 |
+| hold, all corners | >= 0 | slice +0.063 ns, top +0.077 ns (worst, at the fast corner) | r33 |
+| fabric clock | 10.0 ns | in the top's figures above | r33 |
 | placed setup slack before the tree | within about 5% of the period (-0.4 ns) | slice +1.074 ns, top +0.613 ns before the spare cells (the top's view without `scan_en` setup, see the constraints document) | r18, `make report-LEVEL` |
-| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r32 |
-| ring pass-through | at most 9 cycles | 8 cycles; 6 at most with a switch to PRP during the frame (case `pass_through_at_mode_switch`) | r32 |
+| line rate, minimum frames, both ports | 100% | 100% (slice and top workload) | r33 |
+| ring pass-through | at most 9 cycles | 8 cycles; 6 at most with a switch to PRP during the frame (case `pass_through_at_mode_switch`) | r33 |
 | receive streams above line rate | paced by `rx_tready`, every frame delivered or counted | no gap in `il_up_tvalid`, drops equal to `evt_drop` (slice bench, case rate); an idle queue takes 386% of line rate (top bench, run fast_receive) | r11, r13 |
-| slice utilization | 66% | 70.1% of the final layout on 1583.04 x 990.36 um (69.6% without the spare cells), a miss of the floorplan check's 63 to 69%, listed in `signoff/pending` | r32 |
-| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r32 |
-| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 32,754 / 13,957 at synthesis (WAYS 2) | r32 |
-| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r32 |
-| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r32 |
-| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r32 |
-| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r32 |
-| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 480 in 40 groups, farthest cell 144.2 um; top 462 (2.2%) in 52 groups, farthest 146.2 um | r32 |
-| cells outside the approved list | none, clock tree of drive 4 and up | none in the final netlists of both levels, every clock net traced from its root | r32 |
-| hold buffers | under 2% of cell area | slice 0.76%, top 1.59% (0.49% in r31) | r32 |
-| static IR drop | 2.0% slice, 1.0% top | slice 0.055%, top 0.034% (each level's own top-layer pins as ideal supplies) | r32 |
-| router violations, DRC, LVS | none | 0, 0, clean at both levels | r32 |
-| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not since | r32, r20 |
-| flat timing, top with four slices | slack >= 0 | func setup +0.572 ns (slow), hold +0.070 ns (fast); shift +1.333 / +0.070 ns | r32 |
-| coverage, lines and branches | 90% | slice 99.2% / 98.2%, top 98.9% / 97.8% | r32 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90% (27 of 30) / 70% (14 of 20); top 90% (27 of 30) / 95% (19 of 20); two survivors got a test after the run (then slice 15 of 20, top 28 of 30 in the function checks of commits 8209900 and 7c3e069), and the rest are listed with their readings in `signoff/pending` (`mutant-survivors`) | r32 |
-| power, workload at 8 ns | -- | slice 27.8 mW, top 122.8 mW with four slices | r32 |
+| slice utilization | 66% | 70.5% of the final layout on 1583.04 x 990.36 um (69.9% without the spare cells), a miss of the floorplan check's 63 to 69%, listed in `signoff/pending` | r33 |
+| plain channel between slices | at most 30 um | 30 um, held by the floorplan check | r33 |
+| cells per slice / top | estimate 28,000 / 16,000; planned 41,000 / 16,000 | 32,772 / 13,987 at synthesis (WAYS 2) | r33 |
+| SRAMs | estimate 28; planned 16 with WAYS 2 | 16 (three 256x64 and one 512x64 a slice) | r33 |
+| core area | 6.6 mm2 | 7.26 mm2 (3196.08 x 2272.72 um), a miss (release 1.0: 8.25 mm2) | r33 |
+| die area, locked goal | slice 1,791,400 um2, top 8,253,300 um2 | 1,567,779 / 7,263,795 um2 | r33 |
+| scan | 8 chains a slice, 4 at the top | 8, and 3 on clk + 1 on hclk, spare flops on none; shift simulated through every chain, every clock gate opened by `test_mode` | r33 |
+| spare cells | about 1 to 2% of cells, a group within about 150 um of every cell | slice 528 in 44 groups, farthest cell 139.6 um; top 462 (2.2%) in 52 groups, farthest 147.6 um | r33 |
+| cells outside the approved list | none, clock tree of drive 4 and up | none in the final netlists of both levels, every clock net traced from its root | r33 |
+| hold buffers | under 2% of cell area | slice 0.99%, top 0.78% (1.59% in r32, 0.49% in r31; the changes are not traced) | r33 |
+| static IR drop | 2.0% slice, 1.0% top | slice 0.071%, top 0.041% (each level's own top-layer pins as ideal supplies) | r33 |
+| router violations, DRC, LVS | none | 0, 0, clean at both levels | r33 |
+| antennas at the slice edges | ratio 200 (up to 220 may stand) | diodes beside every slice input and every gate a slice output drives; sign-off's antenna check passes. The stricter deck of r10 was last run on release 1.1's top (r20), not since | r33, r20 |
+| flat timing, top with four slices | slack >= 0 | func setup +0.515 ns (slow), hold +0.064 ns (fast); shift +1.121 / +0.064 ns | r33 |
+| coverage, lines and branches | 90% | slice 99.2% / 98.2%, top 98.9% / 97.7% | r33 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 93% (28 of 30) / 75% (15 of 20); top 90% (27 of 30) / 95% (19 of 20); the survivors are listed with their readings in `signoff/pending` (`mutant-survivors`) | r33 |
+| power, workload at 8 ns | -- | slice 27.7 mW, top 122.9 mW with four slices | r33 |
 | metal-only ECO | base layers, pins and outline frozen | revision drill on release 1.2's routed top through three spare cells, 7 nets routed again, no cell added, moved or removed: SIGNOFF PASS lre_top_drill; it runs at commit 1d9e510 | r28 |
 
 The `WAYS` parameter is 2: every value from 2 to 4 came out about 40% over
@@ -130,20 +129,13 @@ Open on main:
 
 - the top's reset wire against its 2.0 ns share (`reset-split`) and the core
   area, 7.26 mm2 against 6.6 mm2;
-- eight slice survivors and three top survivors of r32 within the mutant
-  bars, with no test that catches them; the readings of the slice's, two of
-  which (101 and 30) are not shown to be uncatchable, are in
-  `signoff/pending` (`mutant-survivors`). Slice survivor 92 and top
-  survivor 12 got cases after r32 (`uplink_lists_push_at_pop`, and
-  `run_counter_bits` in run `drop_count`), seen to fail with each change
-  applied by hand; the sign-off command's function checks
-  (`--only lock,design,bench,coverage,mutants`) then counted the slice at
-  27 of 30 and 15 of 20 (commit 8209900) and the top at 28 of 30 and 19 of
-  20 (commit 7c3e069), with both caught;
-- the slice's utilization, 70.1% of the final layout against the floorplan
+- seven slice survivors and four top survivors of r33 within the mutant
+  bars, with no test that catches them; their readings, most of them not
+  shown to be uncatchable, are in `signoff/pending` (`mutant-survivors`);
+- the slice's utilization, 70.5% of the final layout against the floorplan
   check's 63 to 69% and the target of 66% (`utilization-lre_slice`);
-- the top's hold buffers grew from 0.49% to 1.59% of its cell area between
-  r31 and r32 (limit 2%), and the cause is not traced;
+- the top's hold buffers moved from 0.49% (r31) to 1.59% (r32) and 0.78%
+  (r33) of its cell area (limit 2%), and the cause is not traced;
 - PRP transmit units out of step, found by reasoning; the wait is
   simulated (case `interlink_out_of_step`), a frame lost in it is not:
   after a switch from HSR, or after one transmit MAC held `tx_tready` low
@@ -372,7 +364,7 @@ database, proves it equal to its patched RTL and signs it off with its own
 configuration. An ECO made on an earlier layout is left out
 (`ECO_RETIRED` in `flow/eco.mk`): the revision drill runs at commit
 1d9e510. It fails unless every verdict is `SIGNOFF PASS` and every own
-check passes. It took 2 h 46 min in run r32, with the sign-off runs at
+check passes. It took 2 h 1 min in run r33, with the sign-off runs at
 seven jobs on 15 cores and no ECO part. `build/signoff/` holds each
 level's `report.json`, a log of each part and `summary.txt` with each part's start and end. The
 sign-off runs write their figures to `runs/signoff.csv`, which is committed
